@@ -16,7 +16,7 @@ module tcam_rule_engine
   output logic                  sram_enable,
   output logic                  sram_write,
   output logic [SLICE_BITS-1:0] sram_address,
-  output logic                  write_bypass,
+  output logic                  sram_reading,
   output logic                  hold_capture,
   output logic [KEY_BITS-1:0]   rule_value,
   output logic [KEY_BITS-1:0]   rule_care,
@@ -34,7 +34,6 @@ module tcam_rule_engine
   logic                  access;
   logic                  write_access;
   logic                  last_write;
-  logic                  reading;
   logic [2:0]            drain;
   logic                  finish;
   logic                  valid_enable;
@@ -73,7 +72,7 @@ module tcam_rule_engine
   assign access = active & !lookup_next;
   assign write_access = access & write_phase;
   assign last_write = write_access & (word_address == SLICE_BITS'(WORDS - 1));
-  assign reading = sram_enable & !sram_write;
+  assign sram_reading = sram_enable & !sram_write;
 
   // WORD SEQUENCE
   // The word address wraps to 0 after the last write and is then ready for the next command.
@@ -93,14 +92,13 @@ module tcam_rule_engine
       end
       sram_enable <= access;
       sram_write <= write_access;
-      hold_capture <= reading & lookup_next;
+      hold_capture <= sram_reading & lookup_next;
     end
   end
 
-  // ADDRESS AND WRITE SOURCE
+  // ADDRESS
   always_ff @(posedge clk) begin
     sram_address <= word_address;
-    write_bypass <= reading;
   end
 
   // END OF REWRITE

@@ -9,7 +9,7 @@ module tcam_slice
   input  logic                  engine_enable,
   input  logic                  engine_write,
   input  logic [SLICE_BITS-1:0] engine_address,
-  input  logic                  write_bypass,
+  input  logic                  sram_reading,
   input  logic                  hold_capture,
   input  logic [INDEX_BITS-1:0] rule_index,
   input  logic [SLICE_BITS-1:0] rule_value,
@@ -20,6 +20,8 @@ module tcam_slice
   localparam int HOLD_GATES = RULES / GATE_BITS;
 
   logic                  match_bit;
+  logic [INDEX_BITS-1:0] index_copy;
+  logic                  write_bypass;
   logic [RULES-1:0]      inserted;
   logic [RULES-1:0]      hold;
   logic                  chip_enable;
@@ -32,10 +34,20 @@ module tcam_slice
     match_bit <= ((engine_address ^ rule_value) & rule_care) == '0;
   end
 
+  // LOCAL ENGINE COPIES
+  // The engine's index and write source would cross the die into every decoder and write-data mux,
+  // so each slice registers its own, kept so that synthesis does not merge them. The index copy lags
+  // the take by one edge and is first used two edges after it, at the first write or hold capture.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    index_copy <= rule_index;
+    write_bypass <= sram_reading;
+  end
+
   // BIT INSERT
   always_comb begin
     inserted = read_data;
-    inserted[rule_index] = match_bit;
+    inserted[index_copy] = match_bit;
   end
 
   // HOLD REGISTER

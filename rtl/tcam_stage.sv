@@ -66,7 +66,7 @@ module tcam_stage
   logic                                   sram_enable;
   logic                                   sram_write;
   logic [SLICE_BITS-1:0]                  sram_address;
-  logic                                   write_bypass;
+  logic                                   sram_reading;
   logic                                   hold_capture;
   logic [KEY_BITS-1:0]                    rule_value;
   logic [KEY_BITS-1:0]                    rule_care;
@@ -190,7 +190,7 @@ module tcam_stage
       .engine_enable (sram_enable),
       .engine_write  (sram_write),
       .engine_address(sram_address),
-      .write_bypass  (write_bypass),
+      .sram_reading  (sram_reading),
       .hold_capture  (hold_capture),
       .rule_index    (rule_index),
       .rule_value    (rule_value[LOW+:WIDTH]),
@@ -238,7 +238,7 @@ module tcam_stage
     .sram_enable        (sram_enable),
     .sram_write         (sram_write),
     .sram_address       (sram_address),
-    .write_bypass       (write_bypass),
+    .sram_reading       (sram_reading),
     .hold_capture       (hold_capture),
     .rule_value         (rule_value),
     .rule_care          (rule_care),
