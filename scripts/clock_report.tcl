@@ -137,8 +137,8 @@ proc port_registers {pattern registers} {
           continue
         }
         foreach next [$inst getITerms] {
-          set sideways [expr {$input ? [$next isOutputSignal] : [$next isInputSignal]}]
-          if {$sideways && [$next getNet] ne "NULL"} {
+          set onward [expr {$input ? [$next isOutputSignal] : [$next isInputSignal]}]
+          if {$onward && [$next getNet] ne "NULL"} {
             lappend nets [$next getNet]
           }
         }
