@@ -6,16 +6,17 @@ REPORTS := $(WORK)/reports/asap7/tcam_stage/base
 
 # The platform sets DONT_USE_CELLS itself, so only the command line can add to it.
 # DFFHQx4 has no scan twin, and synthesis would map every flop to it.
-DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
 
-# Synthesis maps to RVT alone, and the timing repairs later move cells to LVT and SLVT where paths need them
-SYNTH_DONT_USE := $(DONT_USE) *_ASAP7_75t_L *_ASAP7_75t_SL
+# Synthesis maps to RVT alone, and the timing repairs later move cells to LVT and SLVT where paths need them.
+# It maps no scan flops either: the swap after the floorplan puts them in, and the repairs may then size them.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_L *_ASAP7_75t_SL
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk
 FLOW = $(ORFS) WORK_HOME=$(WORK) NUM_CORES=8 DONT_USE_CELLS='$(DONT_USE)'
 SYNTH = $(ORFS) WORK_HOME=$(WORK) NUM_CORES=8 DONT_USE_CELLS='$(SYNTH_DONT_USE)'
 
-.PHONY: synth floorplan place cts route final ci-place trial-synth early check-floorplan ci clean
+.PHONY: synth floorplan place cts route final ci-place trial-synth early check-floorplan ci signoff check-final cells-final clock-report bus-plan clean
 
 # STAGE DIGESTS
 # A stage runs again when the content of its inputs changes, whatever the file dates.
@@ -26,7 +27,7 @@ digest = $(firstword $(shell { echo '$(1)'; cat $(2) /dev/null; awk -v sections=
 
 SYNTH_DIGEST := $(call digest,$(SYNTH_DONT_USE),$(RTL) constraints/tcam_stage.func.sdc,DESIGN SYNTHESIS)
 FLOORPLAN_DIGEST := $(call digest,$(SYNTH_DIGEST) $(DONT_USE),$(wildcard flow/floorplan/*.tcl) scripts/scan_swap.tcl,FLOORPLAN)
-GLOBAL_PLACE_DIGEST := $(call digest,$(FLOORPLAN_DIGEST),flow/global_place.tcl scripts/scan_stitch.tcl,PLACEMENT)
+GLOBAL_PLACE_DIGEST := $(call digest,$(FLOORPLAN_DIGEST),flow/global_place.tcl flow/scan_enable_tree.tcl scripts/scan_stitch.tcl,PLACEMENT)
 PLACE_DIGEST := $(call digest,$(GLOBAL_PLACE_DIGEST),,DETAILED PLACEMENT)
 CTS_DIGEST := $(call digest,$(PLACE_DIGEST),flow/pre_cts.tcl flow/post_cts.tcl,CLOCK TREE)
 ROUTE_DIGEST := $(call digest,$(CTS_DIGEST),,ROUTING)
@@ -86,6 +87,40 @@ check-floorplan: ci-place
 # The landing checks, ending on a passed and failed count
 ci:
 	bash scripts/ci.sh
+
+# REPORTS
+# Timing by path group at both corners and the cell counts of one database, as in make report-3_place
+report-%:
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/timing_report.tcl RUN_LOG_NAME_STEM=timing_$* ODB_FILE=$*.odb SDC_NAME=$*.sdc
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/cell_count.tcl RUN_LOG_NAME_STEM=cell_count_$* ODB_FILE=$*.odb
+
+# SIGN-OFF
+# The flow to GDS, the sign-off command in full, then the project's own checks; it takes hours
+signoff:
+	bash scripts/signoff.sh
+
+# Pins, outline, macros, layers and scan chains of the final database, against the floorplan
+check-final:
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_final FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb PLACED_ODB=$(RESULTS)/6_final.odb
+
+# Cells and SLVT share of the final database, within the specification's 25%
+cells-final:
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/cell_count.tcl RUN_LOG_NAME_STEM=cell_count_final ODB_FILE=6_final.odb SLVT_LIMIT=25
+
+# Insertion, skew, port registers and SRAM lead at one corner, from the sign-off parasitics
+CORNER ?= slow
+SPEF ?=
+clock-report:
+	mkdir -p build/signoff
+	env FLOW_HOME=$(FLOW_HOME) TCAM_CORNER=$(CORNER) TCAM_ODB=$(RESULTS)/6_final.odb TCAM_SDC=constraints/tcam_stage.func.sdc \
+	  TCAM_SPEF_$(shell echo $(CORNER) | tr a-z A-Z)=$(SPEF) TCAM_CLOCK_REPORT=build/signoff/clock_$(CORNER).txt \
+	  openroad -threads 4 -exit scripts/clock_report.tcl
+
+# The bus plan from the routed database at SS, written into the documents
+bus-plan:
+	env FLOW_HOME=$(FLOW_HOME) TCAM_ODB=$(RESULTS)/6_final.odb TCAM_SDC=constraints/tcam_stage.func.sdc TCAM_SPEF_SLOW=$(SPEF) \
+	  TCAM_RUN="the routed database of make signoff at commit $(shell git rev-parse --short HEAD)" TCAM_BUS_PLAN=doc/bus_plan.rst \
+	  openroad -threads 4 -exit scripts/bus_plan.tcl
 
 # TRIAL SYNTHESIS
 # Each slice count builds from its own copy of the package, four threads each
