@@ -48,6 +48,9 @@ proc buffer_by_tile {net tile fanout cell name} {
   return $buffers
 }
 
+# The chains were stitched since the last estimate, and buffer insertion needs a current one
+estimate_parasitics -placement
+
 set leaves [buffer_by_tile $scan_enable 20 40 BUFx4f_ASAP7_75t_R scan_enable_leaf]
 set middles [buffer_by_tile $scan_enable 90 24 BUFx12f_ASAP7_75t_R scan_enable_region]
 
