@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 FLOW = $(ORFS) WORK_HOME=$(WORK) NUM_CORES=8 DONT_USE_CELLS='$(DONT_USE)'
 SYNTH = $(ORFS) WORK_HOME=$(WORK) NUM_CORES=8 DONT_USE_CELLS='$(SYNTH_DONT_USE)'
 
-.PHONY: synth floorplan place cts route final ci-place trial-synth early check-floorplan ci signoff check-final cells-final clock-report bus-plan clean
+.PHONY: synth floorplan place cts route final ci-place trial-synth early check-floorplan ci signoff check-final cells-final clock-report bus-plan handoff clean
 
 # STAGE DIGESTS
 # A stage runs again when the content of its inputs changes, whatever the file dates.
@@ -121,6 +121,29 @@ bus-plan:
 	env FLOW_HOME=$(FLOW_HOME) TCAM_ODB=$(RESULTS)/6_final.odb TCAM_SDC=constraints/tcam_stage.func.sdc TCAM_SPEF_SLOW=$(SPEF) \
 	  TCAM_RUN="the routed database of make signoff at commit $(shell git rev-parse --short HEAD)" TCAM_BUS_PLAN=doc/bus_plan.rst \
 	  openroad -threads 4 -exit scripts/bus_plan.tcl
+
+# HAND-OFF
+# The views for chip integration, from the final layout. Each timing view has a session of its own.
+HANDOFF := build/handoff
+HANDOFF_ODB ?= $(RESULTS)/6_final.odb
+HANDOFF_GDS ?= $(RESULTS)/6_final.gds
+HANDOFF_PARASITICS ?= build/signoff/tcam_stage/parasitics
+HANDOFF_VIEWS := tcam_stage.gds tcam_stage.lef tcam_stage.v tcam_stage_slow.spef tcam_stage_fast.spef \
+  tcam_stage_slow.lib tcam_stage_fast.lib tcam_stage.func.sdc tcam_stage.shift.sdc
+handoff_session = env FLOW_HOME=$(FLOW_HOME) TCAM_HANDOFF_VIEW=$(1) TCAM_ODB=$(HANDOFF_ODB) TCAM_PARASITICS=$(HANDOFF_PARASITICS) \
+  TCAM_MODEL_SDC=constraints/tcam_stage.model.sdc TCAM_HANDOFF_DIR=$(HANDOFF) \
+  openroad -threads 4 -no_init -log $(HANDOFF)/logs/$(1).log -exit scripts/handoff.tcl
+
+handoff:
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/logs
+	cp $(HANDOFF_GDS) $(HANDOFF)/tcam_stage.gds
+	cp constraints/tcam_stage.func.sdc constraints/tcam_stage.shift.sdc $(HANDOFF)
+	$(call handoff_session,abstract)
+	$(call handoff_session,slow)
+	$(call handoff_session,fast)
+	@for view in $(HANDOFF_VIEWS); do test -s $(HANDOFF)/$$view || { echo "$(HANDOFF)/$$view is missing or empty"; exit 1; }; done
+	@ls -l $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
 
 # TRIAL SYNTHESIS
 # Each slice count builds from its own copy of the package, four threads each

@@ -36,26 +36,66 @@ implementation, floorplan and budgets are in "Plan of tcam_stage".
 Hand-off views
 --------------
 
-The views are built by make from the signed-off routed database. None of them
-has been built yet.
+``make handoff`` writes the views into ``build/handoff/`` from the flow's
+final database and GDS. It fails when a view is missing or empty, or when a
+tool stops on an error. The timing views and the netlist describe the
+``func`` mode.
 
-=====================  ===========================================================
-View                   Content
-=====================  ===========================================================
-GDS                    the full layout, SRAMs included
-LEF abstract           outline, pins in the order below, obstructions on M1 to M7,
-                       supply pins on M9
-Liberty                timing models of the ``func`` mode at SS and FF
-Netlist                Verilog, with the scan chains stitched
-SPEF                   parasitics at each corner
-SDC                    one file per mode, ``func`` and ``shift``
-Bus plan               stations, layers and repeaters of the header, key, SRAM
-                       read-data and write-data buses, with the worst routed setup
-                       slack per station at SS
-=====================  ===========================================================
+====================  ==============================================================
+File                  Made from
+====================  ==============================================================
+tcam_stage.gds        a copy of the final GDS, SRAMs included
+tcam_stage.lef        ``write_abstract_lef -bloat_occupied_layers`` on the final
+                      database, with each pin on its own layer, ``VDD`` and ``VSS``
+                      on M9 and obstructions on M1 to M9
+tcam_stage.v          ``write_verilog`` of the final database, without taps, fill
+                      and decap cells
+tcam_stage_slow.spef  parasitics of the final layout for SS
+tcam_stage_fast.spef  parasitics of the final layout for FF
+tcam_stage_slow.lib   ``write_timing_model`` at SS (0.63 V, 100 C) with the SS
+                      libraries and ``tcam_stage_slow.spef``
+tcam_stage_fast.lib   ``write_timing_model`` at FF (0.77 V, 25 C) with the FF
+                      libraries and ``tcam_stage_fast.spef``
+tcam_stage.func.sdc   a copy of the functional constraints
+tcam_stage.shift.sdc  a copy of the scan shift constraints
+====================  ==============================================================
 
-The slack figures of the bus plan come from the routed database and are not
-yet measured.
+- The SPEF files are those of the sign-off run when they are newer than the
+  database. Otherwise the layout is extracted with the platform's OpenRCX
+  rules, and a database without routed nets stops the target. ASAP7 has one
+  set of rules, so both files hold the same parasitics and the corners differ
+  in their cell libraries only.
+- The LEF is checked against the database. It has 1,188 pins, which are the
+  1,186 signal ports, ``VDD`` and ``VSS``. Signal pins must lie on M7 or below
+  and supply pins on M8 or M9.
+- Each Liberty file is written in an OpenROAD session that loads its own
+  corner alone. With both corners loaded, the fast view would get the slow
+  clock-to-output delay and hide hold misses in the chip.
+- The Liberty files are written from ``constraints/tcam_stage.model.sdc``,
+  which has the two clocks, propagated, and ``scan_en`` at 0. It has no
+  driving cell, because ``write_timing_model`` would count the clock pins'
+  driver into every arc.
+- The arcs count from the block's clock pins, so they include the clock
+  insertion delay. Setup values are therefore negative and hold values
+  positive.
+- The arcs are nominal at their corner. ``write_timing_model`` ignores clock
+  uncertainty and timing derates, and a model written with the 5% derates and
+  the 30 ps and 10 ps of uncertainty was identical to one written without
+  them. The chip must apply its own OCV and uncertainty to the block's arcs.
+- Setup and hold are single values measured with an ideal edge at the pin, so
+  they are estimates for the slew that the chip drives.
+- The abstract has no antenna values, so the chip's antenna check cannot see
+  the gates behind the block's pins.
+- Both SDC files source the sign-off helper ``/opt/signoff/sdc.tcl`` for the
+  mean clock arrival, which the chip's timing session must also load.
+
+The bus plan (stations, layers and repeaters of the header, key, SRAM
+read-data and write-data buses, with the worst routed setup slack per station
+at SS) is written into the documents by ``make bus-plan``.
+
+No view has yet been built from the final layout. The target has run only on
+the database after the clock tree, with parasitics estimated from the
+placement and a placeholder for the GDS, and took about 2 minutes there.
 
 
 Clocks
