@@ -44,7 +44,7 @@ puts [format "%s cells %d without_buffers %d flops %d area_um2 %.0f slvt_pct %.1
 # LIMITS
 set slvt_pct [expr {100.0 * $slvt / max($cells, 1)}]
 if {[info exists ::env(SLVT_LIMIT)] && $slvt_pct > $::env(SLVT_LIMIT)} {
-  puts "FAIL: SLVT cells are $slvt_pct% of $cells, over the limit of $::env(SLVT_LIMIT)%"
+  puts "FAIL: SLVT cells are [format %.1f $slvt_pct]% of $cells, over the limit of $::env(SLVT_LIMIT)%"
   exit 1
 }
 if {[info exists ::env(SLVT_LIMIT)]} {
