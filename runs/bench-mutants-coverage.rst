@@ -68,3 +68,46 @@ catch them.
   new read, so the extra capture never reaches an SRAM.
 
 What was not run: gate-level simulation, which needs the final netlist.
+
+After the per-slice engine copies
+---------------------------------
+
+Commit c08c66c registers the rule index and the write source in each slice.
+The same two runs on that commit gave:
+
+.. code-block:: text
+
+    PASS  lock         2 of 2 items passed
+    PASS  design       14 of 14 items passed
+    PASS  bench        16 of 16 items passed
+    figures: bench_lookups_per_ns=1 bench_latency_cycles=7 bench_rule_write_free_cycles=132 bench_cycles=68979
+    PASS  coverage     3 of 3 items passed, 69 s
+    PASS  mutants      2 of 2 items passed, 266 s
+    note: survivor 92 (control): rtl/tcam_rule_engine.sv:75: u_rule_engine.sram_write stuck at 0 in '!sram_write',
+          in the logic of columns[0].u_column.slices[0].u_slice.sram_reading
+
+=====================================  ========
+Figure                                 Value
+=====================================  ========
+Lines covered                          100%
+Branches covered                       100%
+Mutants caught, all                    29 of 30
+Mutants caught, control                18 of 20
+=====================================  ========
+
+Survivors 18 and 106 are the two resets above. Survivor 92 makes
+``sram_reading`` follow ``sram_enable`` alone, so the slices' write source and
+the hold capture also see the write edges. We find no input sequence that
+shows it at a port:
+
+- The write source is used only at a write edge, and the edge before a write
+  is its read or a lookup, never another write. The mutant sets the write
+  source only after a write edge, where it is never used.
+- A capture after a write edge loads the hold register with a word that is
+  never written. A word in the hold register is written only after a read that
+  a lookup followed, and that read captures its own word one edge later, after
+  any capture from the write.
+
+The proof that signoff tries on each survivor did not decide it within its
+time, so it stays a survivor, with 18 of 20 control mutants caught against the
+bar of 14.
