@@ -1,5 +1,5 @@
-Per-slice copy of the rule index (reverted)
-===========================================
+Per-slice copy of the rule index
+===============================
 
 The worst placed path of the first placement at 16 slices ran from the
 engine's rule index through the bit-insert decode to an SRAM's write data
@@ -45,3 +45,35 @@ RTL                               Placed WNS   Placed TNS
 engine register (36b7fab flow)    -12.8 ps     -13.8 ps
 per-slice copy (66d17c0)          -135.1 ps    -1251.5 ps
 ================================  ===========  ===========
+
+Kept copies (commit c08c66c)
+----------------------------
+
+Each slice now registers both the index and the write source of the
+write-data mux, in one ``always_ff`` block marked ``(* keep *)``. Synthesis
+keeps them apart: the netlist holds 128 index flops (eight in each of 16
+slices) and 16 write-source flops. The write source is registered from the
+engine's ``sram_reading`` term at the same edge as the engine's own register
+was, so its timing is unchanged.
+
+Placement from a clean clone at commit d469dcf (``make place``, then
+``make report-3_place``), with ideal clocks at SS:
+
+.. code-block:: text
+
+    worst slack max 132.0
+    tns max 0.0
+    3_place.odb cells 57509 without_buffers 50987 flops 10421 area_um2 7956 slvt_pct 0.0 macros 16
+
+No path to an SRAM's write data is among the worst 40 of any group.
+
+================================  ===========  ===========
+RTL                               Placed WNS   Placed TNS
+================================  ===========  ===========
+engine register (36b7fab flow)    -12.8 ps     -13.8 ps
+per-slice copy, merged (66d17c0)  -135.1 ps    -1251.5 ps
+kept copies (c08c66c)             +132.0 ps    0 ps
+================================  ===========  ===========
+
+The placement of c08c66c also has the ``scan_en`` buffer tree and lets the
+repairs size scan flops, so the gain is not the copies' alone.

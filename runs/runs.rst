@@ -87,3 +87,13 @@ ps. Hold, DRC and routing figures appear once the run reaches those stages.
      -
      - 7,572 um2 of cells, 53,200 cells
      - rule-index-copy.rst
+   * - kept per-slice copies, scan_en tree, clean clone
+     - d469dcf
+     - detailed placement
+     - +132.0
+     - 0
+     - not timed (ideal clocks)
+     -
+     -
+     - 7,956 um2 of cells, 57,509 cells
+     - rule-index-copy.rst
