@@ -48,6 +48,17 @@ set dbu [$block getDbUnitsPerMicron]
 estimate_parasitics -placement
 set want [expr {[mean_clock_arrival clk slow] - $lead}]
 
+# The balance below delays the leaf buffers of free-running flops, so their nets are no taps
+proc drives_registers {net} {
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && ![$master isBlock] && [$master isSequential]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Taps early enough to leave room for the branch buffer and its wire, which costs about 0.6 ps/um
 set taps {}
 foreach inst [$block getInsts] {
@@ -55,7 +66,7 @@ foreach inst [$block getInsts] {
   if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
     continue
   }
-  if {![free_running [$output getNet]]} {
+  if {![free_running [$output getNet]] || [drives_registers [$output getNet]]} {
     continue
   }
   set time [arrival [get_pins [$inst getName]/Y] slow]
@@ -326,19 +337,13 @@ foreach corner {slow fast} {
   puts [format "SRAM clock lead at %s: %.1f to %.1f ps ahead of the mean flop (%.1f ps)" $corner [lindex $leads 0] [lindex $leads end] $mean]
 }
 
-# REPAIR
-# The SDC is read again for the reference pins nearest the new mean. Repair after an SDC read
-# stopped on stale parasitics (EST-0104), so it runs on a fresh global route, as the route stage does.
+# CONSTRAINTS AGAINST THE BALANCED TREE
+# The SDC is read again for the reference pins nearest the new mean. Timing repair waits for the
+# route stage, which routes afresh: in this session the resizer stopped on stale parasitics after
+# the incremental routes (EST-0104), even after a full route.
 global_route -end_incremental
 set ::clock_tree_built 1
 source $::env(TCAM_SDC)
-global_route -congestion_iterations 30
-estimate_parasitics -global_routing
-repair_timing_helper
-global_route -start_incremental
-detailed_placement -max_displacement {40 40}
-global_route -end_incremental
-check_placement -verbose
 estimate_parasitics -global_routing
 
 # REPORT
