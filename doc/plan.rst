@@ -349,7 +349,14 @@ Scan
   the placed database. The RTL drives ``scan_out`` low.
 - ``scan_en`` is 1 in ``shift`` and 0 in ``func``. Shift runs at 200 MHz on
   both clocks, with 2.0 ns of the 5 ns period outside the block on every port.
-- The scan shift simulation through every chain is not yet run.
+- ``scan_en`` reaches every scan flop and clock gate, over 10,000 pins. Both
+  modes hold it constant, so the timing repairs never buffer it. A script
+  after the stitch builds its tree by location: leaf buffers of up to 40 pins,
+  a middle level over 90 um regions and one buffer beside the pin.
+- ``make signoff`` shifts a pattern through every chain of the final netlist
+  (``scripts/scan_shift.sh``). Each chain's length and polarity come from a
+  trace of the netlist from ``scan_out`` back to ``scan_in``, and every scan
+  flop must lie on exactly one chain.
 
 
 Floorplan
@@ -565,6 +572,32 @@ by useful skew instead of delay cells on 4,224 SRAM input pins (264 a macro).
   SS. Hold repair after the tree added 8,679 buffers, most of them on the SRAM
   inputs.
 - The advance at FF and hold at FF by sign-off are not yet measured.
+
+Tree structure
+~~~~~~~~~~~~~~
+
+The tree builder puts the 148 clock gates of ``clk`` and the 70 of ``axi_clk``
+on a tree of their own and builds the branches below them apart. It
+balances those branches by estimate only. On a global route the flops of
+different gates came out up to 300 ps apart at SS, and placement estimates
+of the clock wires read 10 to 140 ps short of the global route. Skew of that
+size needs thousands of hold buffers on the shift and crossing paths.
+
+The step after the tree therefore works on a global route:
+
+- Each SRAM clock pin is hung on a tap of the free-running tree that is
+  early enough, through a buffer beside the pin. Leaf nets of free-running
+  flops are no taps, because the balance below delays them.
+- Every branch, which is a clock gate's input or a leaf buffer of
+  free-running flops, gets delay buffers until its mean flop arrival is
+  within 8 ps of the latest branch of its clock.
+- Buffers at the ``axi_clk`` root bring its mean arrival within 10 ps of
+  that of ``clk``.
+- Delay buffers on each SRAM branch then set the lead.
+
+Timing repair follows in the route stage, on a fresh global route. The
+insertion delay is long (about 750 ps at SS), and the budgets do not pay for
+it, because they count from the mean arrival.
 
 Port budgets
 ~~~~~~~~~~~~

@@ -2,6 +2,9 @@ include = "signoff/tcam_stage.limits.toml"
 design = "design.json"
 related_clocks = [["clk", "axi_clk"]]
 
+# About 70,000 cells flat, so every tool gets three times its usual time
+patience = 3
+
 [files]
 synth = "build/flow/results/asap7/tcam_stage/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/tcam_stage/base/6_final.odb"
