@@ -4,15 +4,17 @@ set ::clock_tree_built 1
 source $::env(TCAM_SDC)
 
 # CLOCK TREE QUERIES
-proc arrival {pin corner} {
+# Arrival of clk, or of the one clock that reaches the pin; empty where another clock alone does
+proc arrival {pin corner {clock clk}} {
   sta::worst_slack_cmd max
   set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-  dict for {clock corners} $times {
-    if {[dict exists $corners $corner]} {
-      return [sta::time_sta_ui [dict get $corners $corner]]
-    }
+  if {$clock eq "any" && [dict size $times] == 1} {
+    set clock [lindex [dict keys $times] 0]
   }
-  return ""
+  if {![dict exists $times $clock $corner]} {
+    return ""
+  }
+  return [sta::time_sta_ui [dict get $times $clock $corner]]
 }
 
 # A net is free-running when clock buffers alone lead to it from a clock pin
@@ -203,7 +205,7 @@ proc branch_mean {branch} {
   set sum 0.0
   set count 0
   foreach pin [lindex $branch 1] {
-    set time [arrival $pin slow]
+    set time [arrival $pin slow any]
     if {$time ne ""} {
       set sum [expr {$sum + $time}]
       incr count
