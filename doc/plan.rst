@@ -531,24 +531,21 @@ Bypass write             ``rd_out``, bit insert, 2:1 mux,        about 880 ps fr
 Placement results
 ~~~~~~~~~~~~~~~~~
 
-The flow has run through the clock tree at SS with placement parasitics (run
-record "Floorplan, placement and clock tree at 16 slices", section Placement
-and clock tree).
+============================  ===========  ==========  ========  ======  ================================
+Stage                         Setup WNS    Setup TNS   Cells     SLVT    Run
+============================  ===========  ==========  ========  ======  ================================
+Placement, ideal clocks       -12.8 ps     -13.8 ps    54,092    0%      flow on 36b7fab
+After the clock tree          -0.4 ps      -0.6 ps     67,120    0.6%    flow on 36b7fab
+Placement, ideal clocks       +132.0 ps    0 ps        57,509    0%      clean clone of d469dcf
+============================  ===========  ==========  ========  ======  ================================
 
-============================  ===========  ==========  ========  ======
-Stage                         Setup WNS    Setup TNS   Cells     SLVT
-============================  ===========  ==========  ========  ======
-Placement, ideal clocks       -12.8 ps     -13.8 ps    54,092    0%
-After the clock tree          -0.4 ps      -0.6 ps     67,120    0.6%
-============================  ===========  ==========  ========  ======
-
-- The worst placed path runs from the engine's copy of the rule index through
-  the 256-way bit-insert decode to the write data of an SRAM, about 250 um
-  away. The index is held for the whole rewrite, but the path is timed as one
-  cycle.
-- A copy of the index beside each column removes that wire from the cycle.
-  This is the RTL change the path asks for, and it is not yet made.
-- Routed timing and hold at FF by sign-off are not yet measured.
+- The worst path of the first placement ran from the engine's copy of the
+  rule index through the 256-way bit-insert decode to the write data of an
+  SRAM, about 250 um away. Each slice now registers its own copy of the index
+  and of the write source, kept apart in synthesis (run record "Per-slice
+  copy of the rule index").
+- The placement of d469dcf also has the ``scan_en`` tree, and the repairs may
+  size scan flops.
 
 SRAM clock advance
 ~~~~~~~~~~~~~~~~~~
@@ -567,11 +564,12 @@ by useful skew instead of delay cells on 4,224 SRAM input pins (264 a macro).
   slower at SS (estimate), so the same chain gives about 95 ps at SS.
 - The key cycle gives up the advance and the read cycle gains it, as in the
   table above.
-- The clock tree of "Floorplan, placement and clock tree at 16 slices" hangs
-  the SRAM clock pins on an early branch about 95 ps ahead of the flops at
-  SS. Hold repair after the tree added 8,679 buffers, most of them on the SRAM
-  inputs.
-- The advance at FF and hold at FF by sign-off are not yet measured.
+- The tree step taps each SRAM branch from the free-running ``clk`` tree and
+  sets the lead with delay buffers on a global route (section Tree
+  structure). In the tree of the first full pass the leads came out 10.5 to
+  85.6 ps at SS and 19.0 to 76.7 ps at FF, short of the plan for some SRAMs,
+  because a branch that arrives late cannot be made earlier by delay
+  buffers (run record "Clock tree balance").
 
 Tree structure
 ~~~~~~~~~~~~~~

@@ -1,0 +1,119 @@
+Clock tree balance
+==================
+
+The first clock tree (flow at 36b7fab) met setup with placement parasitics,
+but it could not be routed. Hold repair after the global route started from
+3,461 failing endpoints and a worst slack of -154.5 ps, and it had gained
+33 ps after 110 iterations, when the run was stopped:
+
+.. code-block:: text
+
+    [INFO RSZ-0046] Found 3461 endpoints with hold violations.
+    Iteration | Resized | Buffers | Cloned Gates |   Area   |   WNS   |   TNS   | Endpoint
+            0 |       0 |       0 |            0 |    +0.0% | -154.483 | -74474.695 | columns[0].u_column.slices[4].u_slice.hold_group[1].hold_part[59]$_DFF_P_/SI
+          110 |       0 |     149 |            0 |    +0.2% | -121.701 | -64927.781 | u_rule_engine.rule_value[82]$_DFF_P_/D
+
+Diagnosis
+---------
+
+We measured each clock gate's input and the mean of its flops on that tree
+database at SS, first with placement estimates and then on a global route.
+
+- The tree builder puts the 148 gates of ``clk`` on a tree of their own (its
+  log says ``Clock net "clk" for macros has 148 sinks``), clustered in
+  fours over up to 94 um, and builds the branch below each gate apart.
+- With placement estimates the gate inputs spread from 404 to 626 ps and the
+  branch means from 590 to 772 ps.
+- On the global route the same branches came out 11 to 141 ps later than
+  the estimate, and most of it was on the nets to the gates. Balancing by
+  estimate can therefore not hold the skew that the route sees.
+- The worst hold paths were scan shift paths between branches and the
+  crossings from ``axi_clk`` into gated ``clk`` branches.
+
+Fix
+---
+
+``flow/post_cts.tcl`` now balances on a global route (commits 292d6a5 to
+c2e142d):
+
+- A delay buffer chain goes in at each gate's clock input and at each leaf
+  buffer of free-running flops, until every branch mean is within 8 ps of
+  the latest branch of its clock. The route follows each round incrementally.
+- Buffers at the ``axi_clk`` root then bring its mean to that of ``clk``.
+- The SRAM branches are tapped before the global route, on placement
+  estimates, because a pin connected during the incremental route stopped
+  the resizer with EST-0104. They are planned 150 ps early, and delay buffers
+  on the global route set the lead.
+- Timing repair moved to the route stage. In the tree stage's session the
+  resizer stopped with EST-0104 after the incremental routes, even on a fresh
+  full route.
+
+On the placement of the clean clone at d469dcf, at SS on the global route:
+
+.. code-block:: text
+
+    Branch balance: 236 branches, latest mean 744.4 ps (clk), 503.4 ps (axi_clk)
+    Branch balance: branch means 451.1 to 744.4 ps before
+    Branch balance: 714 delay buffers in 2 rounds, branch means 496.7 to 759.3 ps after
+    axi_clk root: 7 delay buffers, -2.4 ps behind clk
+
+=============================  ==================  ==================
+Figure at SS, global route     Before the balance  After the balance
+=============================  ==================  ==================
+Branch means, both clocks      451 to 744 ps       497 to 759 ps
+Latest ``clk`` branch          744 ps              within 8 ps below,
+                                                   15 ps above
+``axi_clk`` mean against clk                       2.4 ps later
+Delay buffers                  0                   714 and 7
+=============================  ==================  ==================
+
+The lowest branch means after the balance belong to ``axi_clk``, before its
+root buffers.
+
+Two faults of the first versions, found on that database:
+
+- A generalized arrival lookup also returned ``axi_clk`` times, so the SRAM
+  tap search took ``axi_clk`` tree nets for nine of the sixteen SRAMs.
+  Commit c2e142d reads ``clk`` alone for taps and leads.
+- Their SRAM leads came out 44 to 98 ps at SS against the planned 95.
+
+The tree of the first full pass
+-------------------------------
+
+``make signoff`` in a clean clone, tree stage at c2e142d, on the placement of
+d469dcf, at SS on the global route:
+
+.. code-block:: text
+
+    Branch balance: 236 branches, latest mean 767.6 ps (clk), 452.4 ps (axi_clk)
+    Branch balance: branch means 415.2 to 767.6 ps before
+    Branch balance: 604 delay buffers in 3 rounds, branch means 444.5 to 783.5 ps after
+    axi_clk root: 10 delay buffers, -3.6 ps behind clk
+    SRAM clock lead at slow: 10.5 to 85.6 ps ahead of the mean flop (773.3 ps)
+    SRAM clock lead at fast: 19.0 to 76.7 ps ahead of the mean flop (440.3 ps)
+    worst slack max -19.12
+    worst slack min -188.36
+    tns max -68.57
+
+The route stage then found no setup miss after its design repair, and 3,086
+hold misses at up to -151.2 ps (TNS -69.8 ns), led by the ``axi_rst_n``
+synchronizer input. The resizer mended them one endpoint at a time, about 340
+buffers in its first ten minutes, so commit 712e48a routes this pass without
+that repair, and the hold misses stand in the sign-off run.
+
+- Some SRAM branches arrive later than planned. Delay buffers can only make a
+  branch later, so those SRAMs keep a short lead. The long wire from a tap to
+  its SRAM is the likely cause: it was costed at 0.6 ps/um on placement
+  estimates. Not yet measured on the route.
+- The hold misses come from skew at FF: the tree is balanced at SS only.
+
+Open
+----
+
+- The balance is made at SS. Delay buffer chains and wires scale differently
+  to FF, so the branches are not equally balanced there. With placement
+  estimates at FF, the ``axi_clk`` reset synchronizer's first stage sat
+  126 ps after the reference register, and a staged-rule crossing missed
+  hold by 111 ps. The route stage's hold repair and sign-off at FF judge it.
+- The insertion delay is about 750 ps at SS, and the delay buffers cost area
+  and clock power.
