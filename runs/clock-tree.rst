@@ -101,10 +101,13 @@ synchronizer input. The resizer mended them one endpoint at a time, about 340
 buffers in its first ten minutes, so commit 712e48a routes this pass without
 that repair, and the hold misses stand in the sign-off run.
 
-- Some SRAM branches arrive later than planned. Delay buffers can only make a
-  branch later, so those SRAMs keep a short lead. The long wire from a tap to
-  its SRAM is the likely cause: it was costed at 0.6 ps/um on placement
-  estimates. Not yet measured on the route.
+- The SRAM leads fall short. On a fresh full global route of the written
+  tree database (2 threads, outside the flow), every SRAM branch holds 10 to
+  16 delay buffers, and the leads are 13.1 to 38.4 ps at SS against a mean of
+  773.9 ps. So every branch was early when it was tuned, and the tuning's
+  incremental route read it about 50 ps earlier than a fresh route does. The
+  delay buffers of a branch are inserted at one point beside the SRAM pin and
+  spread by the legalization afterwards, which the tuning does not see.
 - The hold misses come from skew at FF: the tree is balanced at SS only.
 
 Open
