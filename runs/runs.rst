@@ -97,3 +97,23 @@ ps. Hold, DRC and routing figures appear once the run reaches those stages.
      -
      - 7,956 um2 of cells, 57,509 cells
      - rule-index-copy.rst
+   * - clock tree balanced on a global route, clean clone
+     - c2e142d
+     - clock tree
+     - -19.1 (global route estimate, before repair)
+     - -68.6
+     - -188.4 before repair
+     -
+     -
+     - 604 + 10 delay buffers in the tree
+     - clock-tree.rst
+   * - first full make signoff, clean clone
+     - 712e48a
+     - detailed route (in progress)
+     - no miss after the route stage's design repair
+     - 0
+     - 3,086 misses, worst -151.2, not repaired
+     - 0 on every layer
+     -
+     -
+     - first-full-pass.rst

@@ -4,41 +4,43 @@
 
 ![Placed design: three macro columns of six, five and five SRAMs with shared pin channels](runs/placement.png)
 
-The design is **not signed off**. The RTL, bench, constraints and the flow through the clock tree are in place at full size. Routing, GDS and the full sign-off run are still open (see Status).
+The design is **not signed off**. The RTL, bench, constraints and flow are in place at full size, and the first full `make signoff` run from a clean checkout is in progress: it has passed the clock tree and the global route and is in detailed routing. GDS and the sign-off verdict are not yet available (see Status).
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 1.0 lookup/ns | 1.0 lookup/ns | bench workload, commit 47835f0 ([record](runs/bench-mutants-coverage.rst)) |
-| Header-to-result latency | at most 7 cycles | 7 cycles in every run | bench, commit 47835f0 |
-| Rule write | at most 160 free cycles | at most 138 | bench, commit 47835f0 |
-| No lookup sees a partly written rule | none | none in 12 runs | bench, commit 47835f0 |
-| Coverage of lines and branches | 90% | 100% and 100% | `--only mutants,coverage`, commit 47835f0 |
-| Mutants caught (all, control) | 85%, 70% | 29 of 30, 19 of 20 | same run |
-| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack >= 0 | -12.8 ps after placement (ideal clocks), -0.4 ps after the clock tree, placement parasitics (estimates) | flow on commit 36b7fab ([record](runs/placement.rst)) |
-| Hold at FF and SS, 10 ps uncertainty | slack >= 0 | not measured by sign-off; the tree stage's own repair met it with 8,679 buffers | flow on commit 36b7fab |
+| Throughput | 1.0 lookup/ns | 1.0 lookup/ns | bench workload, commit c08c66c ([record](runs/bench-mutants-coverage.rst)) |
+| Header-to-result latency | at most 7 cycles | 7 cycles in every run | bench, commit c08c66c |
+| Rule write | at most 160 free cycles | at most 138 | bench, commit 47835f0; 132 in the workload at c08c66c |
+| No lookup sees a partly written rule | none | none in 12 runs | bench, commit c08c66c |
+| Coverage of lines and branches | 90% | 100% and 100% | `--only mutants,coverage`, commit c08c66c, and CI |
+| Mutants caught (all, control) | 85%, 70% | 29 of 30, 18 of 20 | same run |
+| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack >= 0 | +132.0 ps after placement (ideal clocks); no miss at the global route after the clock tree (estimates); routed figure not yet measured | clean clone, commits d469dcf and 712e48a ([placement](runs/rule-index-copy.rst), [tree](runs/clock-tree.rst)) |
+| Hold at FF and SS, 10 ps uncertainty | slack >= 0 | 3,086 misses at the global route, worst -151.2 ps, not repaired in this pass | clean clone, commit 712e48a ([record](runs/clock-tree.rst)) |
+| SRAM clock lead | about 95 ps at SS, at least 50 ps at FF | 10.5 to 85.6 ps at SS and 19.0 to 76.7 ps at FF in the tree stage; 13.1 to 38.4 ps at SS on a fresh global route | clean clone, commit c2e142d ([record](runs/clock-tree.rst)) |
 | Port budgets, SDC limits, constraints | as locked | `sdc`, `constrained`, `exceptions` pass | `signoff --early` on the placed database, CI |
 | Outline | 2:1 at 52% starting utilization | 356.4 x 178.2 um die, 354.2 x 176.0 um core, 52.0% | floorplan, CI |
 | Pin sides and order | plan | pass | `make check-floorplan`, CI |
-| Signal layers | M1 to M7 | M2 to M7, no overflow in any pin channel or layer at global route | global route of the placed floorplan, commit 36b7fab |
+| Signal layers | M1 to M7 | M2 to M7, 0 overflow on every layer at the global route of the route stage | clean clone, commit 712e48a |
 | Static IR drop, 4 mW per SRAM | 2% per rail | not measured | |
-| SLVT share | at most 25% of cells | 0.6% after the clock tree | flow on commit 36b7fab |
-| Cells | about 50,000 (ceiling 100,000) | 51,742 after synthesis, 54,092 placed, 67,120 with the tree and hold buffers | trial synthesis, flow on commit 36b7fab |
+| SLVT share | at most 25% of cells | 0% after placement | clean clone, commit d469dcf |
+| Cells | about 50,000 (ceiling 100,000) | 57,509 placed | clean clone, commit d469dcf |
 
 ## Status
 
-Closed: the specification, the review table, the RTL at 16 slices, the self-checking bench with its reference model, mutants and coverage, the four-state reset simulation, the constraints of both modes, the floorplan, pins, power grid and scan chains, placement at the slow corner, and a clock tree with the SRAMs on an early branch.
+Closed: the specification, the review table, the RTL at 16 slices with per-slice copies of the rule index, the self-checking bench with its reference model, mutants and coverage (in CI), the four-state reset simulation, the constraints of both modes, the floorplan, pins, power grid, scan chains and the `scan_en` buffer tree, placement at the slow corner, and the project's own sign-off scripts: the scan shift simulation, the clock report, the bus plan, the SLVT share and the hand-off views.
 
 The slice count is 16, not the 20 first planned, because trial synthesis put 16 slices nearest the 50,000-cell estimate ([record](runs/trial-synthesis.rst)). The key is therefore 96 bits and the design has 16 SRAMs.
 
-Open, with reasons in `signoff/pending` once the first full sign-off run exists:
+Open:
 
-- detailed routing, GDS and the full `signoff run`,
-- hold at FF, IR drop, power, DRC and LVS (OpenROAD's own grid analysis gave drops that do not follow the load, so no IR figure is given),
-- the engine's rule index crossing the die to the write data in one cycle (the worst placed path; a per-slice copy was merged back into one register by synthesis and reverted, see [record](runs/rule-index-copy.rst)), and the unbuffered `scan_en` net of 10,497 pins,
-- the scan shift simulation through every chain and the bus plan from the routed database,
-- RTL freeze.
+- the first full `make signoff` run (clean clone of commit 712e48a): detailed routing, GDS, the `signoff run` verdict and the project's own checks on the final database; `signoff/pending` is written from that run,
+- hold at FF: the tree is balanced at SS only, and this pass routes without the hold repair ([record](runs/clock-tree.rst)),
+- the SRAM clock lead, short of the plan ([record](runs/clock-tree.rst)),
+- IR drop, power, DRC and LVS, which the full run measures,
+- the bus plan from the routed database (`doc/bus_plan.rst` still holds figures from an earlier global route, and says so),
+- RTL freeze, which waits for the routed reports.
 
 ## Building
 
@@ -47,9 +49,13 @@ The project needs the tools of this machine: OpenROAD and OpenROAD-flow-scripts 
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: lock, design, bench, mutants and coverage, the four-state reset simulation, the flow through global placement, `signoff --early` on the placed database, and the floorplan check. It ends with a passed and failed count. |
+| `make signoff` | The flow to GDS, `signoff run signoff/tcam_stage.toml` in full, then the project's own checks: scan shift through every chain, the four-state reset simulation, the floorplan check on the final database, the SLVT share, the clock report at SS and FF, and the bus plan. It takes hours and fails unless every part passes. |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | The flow by stage in `build/flow`. A stage runs again when the content of its inputs changes. |
+| `make handoff` | GDS, LEF abstract, netlist, SPEF and Liberty of each corner, and the constraints, in `build/handoff`. |
+| `make report-STAGE` | Timing by path group at both corners and the cell counts of one database, for example `make report-3_place`. |
 | `make trial-synth` | Synthesis at 16, 20 and 24 slices, with cell counts. |
 | `bash tb/run_reset_x.sh` | Four-state reset simulation in Icarus. |
+| `bash scripts/scan_shift.sh NETLIST.v` | Scan shift simulation through every chain of a netlist. |
 
 `build/` is a link to a folder under `/var/cache`, made by hand and never committed; a clean checkout creates it as a plain folder.
 
