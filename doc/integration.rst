@@ -10,24 +10,22 @@ is hardened flat in ASAP7 at 1.0 GHz.
 
 The die holds 48 copies, one in each of the twelve stages of the four
 pipelines. The outline is a 2:1 rectangle that fits the stage pitch. It was
-set from the synthesized area at 52% utilization (run record "Floorplan,
-placement and clock tree at 16 slices", section Floorplan) and is fixed at RTL
-freeze.
+set from the synthesized area at 52% utilization and is fixed at RTL freeze
+(commit c08c66c, run record "RTL freeze").
 
 =====================  ======================
 Size                   At 16 slices
 =====================  ======================
-Die                    356.40 x 178.20 um
-Core                   354.24 x 176.04 um
+Die                    359.64 x 179.82 um
+Core                   357.48 x 177.66 um
 SRAMs                  16 (262,144 bits)
-Cells after synthesis  51,742
-Cells after the tree   67,120
-Flops after synthesis  10,534
+Cells after placement  57,509
+Flops after placement  10,421
 =====================  ======================
 
-The cell counts come from the run records "Trial synthesis of the three slice
-counts" and "Floorplan, placement and clock tree at 16 slices". The count
-after the tree includes 8,679 hold buffers.
+The counts come from the placement of the frozen RTL (run record "Per-slice
+copy of the rule index", section Kept copies). The clock tree and the
+repairs add to them.
 
 The ports and registers are specified in "Interface of tcam_stage". The
 implementation, floorplan and budgets are in "Plan of tcam_stage".

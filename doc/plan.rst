@@ -366,22 +366,21 @@ Main sizes
 ~~~~~~~~~~
 
 The outline is set at 52% utilization from the synthesized cells, the scan
-flop swap, the SRAMs and an estimate of the taps. The figures are from the
-floorplan of "Floorplan, placement and clock tree at 16 slices", section
-Floorplan.
+flop swap, the SRAMs and an estimate of the taps. It is fixed at RTL freeze
+(run record "RTL freeze").
 
 ==============================  ========================================  ==================
 Size                            Derivation                                At S = 16
 ==============================  ========================================  ==================
 SRAM area                       16 x 33.25 x 46.80 um                     24,898 um2
-Cell area                       synthesized cells, plus the scan-flop     6,579 + 749 um2
-                                swap
-Taps                            estimate                                  about 9,600 cells
+Cell area                       synthesized cells, plus the scan-flop     7,841 um2, of it
+                                swap                                      760 for scan
+Taps                            estimate                                  about 9,700 cells
 Utilization at floorplan        cells, SRAMs and taps over the core       52.0%
-Core outline                    2:1                                       354.24 x 176.04 um
-Die outline                     core and its margin                       356.40 x 178.20 um
-Pin channel width               (354.24 - 24 - 16 - 6 x 33.25) / 3        38.25 um
-Band height                     (176.04 - 3 x 46.8) / 2                   17.82 um
+Core outline                    2:1                                       357.48 x 177.66 um
+Die outline                     core and its margin                       359.64 x 179.82 um
+Pin channel width               (357.48 - 24 - 16 - 6 x 33.25) / 3        39.33 um
+Band height                     (177.66 - 3 x 46.8) / 2                   18.63 um
 ==============================  ========================================  ==================
 
 The 24 um and 16 um are the west and east strips.
@@ -399,9 +398,9 @@ Macro columns and rows
 ~~~~~~~~~~~~~~~~~~~~~~
 
 - Three SRAM rows of 46.8 um, at the north and south edges of the core and
-  in the middle, leave two horizontal bands of 17.82 um.
+  in the middle, leave two horizontal bands of 18.63 um.
 - Three macro columns, one per AND group, each with a vertical pin channel
-  of 38.25 um.
+  of 39.33 um.
 - Column 0 (slices 0 to 5) has a facing pair in every row and no free slot.
 - Columns 1 and 2 (slices 6 to 10 and 11 to 15) have a facing pair in the
   north and south rows. In the middle row one SRAM faces the channel from the
@@ -470,7 +469,7 @@ synthesis.
 =====  =======================  ============================================  ===========
 S      Core                     Columns                                       Channel
 =====  =======================  ============================================  ===========
-16     354.24 x 176.04 um       three columns of six, five and five SRAMs     38.25 um
+16     357.48 x 177.66 um       three columns of six, five and five SRAMs     39.33 um
        (measured)               in three rows
 20     about 383 x 192 um       four columns of five                          about 19 um
 24     about 418 x 209 um       four columns of six, a facing pair in each    about 28 um

@@ -117,3 +117,13 @@ ps. Hold, DRC and routing figures appear once the run reaches those stages.
      -
      -
      - first-full-pass.rst
+   * - RTL freeze and outline
+     - c08c66c (RTL), d469dcf (floorplan)
+     - floorplan
+     -
+     -
+     -
+     -
+     -
+     - 359.64 x 179.82 um die, 52.0%
+     - rtl-freeze.rst

@@ -20,7 +20,7 @@ The design is **not signed off**. The RTL, bench, constraints and flow are in pl
 | Hold at FF and SS, 10 ps uncertainty | slack >= 0 | 3,086 misses at the global route, worst -151.2 ps, not repaired in this pass | clean clone, commit 712e48a ([record](runs/clock-tree.rst)) |
 | SRAM clock lead | about 95 ps at SS, at least 50 ps at FF | 10.5 to 85.6 ps at SS and 19.0 to 76.7 ps at FF in the tree stage; 13.1 to 38.4 ps at SS on a fresh global route | clean clone, commit c2e142d ([record](runs/clock-tree.rst)) |
 | Port budgets, SDC limits, constraints | as locked | `sdc`, `constrained`, `exceptions` pass | `signoff --early` on the placed database, CI |
-| Outline | 2:1 at 52% starting utilization | 356.4 x 178.2 um die, 354.2 x 176.0 um core, 52.0% | floorplan, CI |
+| Outline | 2:1 at 52% starting utilization | 359.64 x 179.82 um die (64,670 um2), 357.48 x 177.66 um core, 52.0%, fixed at RTL freeze | clean clone, commit d469dcf ([record](runs/rtl-freeze.rst)) |
 | Pin sides and order | plan | pass | `make check-floorplan`, CI |
 | Signal layers | M1 to M7 | M2 to M7, 0 overflow on every layer at the global route of the route stage | clean clone, commit 712e48a |
 | Static IR drop, 4 mW per SRAM | 2% per rail | not measured | |
@@ -28,6 +28,8 @@ The design is **not signed off**. The RTL, bench, constraints and flow are in pl
 | Cells | about 50,000 (ceiling 100,000) | 57,509 placed | clean clone, commit d469dcf |
 
 ## Status
+
+RTL freeze: commit c08c66c, with the outline above ([record](runs/rtl-freeze.rst)).
 
 Closed: the specification, the review table, the RTL at 16 slices with per-slice copies of the rule index, the self-checking bench with its reference model, mutants and coverage (in CI), the four-state reset simulation, the constraints of both modes, the floorplan, pins, power grid, scan chains and the `scan_en` buffer tree, placement at the slow corner, and the project's own sign-off scripts: the scan shift simulation, the clock report, the bus plan, the SLVT share and the hand-off views.
 
@@ -40,7 +42,6 @@ Open:
 - the SRAM clock lead, short of the plan ([record](runs/clock-tree.rst)),
 - IR drop, power, DRC and LVS, which the full run measures,
 - the bus plan from the routed database (`doc/bus_plan.rst` still holds figures from an earlier global route, and says so),
-- RTL freeze, which waits for the routed reports.
 
 ## Building
 
