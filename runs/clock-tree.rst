@@ -110,6 +110,40 @@ that repair, and the hold misses stand in the sign-off run.
   spread by the legalization afterwards, which the tuning does not see.
 - The hold misses come from skew at FF: the tree is balanced at SS only.
 
+Hold at FF on the tree database
+-------------------------------
+
+A fresh global route of the first full pass's tree database at FF (outside
+the flow, 4 threads, no hold margin) gives the means and the hold misses by
+kind of endpoint:
+
+.. code-block:: text
+
+    axi mean 391.3 clk mean 440.8
+    worst slack min -119.0
+    tns min -57494.8
+
+=============================  =========  ===========  ============
+Endpoints                      Misses     Worst (ps)   Total (ps)
+=============================  =========  ===========  ============
+Header station data            768        -62.4        -27,368
+Engine rule copy (from AXI)    286        -119.0       -21,588
+SRAM inputs                    248        -29.7        -2,828
+Crossbar selects and tenants   117        -55.6        -3,338
+Other data pins                82         -89.4        -1,108
+Scan inputs                    38         -73.9        -1,058
+AXI registers                  6          -46.0        -204
+All                            1,545      -119.0       -57,495
+=============================  =========  ===========  ============
+
+- ``axi_clk`` is 49.5 ps ahead of ``clk`` at FF, although the root buffers
+  put it 3.6 ps behind at SS. The 50 ps hold uncertainty between the clocks
+  comes on top, so every crossing into the engine's rule copy misses.
+- The station misses are paths from one header station to the next, with no
+  logic between them, where the branches of neighbouring stations differ at
+  FF.
+- The flow's own repair counted 3,086 misses because it holds a 15 ps margin.
+
 Open
 ----
 
