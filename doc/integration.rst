@@ -226,7 +226,7 @@ Power
   about 60 mW was estimated before the slice count was set, so both figures
   are estimates.
 - SLVT cells are held to 25% of the cells, for the leakage of 48 copies. The
-  share was 0.6% after the clock tree.
+  share was 0% after the placement of the frozen RTL.
 - The block's grid uses M5 to M7 straps over the whole core, SRAMs included,
   and M8 and M9 straps of 1.6 um at a 21.6 um pitch. "Plan of tcam_stage",
   section Power and IR drop, gives the layers.
@@ -240,14 +240,16 @@ Scan
 ----
 
 - 16 chains on ``scan_in[15:0]`` and ``scan_out[15:0]``. Fifteen chains run
-  on ``clk`` with 647 or 648 flops each, and one runs on ``axi_clk`` with 569
-  flops. The lengths are from the scan stitch of the placed design in
-  "Floorplan, placement and clock tree at 16 slices". The order is given in
-  the stitched netlist.
+  on ``clk`` with 656 or 657 flops each, and one runs on ``axi_clk`` with 569
+  flops. The lengths are from the scan stitch of the frozen RTL's placement
+  (clean clone, stage built at d469dcf). The order is given in the stitched
+  netlist.
 - ``scan_en`` must be held at 0 in functional mode. It also drives the test enable
   of the clock gates, so a 1 opens all gates.
 - Shift runs at 200 MHz on both clocks with ``scan_en`` at 1.
-- The shift simulation through every chain is not yet run.
+- The shift simulation (``scripts/scan_shift.sh``) passed through all 16
+  chains of the clock-tree netlist of the earlier placement (10,278 flops);
+  on the final netlist it runs in ``make signoff``.
 
 
 Figures not yet measured
@@ -259,6 +261,5 @@ These figures come from routing and sign-off runs that have not happened:
 - setup at SS and hold at FF on the routed design (after the clock tree, with
   placement parasitics, the setup WNS at SS is -0.4 ps in "Floorplan,
   placement and clock tree at 16 slices"),
-- the outline and pin positions at RTL freeze,
 - the routed slack per station in the bus plan,
 - the static IR drop and the power of one copy.

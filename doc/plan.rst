@@ -340,10 +340,10 @@ their last valid values while ``hdr_out_valid`` is 0.
 Scan
 ----
 
-- Full scan in 16 chains. Fifteen chains run on ``clk`` with 647 or 648 flops
+- Full scan in 16 chains. Fifteen chains run on ``clk`` with 656 or 657 flops
   each, and one runs on ``axi_clk`` with 569 flops, for the flops of the AXI
-  domain. The lengths come from the scan stitch of the run in "Floorplan,
-  placement and clock tree at 16 slices".
+  domain. The lengths come from the scan stitch of the frozen RTL's
+  placement (clean clone, stage built at d469dcf).
 - No chain mixes the two clocks or ends on the first stage of a synchronizer.
 - Flops are swapped to scan flops and stitched by location with a script on
   the placed database. The RTL drives ``scan_out`` low.
@@ -666,7 +666,8 @@ Cells and layers
 
 - SLVT cells are at most 25% of the cells, for the leakage of 48 instances.
   Synthesis maps to RVT first and uses LVT and then SLVT only where timing
-  asks. The share was 0.6% after the clock tree.
+  asks. The share was 0.6% after the first clock tree, and 0% after the
+  placement of the frozen RTL.
 - Signals and clocks route on M1 to M7. M8 and M9 carry the chip grid. The
   global route of the placed floorplan used M2 to M7.
 - Synthesis at 16 slices gave 10,534 flops and 51,742 cells (run record
