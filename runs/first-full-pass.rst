@@ -37,6 +37,23 @@ The route stage's global route (``5_1_grt``) had no overflow:
 Detailed route
 --------------
 
-Detailed routing with 8 threads was in its first iteration at 70% with
-13,595 violations after 40 minutes. Its result, GDS and the sign-off verdict
-are not yet recorded here.
+Detailed routing ran with 8 threads. Its first iteration ended with 21,896
+violations after about 65 minutes, and the second had reached 10% with 30,287
+violations 15 minutes later, when the run was stopped. It did not finish, so
+this pass has no GDS, no sign-off verdict, no ``signoff/pending`` and no own
+checks on the final database.
+
+.. code-block:: text
+
+    [INFO DRT-0195] Start 0th optimization iteration.
+        Completing 100% with 21896 violations.
+    [INFO DRT-0195] Start 1st optimization iteration.
+        Completing 10% with 30287 violations.
+
+What the next pass needs:
+
+- Time: the first detailed-route iteration alone took over an hour at this
+  size on 8 threads, so a full ``make signoff`` needs more than one working
+  session unless the route converges faster.
+- Hold at FF and the SRAM lead (record "Clock tree balance"), which this pass
+  left unrepaired.

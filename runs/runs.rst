@@ -109,7 +109,7 @@ ps. Hold, DRC and routing figures appear once the run reaches those stages.
      - clock-tree.rst
    * - first full make signoff, clean clone
      - 712e48a
-     - detailed route (in progress)
+     - detailed route, stopped in its second iteration (30,287 violations at 10%)
      - no miss after the route stage's design repair
      - 0
      - 3,086 misses, worst -151.2, not repaired

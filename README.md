@@ -4,7 +4,7 @@
 
 ![Placed design: three macro columns of six, five and five SRAMs with shared pin channels](runs/placement.png)
 
-The design is **not signed off**. The RTL, bench, constraints and flow are in place at full size, and the first full `make signoff` run from a clean checkout is in progress: it has passed the clock tree and the global route and is in detailed routing. GDS and the sign-off verdict are not yet available (see Status).
+The design is **not signed off**. The RTL is frozen, and the bench, constraints and flow are in place at full size. The first full `make signoff` run from a clean checkout passed the clock tree and a global route with no overflow, and was stopped in detailed routing. There is no GDS or sign-off verdict yet (see Status).
 
 ## Targets and results
 
@@ -37,7 +37,7 @@ The slice count is 16, not the 20 first planned, because trial synthesis put 16 
 
 Open:
 
-- the first full `make signoff` run (clean clone of commit 712e48a): detailed routing, GDS, the `signoff run` verdict and the project's own checks on the final database; `signoff/pending` is written from that run,
+- a full `make signoff` run to the end: the first one (clean clone, route stage at commit 712e48a) was stopped in its second detailed-route iteration ([record](runs/first-full-pass.rst)), so detailed routing, GDS, the `signoff run` verdict and the project's own checks on the final database are still to come, and `signoff/pending` is written from the first run that finishes,
 - hold at FF: the tree is balanced at SS only, and this pass routes without the hold repair ([record](runs/clock-tree.rst)),
 - the SRAM clock lead, short of the plan ([record](runs/clock-tree.rst)),
 - IR drop, power, DRC and LVS, which the full run measures,
