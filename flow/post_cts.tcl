@@ -79,13 +79,13 @@ foreach inst [$block getInsts] {
   lappend taps [list [$output getNet] $time $x $y]
 }
 
-proc nearest_tap {taps want x0 y0 correction} {
+proc nearest_tap {taps want x0 y0} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set best ""
   foreach tap $taps {
     lassign $tap net time x y
     set distance [expr {(abs($x - $x0) + abs($y - $y0)) / double($dbu)}]
-    set estimate [expr {$time + 25 + 0.6 * $distance + $correction}]
+    set estimate [expr {$time + 25 + 0.6 * $distance}]
     set cost [expr {$estimate <= $want - 150 ? $want - 150 - $estimate : 1000 + $estimate}]
     if {$best eq "" || $cost < $best_cost} {
       set best $tap
@@ -93,7 +93,7 @@ proc nearest_tap {taps want x0 y0 correction} {
       set best_estimate $estimate
     }
   }
-  return [list [lindex $best 0] [expr {$best_estimate - $correction}]]
+  return [list [lindex $best 0] $best_estimate]
 }
 
 set branches {}
@@ -103,7 +103,7 @@ foreach sram [$block getInsts] {
   }
   set pin [$sram findITerm clk]
   lassign [$pin getAvgXY] found pin_x pin_y
-  lassign [nearest_tap $taps $want $pin_x $pin_y 0] net estimate
+  lassign [nearest_tap $taps $want $pin_x $pin_y] net estimate
   set clock_pin [get_pins [$sram getName]/clk]
   connect_pin [get_nets [$net getName]] $clock_pin
   lappend branches [list $sram $clock_pin $estimate]
