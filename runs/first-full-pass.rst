@@ -18,6 +18,15 @@ sign-off command and     712e48a
 own checks
 =======================  ==========  ==============================================
 
+Layout
+------
+
+``runs/clock-tree.png`` shows the clock-tree database of this run
+(``4_cts.odb``, written as DEF and drawn by ``scripts/layout_picture.py``):
+cells in blue, SRAMs in grey, M7 straps in orange.
+
+.. image:: clock-tree.png
+
 Global route
 ------------
 

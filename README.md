@@ -2,7 +2,7 @@
 
 `tcam_stage` is the ternary match stage of a 3.2 Tb/s switch pipeline, built flat in ASAP7 at 1.0 GHz. Each cycle it samples a 512-bit header vector with a valid and a 4-bit tenant, builds a 96-bit key from 12 header bytes through a byte crossbar, reads one 256-bit word from each of 16 `fakeram7_64x256` SRAMs, and ANDs the words into a match vector with one bit per rule. The vector is masked by the tenant's rule window and the rule-valid vector, and a priority encoder returns hit and the lowest matching rule index seven cycles after the header, on the east edge beside the same header. A host rewrites rules over AXI4-Lite in the cycles that carry no header. The switch has 48 copies.
 
-![Placement of commit 36b7fab, before RTL freeze: three macro columns of six, five and five SRAMs with shared pin channels](runs/placement.png)
+![Clock-tree database of the first full pass (frozen RTL, tree stage at commit c2e142d): three macro columns of six, five and five SRAMs with shared pin channels](runs/clock-tree.png)
 
 The design is **not signed off**. The RTL is frozen, and the bench, constraints and flow are in place at full size. The first full `make signoff` run from a clean checkout passed the clock tree and a global route with no overflow, and was stopped in detailed routing. There is no GDS or sign-off verdict yet (see Status).
 
