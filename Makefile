@@ -30,7 +30,7 @@ FLOORPLAN_DIGEST := $(call digest,$(SYNTH_DIGEST) $(DONT_USE),$(wildcard flow/fl
 GLOBAL_PLACE_DIGEST := $(call digest,$(FLOORPLAN_DIGEST),flow/global_place.tcl flow/scan_enable_tree.tcl scripts/scan_stitch.tcl,PLACEMENT)
 PLACE_DIGEST := $(call digest,$(GLOBAL_PLACE_DIGEST),,DETAILED PLACEMENT)
 CTS_DIGEST := $(call digest,$(PLACE_DIGEST),flow/pre_cts.tcl flow/post_cts.tcl,CLOCK TREE)
-ROUTE_DIGEST := $(call digest,$(CTS_DIGEST),,ROUTING)
+ROUTE_DIGEST := $(call digest,$(CTS_DIGEST),flow/pre_global_route.tcl,ROUTING)
 FINAL_DIGEST := $(call digest,$(ROUTE_DIGEST),flow/pre_final_report.tcl,FINISHING)
 
 # A stage that runs drops its own stamp and those of every later stage

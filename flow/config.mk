@@ -64,6 +64,8 @@ export HOLD_SLACK_MARGIN = 15
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/pre_global_route.tcl
+
 # The balanced tree leaves no setup miss at the global route, but about 3,000 hold misses at FF,
 # which the resizer mends one endpoint at a time. This pass routes without that repair, and
 # the hold misses stand in the sign-off run.
