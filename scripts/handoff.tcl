@@ -80,20 +80,20 @@ if {$view eq "abstract"} {
   write_verilog -remove_cells $physical $output/tcam_stage.v
 
   # PARASITICS
-  # The sign-off parasitics are taken when they are newer than the database. Otherwise the
-  # layout is extracted here with the platform's rules, the only set for ASAP7, so both
-  # corners get the same file.
+  # The sign-off parasitics, named by process corner, are taken when they are newer than the
+  # database. Otherwise the layout is extracted here with the platform's rules, the only set
+  # for ASAP7, so both corners get the same file.
   set parasitics $::env(TCAM_PARASITICS)
   set fresh 1
   foreach spef_corner {slow fast} {
-    set spef $parasitics/$spef_corner.spef
+    set spef $parasitics/[dict get {slow SS fast FF} $spef_corner].spef
     if {![file exists $spef] || [file mtime $spef] < [file mtime $database]} {
       set fresh 0
     }
   }
   if {$fresh} {
     foreach spef_corner {slow fast} {
-      file copy -force $parasitics/$spef_corner.spef $output/tcam_stage_$spef_corner.spef
+      file copy -force $parasitics/[dict get {slow SS fast FF} $spef_corner].spef $output/tcam_stage_$spef_corner.spef
     }
     puts "SPEF: copied from $parasitics"
   } else {

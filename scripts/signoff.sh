@@ -50,9 +50,9 @@ step scan_shift bash scripts/scan_shift.sh "$results/6_final.v"
 step reset_x bash tb/run_reset_x.sh
 step floorplan make check-final
 step cells make cells-final
-step clock_slow make clock-report CORNER=slow SPEF="$report/parasitics/slow.spef"
-step clock_fast make clock-report CORNER=fast SPEF="$report/parasitics/fast.spef"
-step bus_plan make bus-plan SPEF="$report/parasitics/slow.spef"
+step clock_slow make clock-report CORNER=slow SPEF="$report/parasitics/SS.spef"
+step clock_fast make clock-report CORNER=fast SPEF="$report/parasitics/FF.spef"
+step bus_plan make bus-plan SPEF="$report/parasitics/SS.spef"
 
 for name in "${failures[@]}"; do
     echo "failed: $name"
