@@ -35,5 +35,5 @@ reason = "reads always respond OKAY, and a write responds OKAY or SLVERR, so the
 
 [[allow]]
 what = "unread_input"
-names = ["s_axi_awaddr[1:0]", "s_axi_araddr[1:0]"]
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "registers are 32-bit words and the byte offset within a word is ignored"
