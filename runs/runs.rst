@@ -117,6 +117,36 @@ ps. Hold, DRC and routing figures appear once the run reaches those stages.
      -
      -
      - first-full-pass.rst
+   * - second full make signoff, clean clone
+     - 12f68df
+     - GDS and sign-off verdict: SIGNOFF FAIL
+     - +62.1 (routed, extracted)
+     - 0
+     - 1,203 misses at FF, worst -147.6, not repaired
+     - 0 on every layer
+     - 0 after detailed route; signoff drc passes
+     - 8,879 um2 of cells, 61,057 cells
+     - first-full-pass.rst
+   * - sign-off again on the same database, clean clone
+     - b0a6e65
+     - sign-off verdict: SIGNOFF OPEN, every miss on the pending list
+     - +62.1
+     - 0
+     - as above
+     -
+     -
+     -
+     - first-full-pass.rst
+   * - tree and hold-repair trials on that run's databases
+     - 12f68df
+     - clock tree, global route
+     -
+     -
+     - hold repair left -89.4 worst, 17.1 ns in all
+     -
+     -
+     - stock tree 140 ps shorter with LVT BUFx12f
+     - clock-tree.rst
    * - RTL freeze and outline
      - c08c66c (RTL), d469dcf (floorplan)
      - floorplan
