@@ -154,3 +154,73 @@ Open
   hold by 111 ps. The route stage's hold repair and sign-off at FF judge it.
 - The insertion delay is about 750 ps at SS, and the delay buffers cost area
   and clock power.
+
+Development runs for the next tree
+----------------------------------
+
+These runs are outside ``make signoff``. Each read a database of the second
+full pass (clean clone at 12f68df) in a build folder of its own, with 4
+threads, and judged the tree on a fresh global route.
+
+**Sinks of the balanced tree.** On the route stage's global route
+(``5_1_grt``), each register clock pin at both corners:
+
+=============  ======================  ======================
+Clock          SS (ps)                 FF (ps)
+=============  ======================  ======================
+``clk``        742 to 835, mean 788    413 to 479, mean 453.5
+``axi_clk``    769 to 861, mean 788    378 to 462, mean 390.5
+=============  ======================  ======================
+
+So the balance holds the two means together at SS, and ``axi_clk`` is 63 ps
+ahead at FF. Within each clock the sinks still spread by about 90 ps: the
+balance works on branch means, and the leaves of one branch differ.
+
+**Two worst hold paths at FF** on the same database:
+
+- ``u_axi_regs.stage_index[5]`` to ``u_rule_engine.rule_index[5]``: launch
+  clock 364.7 ps, capture clock 507.4 ps, 50 ps inter-clock uncertainty,
+  slack -89.3 ps. Its setup slack at SS is +516.1 ps.
+- ``axi_rst_n`` to ``u_host_reset.first_stage``: the input delay counts from
+  the mean ``axi_clk`` arrival (362.3 ps), and that register's clock arrives
+  at 491.3 ps, so hold misses by 144.0 ps. It is a port register, which
+  sign-off holds to 30 ps of the mean.
+
+**Hold repair on the global route.** ``repair_timing -hold -hold_margin 15``
+on ``5_1_grt`` with global-route parasitics (no incremental route):
+
+.. code-block:: text
+
+    [INFO RSZ-0046] Found 3466 endpoints with hold violations.
+            0 |       0 |       0 |            0 |    +0.0% | -204.528 | -94700.727 | u_host_reset.first_stage$_DFF_P_/D
+          880 |      84 |       1 |            0 |    +0.5% | -89.362 | -19535.600 | u_rule_engine.rule_index[5]$_DFF_P_/D
+         2930 |     123 |      11 |            0 |    +1.2% | -89.362 | -17144.682 | u_rule_engine.rule_index[5]$_DFF_P_/D
+
+It removed four fifths of the total in about five minutes, then made no
+progress on ``rule_index[5]`` for ten more, and was stopped. Why it leaves
+that endpoint, with 516 ps of setup slack, is not yet known.
+
+**Stock tree by buffer.** The tree builder alone (no balance, no SRAM
+branch) on the placement, at SS and FF on a global route:
+
+=============================  =========================  =========================
+Register clock pins            Stock pick (BUFx24, RVT)   ``-buf_list`` BUFx12f, LVT
+=============================  =========================  =========================
+``clk`` at SS                  473 to 660, mean 592       351 to 515, mean 449
+``clk`` at FF                  260 to 375, mean 337       198 to 323, mean 261
+``axi_clk`` at SS              415 to 464, mean 438       297 to 350, mean 328
+=============================  =========================  =========================
+
+- The builder chose BUFx24 for root, sinks and every level. BUFx12f in LVT
+  takes 140 ps off the mean insertion at SS, with the same spread, which the
+  clock gates' branches make.
+- ``-balance_levels`` gave a database identical to the one without it.
+
+What the next tree takes from these:
+
+- LVT clock buffers, and delay buffers of the same flavour, so that a
+  branch balanced at SS stays nearer balance at FF.
+- Registers on port paths balanced to the mean, and the leaves of each
+  branch, not only its mean.
+- Hold repair with global-route parasitics, where it is fast, with the
+  stalled endpoints mended by delay buffers placed by script.
