@@ -119,7 +119,10 @@ plainly that the run has not been made yet.
        match stage. "Integration notes for tcam_stage" states both budgets and
        what each neighbour must meet.
      - The port budgets pass the constraint check of ``signoff --early`` in
-       CI. Their slack in the full sign-off run is not yet run.
+       CI. In the first finished sign-off run (clean clone at 12f68df) setup
+       and output hold of the ports pass at every corner, and input hold
+       fails (``hdr_in_data[39]`` into station 1, -141.9 ps at SS); it is on
+       the pending list.
    * - 10
      - The synchronous crossings assume no skew between the ``clk`` and
        ``axi_clk`` pins. The chip's divider and branches can deliver ``clk``
@@ -131,8 +134,9 @@ plainly that the run has not been made yet.
        integration and added to the uncertainty between the clocks in the
        constraints (70 ps for setup, 50 ps for hold).
      - The constraints carry the uncertainty, and ``signoff --early`` passes
-       them in CI. Setup and hold of the crossings in the full sign-off run are
-       not yet run.
+       them in CI. In the first finished sign-off run (12f68df) setup of the
+       crossings passes, and hold fails from the AXI staging registers into
+       the engine's rule copy (-147.6 ps at FF); it is on the pending list.
    * - 11
      - The host cannot remove a single rule. A rewrite always ends with the
        rule enabled, any value and care mask match some key, and a tenant window
@@ -151,7 +155,9 @@ plainly that the run has not been made yet.
        port registers, which is the sign-off convention, and the P7 registers
        are held within 30 ps of the mean arrival. The insertion delay is handed
        to integration, which balances it in the chip's clock tree.
-     - Clocks check of the full sign-off run. Not yet run.
+     - Clocks check of the first finished sign-off run (12f68df): the port
+       registers lie within its port-skew limit at every corner (at most
+       42.4 ps from the ``clk`` mean, limit 50).
 
 What the reviewers checked and found sound:
 

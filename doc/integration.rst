@@ -117,8 +117,11 @@ both            200 MHz in ``shift``      both clocks run at the shift rate
 - The port budgets count from the mean clock arrival at the block's port
   registers, which are held within 30 ps of that mean. The chip's clock tree
   must balance the block's clock insertion delay against the neighbours'
-  registers. The insertion delay at each corner will be given by the block's
-  sign-off run. That run has not happened, so the figure is not yet measured.
+  registers. In the first finished sign-off run (clean clone, flow at
+  12f68df, extracted parasitics) the mean ``clk`` insertion delay is
+  697.0 ps at SS and 399.5 ps at FF, and ``axi_clk`` arrives 22.9 ps (SS)
+  and 58.3 ps (FF) before it. The tree is not final: these figures will
+  move in the next pass.
 
 
 Resets
@@ -221,19 +224,21 @@ Power
   measured from the block's M9 pins. This is the block's share alone. The chip
   grid's drop to those pins adds to it, so the chip must hold its share
   to keep the sum within its budget.
-- The power estimate is about 124 mW a copy, 64 mW of it in the sixteen
-  SRAMs at 4 mW each, and about 6.0 W for 48 copies. The logic share of
-  about 60 mW was estimated before the slice count was set, so both figures
-  are estimates.
+- The power of one copy is 132.7 mW on the sustained workload at TT, about
+  6.4 W for 48 copies (first finished sign-off run, clean clone at 12f68df).
+  The sixteen SRAMs count 4 mW each, as configured, since their Liberty has
+  no power, so the figure is an estimate.
 - SLVT cells are held to 25% of the cells, for the leakage of 48 copies. The
-  share was 0% after the placement of the frozen RTL.
+  share is 0.5% of 61,057 cells in the final database of that run.
 - The block's grid uses M5 to M7 straps over the whole core, SRAMs included,
   and M8 and M9 straps of 1.6 um at a 21.6 um pitch. "Plan of tcam_stage",
   section Power and IR drop, gives the layers.
 
-The IR drop is not yet measured by sign-off. OpenROAD's own grid analysis
-gave drops that did not follow the load, so we give no figure from it. The
-power of the layout is not yet measured either.
+The same run measured a static drop of 2.20% on VDD and 6.82% on VSS,
+against 2% per rail, fed at the block's M9 pins with that power. The worst
+VSS drop lies along one row's rail next to the bottom edge of the top SRAM
+row, and the worst VDD drop at the left ends of two rows beside an SRAM
+column. Both are on the pending list, so the grid is not final.
 
 
 Scan
@@ -248,18 +253,19 @@ Scan
   of the clock gates, so a 1 opens all gates.
 - Shift runs at 200 MHz on both clocks with ``scan_en`` at 1.
 - The shift simulation (``scripts/scan_shift.sh``) passed through all 16
-  chains of the clock-tree netlist of the earlier placement (10,278 flops);
-  on the final netlist it runs in ``make signoff``.
+  chains of the final netlist, 10,421 flops, in the first finished
+  ``make signoff`` run (clean clone at 12f68df). The repairs put buffers into
+  some chains (up to 24 in chain 5), and the chains keep their lengths.
 
 
-Figures not yet measured
-------------------------
+Figures of the first finished sign-off run
+------------------------------------------
 
-These figures come from routing and sign-off runs that have not happened:
+``make signoff`` in a clean clone (flow at 12f68df, sign-off at b0a6e65)
+measured the routed design. It is not signed off: hold, slew, clock-pin slew,
+port buffers on the scan ports and IR drop stand on the pending list.
 
-- the clock insertion delay of ``clk`` and ``axi_clk`` at each corner,
-- setup at SS and hold at FF on the routed design (after the clock tree, with
-  placement parasitics, the setup WNS at SS is -0.4 ps in "Floorplan,
-  placement and clock tree at 16 slices"),
-- the routed slack per station in the bus plan,
-- the static IR drop and the power of one copy.
+- setup at SS: +62.1 ps; hold at FF: -147.6 ps on 1,203 endpoints,
+- insertion delay as above, and the bus plan's routed slack per station in
+  "Bus plan of tcam_stage",
+- power 132.7 mW a copy at TT, static drop 2.20% (VDD) and 6.82% (VSS).

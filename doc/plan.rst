@@ -568,7 +568,10 @@ by useful skew instead of delay cells on 4,224 SRAM input pins (264 a macro).
   structure). In the tree of the first full pass the leads came out 10.5 to
   85.6 ps at SS and 19.0 to 76.7 ps at FF, short of the plan for some SRAMs,
   because a branch that arrives late cannot be made earlier by delay
-  buffers (run record "Clock tree balance").
+  buffers (run record "Clock tree balance"). On the extracted final layout
+  of that pass they are 49.5 to 128.2 ps at SS and 51.4 to 90.9 ps at FF
+  (run record "First full pass"), so FF meets its 50 ps and SS spreads
+  beyond the plan both ways.
 
 Tree structure
 ~~~~~~~~~~~~~~
@@ -632,7 +635,8 @@ SRAMs                  64 mW               16 x 4 mW at one lookup per cycle
 Logic and clock        about 60 mW         estimate, made from the earlier size
                                            estimate (45,500 cells, 11,700 flops) and
                                            not yet redone at 16 slices
-Total                  about 124 mW        estimate
+Total                  about 124 mW        estimate; the first finished sign-off run
+                                           measured 132.7 mW at TT
 Power density          about 2.0 W/mm2     124 mW over 0.062 mm2 of core (estimate)
 Supply current         about 180 mA        estimate, 124 mW at 0.7 V
 =====================  ==================  ============================================
@@ -656,9 +660,11 @@ M8     1.6 um      21.6 um     whole core, at the chip grid's pitch
 M9     1.6 um      21.6 um     whole core, with the block's supply pins
 =====  ==========  ==========  ==================================================
 
-The IR drop is not yet measured by sign-off. OpenROAD's own analysis of the
-grid gave drops that did not follow the load, so we give no figure from it.
-The power of the layout is not yet measured either.
+The first finished sign-off run (clean clone at 12f68df) measured 132.7 mW
+for one copy on the workload at TT, with the SRAMs at 4 mW each as
+configured, and a static drop of 2.20% on VDD and 6.82% on VSS against 2%
+per rail. The VSS drop lies along one row's rail next to the bottom edge of
+the top SRAM row, so that part of the grid is to be mended.
 
 
 Cells and layers

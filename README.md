@@ -2,46 +2,56 @@
 
 `tcam_stage` is the ternary match stage of a 3.2 Tb/s switch pipeline, built flat in ASAP7 at 1.0 GHz. Each cycle it samples a 512-bit header vector with a valid and a 4-bit tenant, builds a 96-bit key from 12 header bytes through a byte crossbar, reads one 256-bit word from each of 16 `fakeram7_64x256` SRAMs, and ANDs the words into a match vector with one bit per rule. The vector is masked by the tenant's rule window and the rule-valid vector, and a priority encoder returns hit and the lowest matching rule index seven cycles after the header, on the east edge beside the same header. A host rewrites rules over AXI4-Lite in the cycles that carry no header. The switch has 48 copies.
 
-![Clock-tree database of the first full pass (frozen RTL, tree stage at commit c2e142d): three macro columns of six, five and five SRAMs with shared pin channels](runs/clock-tree.png)
+![Final routed database of the first full pass (clean clone, route at commit 12f68df): cells in blue, the sixteen SRAMs in three macro columns in grey, M7 straps and wires in orange](runs/final-layout.png)
 
-The design is **not signed off**. The RTL is frozen, and the bench, constraints and flow are in place at full size. The first full `make signoff` run from a clean checkout passed the clock tree and a global route with no overflow, and was stopped in detailed routing. There is no GDS or sign-off verdict yet (see Status).
+The design is **not signed off**. The RTL is frozen, and a full `make signoff` has run from a clean checkout to GDS (route stage at commit 12f68df, sign-off again at b0a6e65). `signoff run` gave SIGNOFF FAIL at 12f68df and SIGNOFF OPEN at b0a6e65, where every item that fails stands in [`signoff/pending`](signoff/pending): hold, slew, unbuffered scan ports, clock-pin slew and IR drop ([record](runs/first-full-pass.rst)).
 
 ## Targets and results
 
+Unless a row says otherwise, the figures come from `make signoff` in a clean clone: flow at 12f68df, `signoff run` and the own checks at b0a6e65 on the same database.
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 1.0 lookup/ns | 1.0 lookup/ns | bench workload, commit c08c66c ([record](runs/bench-mutants-coverage.rst)) |
-| Header-to-result latency | at most 7 cycles | 7 cycles in every run | bench, commit c08c66c |
-| Rule write | at most 160 free cycles | at most 138 | bench, commit 47835f0; 132 in the workload at c08c66c |
-| No lookup sees a partly written rule | none | none in 12 runs | bench, commit c08c66c |
-| Coverage of lines and branches | 90% | 100% and 100% | `--only mutants,coverage`, commit c08c66c, and CI |
-| Mutants caught (all, control) | 85%, 70% | 29 of 30, 18 of 20 | same run |
-| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack >= 0 | +132.0 ps after placement (ideal clocks); no miss at the global route after the clock tree (estimates); routed figure not yet measured | clean clone, commits d469dcf and 712e48a ([placement](runs/rule-index-copy.rst), [tree](runs/clock-tree.rst)) |
-| Hold at FF and SS, 10 ps uncertainty | slack >= 0 | 3,086 misses at the global route, worst -151.2 ps, not repaired in this pass | clean clone, commit 712e48a ([record](runs/clock-tree.rst)) |
-| SRAM clock lead | about 95 ps at SS, at least 50 ps at FF | 10.5 to 85.6 ps at SS and 19.0 to 76.7 ps at FF in the tree stage; 13.1 to 38.4 ps at SS on a fresh global route | clean clone, commit c2e142d ([record](runs/clock-tree.rst)) |
-| Port budgets, SDC limits, constraints | as locked | `sdc`, `constrained`, `exceptions` pass | `signoff --early` on the placed database, CI |
+| Throughput | 1.0 lookup/ns | 1.0 lookup/ns | bench workload, and `goals` of `make signoff` |
+| Header-to-result latency | at most 7 cycles | 7 cycles in every run | bench, `goals` |
+| Rule write | at most 160 free cycles | 132 in the workload, at most 138 in any run | `goals`; bench at 47835f0 for 138 ([record](runs/bench-mutants-coverage.rst)) |
+| No lookup sees a partly written rule | none | none | bench, and `gatesim` on the synthesized and final netlists |
+| Coverage of lines and branches | 90% | 100% and 100% | `coverage`, and CI |
+| Mutants caught (all, control) | 85%, 70% | 29 of 30, 18 of 20 | `--only mutants,coverage` at c08c66c; `mutants` passes in `make signoff` |
+| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack >= 0 | +62.1 ps, routed and extracted; met at TT and FF and in shift mode | `slack` |
+| Hold at every corner, 10 ps uncertainty | slack >= 0 | **fails**: 1,203 endpoints at FF, worst -147.6 ps; 1,001 at SS, worst -141.9 ps; not repaired in this pass | `slack` ([pending](signoff/pending), [tree record](runs/clock-tree.rst)) |
+| Port registers near the mean clock arrival | sign-off limit (50 ps for `clk`) | within 42.4 ps at every corner, pass (the plan's own 30 ps fails, next row) | `clocks` |
+| Clock-pin slew at TT | 60 ps | **fails**: 141.2 ps, 41 of 10,421 pins | `clocks` ([pending](signoff/pending)) |
+| Slew, capacitance, port buffers | Liberty and SDC | **fails**: slew up to 1,548 ps on the `scan_en` tree, 27 ports without a buffer | `electrical` ([pending](signoff/pending)) |
+| SRAM clock lead | 80 to 110 ps at SS, at least 50 ps at FF | **fails at SS**: 49.5 to 128.2 ps; 51.4 to 90.9 ps at FF | `make clock-report`, SS and FF, extracted ([pending](signoff/pending)) |
+| Insertion delay and skew at the registers | reported; `axi_clk` mean within 10 ps of `clk`; port registers within 30 ps of the mean | `clk` 697.0 ps mean, 84.5 ps skew at SS; 399.5 ps, 62.4 ps at FF. **Fails**: `axi_clk` 22.9 ps (SS) and 58.3 ps (FF) ahead of `clk`; P1 registers up to +42.4 ps at SS | `make clock-report` ([pending](signoff/pending)) |
+| Static IR drop, 4 mW per SRAM | 2% per rail | **fails**: VDD 2.20%, VSS 6.82% | `ir` ([pending](signoff/pending)) |
+| Power of one copy | reported | 132.7 mW on the workload at TT (SRAMs 4 mW each, as configured) | `power` |
+| DRC, LVS | kit deck, no class beyond a stock block's | pass (the deck ran on 130 of 648 windows) | `drc`, `lvs` |
+| Signal layers | M1 to M7 | M2 to M7; 0 overflow at the global route, 0 violations after detailed route | flow at 12f68df ([record](runs/first-full-pass.rst)) |
 | Outline | 2:1 at 52% starting utilization | 359.64 x 179.82 um die (64,670 um2), 357.48 x 177.66 um core, 52.0%, fixed at RTL freeze | clean clone, commit d469dcf ([record](runs/rtl-freeze.rst)) |
-| Pin sides and order | plan | pass | `make check-floorplan`, CI |
-| Signal layers | M1 to M7 | M2 to M7, 0 overflow on every layer at the global route of the route stage | clean clone, commit 712e48a |
-| Static IR drop, 4 mW per SRAM | 2% per rail | not measured | |
-| SLVT share | at most 25% of cells | 0% after placement | clean clone, commit d469dcf |
-| Cells | about 50,000 (ceiling 100,000) | 57,509 placed | clean clone, commit d469dcf |
+| Pin sides and order, macros, chains | plan | pass on the final database | `make check-final` |
+| Scan shift through every chain | every chain | 16 chains, 10,421 flops, pass on the final netlist | `scripts/scan_shift.sh` |
+| SLVT share | at most 25% of cells | 0.5% | `make cells-final` |
+| Cells | about 50,000 (ceiling 100,000) | 57,010 synthesized, 61,057 in the final database | `size`, `make cells-final` |
 
 ## Status
 
 RTL freeze: commit c08c66c, with the outline above ([record](runs/rtl-freeze.rst)).
 
-Closed: the specification, the review table, the RTL at 16 slices with per-slice copies of the rule index, the self-checking bench with its reference model, mutants and coverage (in CI), the four-state reset simulation, the constraints of both modes, the floorplan, pins, power grid, scan chains and the `scan_en` buffer tree, placement at the slow corner, and the project's own sign-off scripts: the scan shift simulation, the clock report, the bus plan, the SLVT share and the hand-off views.
+Closed: the specification, the review table, the RTL at 16 slices with per-slice copies of the rule index, the self-checking bench with its reference model, mutants and coverage (in CI), the four-state reset simulation, the constraints of both modes, the floorplan, pins and scan chains, routing to GDS with no violation, DRC and LVS, and the project's own sign-off scripts: the scan shift simulation, the clock report, the bus plan, the SLVT share and the hand-off views.
 
 The slice count is 16, not the 20 first planned, because trial synthesis put 16 slices nearest the 50,000-cell estimate ([record](runs/trial-synthesis.rst)). The key is therefore 96 bits and the design has 16 SRAMs.
 
-Open:
+Open, each with its figure in [`signoff/pending`](signoff/pending):
 
-- a full `make signoff` run to the end: the first one (clean clone, route stage at commit 712e48a) was stopped in its second detailed-route iteration ([record](runs/first-full-pass.rst)), so detailed routing, GDS, the `signoff run` verdict and the project's own checks on the final database are still to come, and `signoff/pending` is written from the first run that finishes,
-- hold at FF: the tree is balanced at SS only, and this pass routes without the hold repair ([record](runs/clock-tree.rst)),
-- the SRAM clock lead, short of the plan ([record](runs/clock-tree.rst)),
-- IR drop, power, DRC and LVS, which the full run measures,
-- the bus plan from the routed database (`doc/bus_plan.rst` still holds figures from an earlier global route, and says so),
+- hold at every corner: the tree is balanced at SS only, and this pass routes without hold repair ([record](runs/clock-tree.rst), with trial runs for the next tree),
+- slew on the `scan_en` tree, whose root drives 19 region buffers across the die, and on data nets that the route stage did not repair,
+- buffers at the scan ports, which the stitch adds after the flow has buffered its ports,
+- clock-pin slew at TT on 41 pins,
+- static IR drop on both rails, worst along one VSS rail beside the top SRAM row,
+- the clock report's targets: the `axi_clk` mean against `clk`, port registers within 30 ps, and the SRAM lead at SS,
+- `runs/signoff.csv`, which the `record` check reads; it is written once the run no longer fails.
 
 ## Building
 
