@@ -209,3 +209,12 @@ Hold buffers                   0                   0
   route's (13.1 to 38.4 ps), record "Clock tree balance".
 - ``axi_clk`` is ahead of ``clk`` at both corners after the route, by more
   at FF, which the hold misses of the crossings show.
+
+Hand-off views
+--------------
+
+``make handoff`` then ran on the same final database in the clone (at
+4afdb48, 4 threads, about 3 minutes). It wrote all nine views: GDS, LEF,
+netlist, Liberty at SS and FF, the two SDC files, and SPEF at SS and FF,
+copied from the sign-off parasitics. Those two SPEF files are identical,
+since ASAP7 has one set of RC rules. The views carry the hold misses above.
