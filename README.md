@@ -27,7 +27,7 @@ Unless a row says otherwise, the figures come from `make signoff` in a clean clo
 | Insertion delay and skew at the registers | reported; `axi_clk` mean within 10 ps of `clk`; port registers within 30 ps of the mean | `clk` 697.0 ps mean, 84.5 ps skew at SS; 399.5 ps, 62.4 ps at FF. **Fails**: `axi_clk` 22.9 ps (SS) and 58.3 ps (FF) ahead of `clk`; P1 registers up to +42.4 ps at SS | `make clock-report` ([pending](signoff/pending)) |
 | Static IR drop, 4 mW per SRAM | 2% per rail | **fails**: VDD 2.20%, VSS 6.82% | `ir` ([pending](signoff/pending)) |
 | Power of one copy | reported | 132.7 mW on the workload at TT (SRAMs 4 mW each, as configured) | `power` |
-| DRC, LVS | kit deck, no class beyond a stock block's | pass (the deck ran on 130 of 648 windows) | `drc`, `lvs` |
+| DRC, LVS | kit deck, no class beyond a stock block's | pass; the DRC deck ran on a sample of 130 of the die's 648 windows, as `signoff` draws them | `drc`, `lvs` |
 | Signal layers | M1 to M7 | M2 to M7; 0 overflow at the global route, 0 violations after detailed route | flow at 12f68df ([record](runs/first-full-pass.rst)) |
 | Outline | 2:1 at 52% starting utilization | 359.64 x 179.82 um die (64,670 um2), 357.48 x 177.66 um core, 52.0%, fixed at RTL freeze | clean clone, commit d469dcf ([record](runs/rtl-freeze.rst)) |
 | Pin sides and order, macros, chains | plan | pass on the final database | `make check-final` |
@@ -47,7 +47,7 @@ Open, each with its figure in [`signoff/pending`](signoff/pending):
 
 - hold at every corner: the tree is balanced at SS only, and this pass routes without hold repair ([record](runs/clock-tree.rst), with trial runs for the next tree),
 - slew on the `scan_en` tree, whose root drives 19 region buffers across the die, and on data nets that the route stage did not repair,
-- buffers at the scan ports, which the stitch adds after the flow has buffered its ports,
+- buffers at the scan ports: the chains are stitched after the flow buffers its ports, so `scan_in` meets the first flop of a chain directly,
 - clock-pin slew at TT on 41 pins,
 - static IR drop on both rails, worst along one VSS rail beside the top SRAM row,
 - the clock report's targets: the `axi_clk` mean against `clk`, port registers within 30 ps, and the SRAM lead at SS,
