@@ -85,15 +85,16 @@ if {$view eq "abstract"} {
   # for ASAP7, so both corners get the same file.
   set parasitics $::env(TCAM_PARASITICS)
   set fresh 1
-  foreach spef_corner {slow fast} {
-    set spef $parasitics/[dict get {slow SS fast FF} $spef_corner].spef
+  set spef_names {slow SS fast FF}
+  foreach {spef_corner spef_process} $spef_names {
+    set spef $parasitics/$spef_process.spef
     if {![file exists $spef] || [file mtime $spef] < [file mtime $database]} {
       set fresh 0
     }
   }
   if {$fresh} {
-    foreach spef_corner {slow fast} {
-      file copy -force $parasitics/[dict get {slow SS fast FF} $spef_corner].spef $output/tcam_stage_$spef_corner.spef
+    foreach {spef_corner spef_process} $spef_names {
+      file copy -force $parasitics/$spef_process.spef $output/tcam_stage_$spef_corner.spef
     }
     puts "SPEF: copied from $parasitics"
   } else {
