@@ -86,3 +86,8 @@ max = 7
 [[goal]]
 figure = "bench_max_rule_write_free_cycles" # FIGURE rule_write_free_cycles, the most free cycles one rule write took in a run
 max = 160
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"                    # fixed at RTL freeze: 359.64 x 179.82 um, 2:1 at 52% starting utilization
+max = 64671
