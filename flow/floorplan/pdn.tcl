@@ -65,8 +65,44 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
+# ROW ENDS BESIDE THE SRAMS
+# The rows stop a halo short of each SRAM column, and an M5 strap of either supply can lie up
+# to a pitch from that end, so the rails' last cells hung on up to 10 um of 18 nm rail; the
+# first sign-off run measured 2.2% of VDD drop there. A pair of M3 straps just inside each
+# row end joins every rail there and takes its supply from the M6 straps that cross it.
+set rail_strap_width 0.090
+set rail_strap_spacing 0.198
+set rail_strap_inset 0.2
+set row_starts {}
+set row_ends {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set x0 [expr {[$box xMin] / double($dbu)}]
+  set x1 [expr {[$box xMax] / double($dbu)}]
+  if {$x0 > $core_lx + 1.0 && [lsearch -real $row_starts $x0] < 0} {
+    lappend row_starts $x0
+  }
+  if {$x1 < $core_ux - 1.0 && [lsearch -real $row_ends $x1] < 0} {
+    lappend row_ends $x1
+  }
+}
+set pair_width [expr {2 * $rail_strap_width + $rail_strap_spacing}]
+set row_end_pairs 0
+foreach x [concat [lsort -real $row_starts] [lsort -real $row_ends]] {
+  set first [expr {[lsearch -real $row_starts $x] >= 0 ? $x + $rail_strap_inset : $x - $rail_strap_inset - $pair_width}]
+  add_pdn_stripe -grid core -layer M3 -width $rail_strap_width -spacing $rail_strap_spacing \
+    -pitch [expr {2 * $pair_width}] -offset [expr {$first + $rail_strap_width / 2 - $core_lx}] -number_of_straps 1
+  incr row_end_pairs
+}
+puts "power grid: M3 strap pairs at $row_end_pairs row ends beside the SRAMs"
+add_pdn_connect -grid core -layers {M2 M3}
+add_pdn_connect -grid core -layers {M3 M6}
+
 # SRAM GRID
 # The SRAMs bring VDD and VSS on M4 stripes across their width, which the
-# M5 straps of the core grid cross.
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_master_name -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y]
+# M5 straps of the core grid cross. The grid's halo reaches no further than the SRAM's
+# bottom and top edges: with the tap halo of 0.54 um there, the rail of the row below
+# each SRAM lay inside it and got no via along the SRAM's width, and the first sign-off
+# run measured 6.8% of VSS drop along that rail.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_master_name -halo [list $macro_halo_x 0 $macro_halo_x 0]
 add_pdn_connect -grid sram -layers {M4 M5}
