@@ -1,63 +1,161 @@
 # SCAN ENABLE TREE
 # scan_en reaches every scan flop and clock gate, over 10,000 pins. Both modes hold it constant,
-# so the timing repairs leave it as one net. Buffers by location keep its slew and load legal:
-# leaves of up to 40 pins, a middle level over regions of the core, and one buffer at the pin.
+# so the timing repairs leave it as one net, and this tree keeps its slew and load legal.
+# Each level groups the level below by square tiles and drives each group from a buffer at its
+# centre, so that no net spans more than about one tile of its level:
+#   leaves      tiles of 20 um, up to 32 pins, BUFx4f
+#   regions     tiles of 45 um, up to 12 leaves, BUFx12f
+#   quarters    tiles of 90 um, up to 8 regions, BUFx12f
+#   halves      tiles of 180 um, up to 4 quarters, BUFx12f
+#   centre      one BUFx12f at the middle of the halves
+#   root        one BUFx12f beside the port on the north edge
+# The tree is built in the database, without the resizer: inserting its buffers one at a time
+# into a net of 10,000 pins took about 16 minutes of global placement.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set scan_enable [[$block findBTerm scan_en] getNet]
-
-proc load_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend pins $iterm
-    }
-  }
-  return $pins
+set port_loads [$scan_enable getITerms]
+if {[llength $port_loads] == 1 && [is_buffer [[lindex $port_loads 0] getInst]]} {
+  set scan_enable [[[[lindex $port_loads 0] getInst] findITerm Y] getNet]
 }
 
-# Buffers the loads of a net in tiles of the given size, up to a number of loads a buffer
-proc buffer_by_tile {net tile fanout cell name} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set tiles {}
-  foreach iterm [load_pins $net] {
-    lassign [$iterm getAvgXY] found x y
-    set key [list [expr {int($x / ($tile * $dbu))}] [expr {int($y / ($tile * $dbu))}]]
-    dict lappend tiles $key [list $iterm $x $y]
+# The net's load pins, each as {iterm x y} in database units
+proc scan_enable_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+    }
   }
-  set buffers 0
-  dict for {key members} $tiles {
-    set members [lsort -integer -index 1 $members]
-    for {set first 0} {$first < [llength $members]} {incr first $fanout} {
-      set group [lrange $members $first [expr {$first + $fanout - 1}]]
-      set pins {}
+  return $loads
+}
+
+# Places a new buffer of a master at a point in database units, and returns it
+proc scan_enable_buffer {master name x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $master $name]
+  set x [expr {max([[$block getCoreArea] xMin], int($x) - [$master getWidth] / 2)}]
+  set y [expr {max([[$block getCoreArea] yMin], int($y) - [$master getHeight] / 2)}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# Moves the loads onto buffers by tile, up to a fanout each, and returns the buffers' inputs as loads
+proc scan_enable_level {loads tile fanout master_name prefix} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "no master $master_name for the scan_en tree"
+  }
+  set tiles {}
+  foreach load $loads {
+    lassign $load iterm x y
+    dict lappend tiles [list [expr {int($x / ($tile * $dbu))}] [expr {int($y / ($tile * $dbu))}]] $load
+  }
+  set inputs {}
+  set count 0
+  foreach key [lsort [dict keys $tiles]] {
+    set members [lsort -real -index 1 [dict get $tiles $key]]
+    set groups [expr {([llength $members] + $fanout - 1) / $fanout}]
+    set size [expr {([llength $members] + $groups - 1) / $groups}]
+    for {set first 0} {$first < [llength $members]} {incr first $size} {
+      set group [lrange $members $first [expr {$first + $size - 1}]]
       set sum_x 0.0
       set sum_y 0.0
       foreach member $group {
-        lassign $member iterm x y
-        lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
+        set sum_x [expr {$sum_x + [lindex $member 1]}]
+        set sum_y [expr {$sum_y + [lindex $member 2]}]
       }
-      set count [llength $group]
-      set location [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]]
-      insert_buffer -buffer_cell $cell -load_pins $pins -location $location -buffer_name $name -net_name ${name}_net
-      incr buffers
+      set x [expr {$sum_x / [llength $group]}]
+      set y [expr {$sum_y / [llength $group]}]
+      set inst [scan_enable_buffer $master ${prefix}_$count $x $y]
+      set net [odb::dbNet_create $block ${prefix}_net_$count]
+      $net setSigType SIGNAL
+      foreach member $group {
+        set iterm [lindex $member 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      [$inst findITerm Y] connect $net
+      lappend inputs [list [$inst findITerm A] $x $y]
+      incr count
     }
   }
-  return $buffers
+  return $inputs
 }
 
-# The chains were stitched since the last estimate, and buffer insertion needs a current one
-estimate_parasitics -placement
+set loads [scan_enable_loads $scan_enable]
+set pins [llength $loads]
+set levels {}
+foreach {tile fanout master prefix} {
+  20 32 BUFx4f_ASAP7_75t_R scan_enable_leaf
+  45 12 BUFx12f_ASAP7_75t_R scan_enable_region
+  90 8 BUFx12f_ASAP7_75t_R scan_enable_quarter
+  180 4 BUFx12f_ASAP7_75t_R scan_enable_half
+  1000 4 BUFx12f_ASAP7_75t_R scan_enable_centre
+} {
+  set loads [scan_enable_level $loads $tile $fanout $master $prefix]
+  lappend levels [llength $loads]
+}
 
-set leaves [buffer_by_tile $scan_enable 20 40 BUFx4f_ASAP7_75t_R scan_enable_leaf]
-set middles [buffer_by_tile $scan_enable 90 24 BUFx12f_ASAP7_75t_R scan_enable_region]
-
+# The root sits 5 um inside the port and drives the centre buffer
 lassign [[$block findBTerm scan_en] getFirstPinLocation] found pin_x pin_y
-set roots {}
-foreach iterm [load_pins $scan_enable] {
-  lappend roots [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+set root [scan_enable_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] scan_enable_root $pin_x [expr {$pin_y - 5 * $dbu}]]
+set root_net [odb::dbNet_create $block scan_enable_root_net]
+$root_net setSigType SIGNAL
+foreach load $loads {
+  set iterm [lindex $load 0]
+  $iterm disconnect
+  $iterm connect $root_net
 }
-insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins $roots -location [list [expr {$pin_x / double($dbu)}] [expr {($pin_y / double($dbu)) - 5}]] -buffer_name scan_enable_root -net_name scan_enable_root_net
-puts "scan_en tree: 1 root, $middles region and $leaves leaf buffers"
+[$root findITerm Y] connect $root_net
+[$root findITerm A] connect $scan_enable
+puts "scan_en tree: $pins pins, [join $levels { / }] buffers from leaves to centre, 1 root"
+
+# SCAN PORT BUFFERS
+# The flow buffers its ports before the chains exist, so each scan_in port reaches its chain's
+# first flop directly, and the port buffer that a scan_out takes over can be removed later by
+# the timing repairs as a plain buffer. Each scan_in gets a buffer 2 um inside its pin, and
+# the buffers of both kinds are kept from the resizer.
+set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set port_buffers 0
+set kept {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[string match {scan_in*} $name]} {
+    set net [$bterm getNet]
+    set loads [$net getITerms]
+    if {[llength $loads] == 1 && [is_buffer [[lindex $loads 0] getInst]]} {
+      lappend kept [[lindex $loads 0] getInst]
+      continue
+    }
+    lassign [$bterm getFirstPinLocation] found pin_x pin_y
+    set index [regsub -all {[^0-9]} $name {}]
+    set inst [scan_enable_buffer $master scan_in_buffer_$index $pin_x [expr {$pin_y - 2 * $dbu}]]
+    set inner [odb::dbNet_create $block scan_in_buffered_$index]
+    $inner setSigType SIGNAL
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $inner
+    lappend kept $inst
+    incr port_buffers
+  } elseif {[string match {scan_out*} $name]} {
+    set driver [[$bterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![is_buffer [$driver getInst]] || [llength [[$bterm getNet] getITerms]] != 1} {
+      error "$name is not driven by a buffer of its own after the stitch"
+    }
+    lappend kept [$driver getInst]
+  }
+}
+# global_connect skips cells marked do-not-touch, so the supplies are joined first
+global_connect
+foreach inst $kept {
+  $inst setDoNotTouch 1
+}
+puts "scan ports: $port_buffers scan_in buffers added, every scan port buffer kept from the resizer"
