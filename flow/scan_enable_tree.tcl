@@ -116,10 +116,10 @@ foreach load $loads {
 puts "scan_en tree: $pins pins, [join $levels { / }] buffers from leaves to centre, 1 root"
 
 # SCAN PORT BUFFERS
-# The flow buffers its ports before the chains exist, so each scan_in port reaches its chain's
-# first flop directly, and the port buffer that a scan_out takes over can be removed later by
-# the timing repairs as a plain buffer. Each scan_in gets a buffer 2 um inside its pin, and
-# the buffers of both kinds are kept from the resizer.
+# The flow buffers its ports before the chains exist, so each scan_in port reached its chain's
+# first flop directly, and a scan_out whose tied-off port buffer the placement's repair had
+# removed was joined to its last flop's net. Each such port gets a buffer 2 um inside its pin,
+# and every scan port buffer is kept from the resizer.
 set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set port_buffers 0
 set kept {}
@@ -146,11 +146,24 @@ foreach bterm [$block getBTerms] {
     lappend kept $inst
     incr port_buffers
   } elseif {[string match {scan_out*} $name]} {
-    set driver [[$bterm getNet] getFirstOutput]
-    if {$driver eq "NULL" || ![is_buffer [$driver getInst]] || [llength [[$bterm getNet] getITerms]] != 1} {
-      error "$name is not driven by a buffer of its own after the stitch"
+    set net [$bterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [is_buffer [$driver getInst]] && [llength [$net getITerms]] == 1} {
+      lappend kept [$driver getInst]
+      continue
     }
-    lappend kept [$driver getInst]
+    # The chain's last flop drives the port and its own loads: a buffer of its own goes between
+    lassign [$bterm getFirstPinLocation] found pin_x pin_y
+    set index [regsub -all {[^0-9]} $name {}]
+    set inst [scan_enable_buffer $master scan_out_buffer_$index $pin_x [expr {$pin_y - 2 * $dbu}]]
+    set outer [odb::dbNet_create $block scan_out_port_$index]
+    $outer setSigType SIGNAL
+    $bterm disconnect
+    $bterm connect $outer
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $outer
+    lappend kept $inst
+    incr port_buffers
   }
 }
 # global_connect skips cells marked do-not-touch, so the supplies are joined first
@@ -158,4 +171,4 @@ global_connect
 foreach inst $kept {
   $inst setDoNotTouch 1
 }
-puts "scan ports: $port_buffers scan_in buffers added, every scan port buffer kept from the resizer"
+puts "scan ports: $port_buffers buffers added, every scan port buffer kept from the resizer"
