@@ -55,6 +55,8 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {40 40}
 
 # CLOCK TREE
 export PRE_CTS_TCL = $(PROJECT)/flow/pre_cts.tcl
+# LVT BUFx12f gave a tree with 140 ps less insertion than the builder's own pick of RVT BUFx24
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT)/flow/post_cts.tcl
 

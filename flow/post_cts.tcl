@@ -45,6 +45,12 @@ proc is_clock_buffer {inst} {
 # taps up to 140 ps later than the estimate, so each branch is planned 150 ps early, and delay
 # buffers on the global route then set the lead. The balance below absorbs the load they add.
 set lead 95
+# The SRAM branches are built from RVT cells. Their delay shrinks more from SS to FF than that
+# of the LVT tree, so a lead of 95 ps at SS leaves more than the 50 ps of hold at FF: with LVT
+# delay buffers a trial on the first pass's placement gave 83.7 to 101.3 ps at SS but only
+# 31.2 to 77.5 ps at FF.
+set sram_cell BUFx4f_ASAP7_75t_R
+set sram_delay_cell BUFx2_ASAP7_75t_R
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 estimate_parasitics -placement
@@ -114,7 +120,7 @@ foreach branch $branches {
   lassign $branch sram clock_pin estimate
   lassign [[$sram findITerm clk] getAvgXY] found pin_x pin_y
   set here [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]]
-  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins $clock_pin -location $here -buffer_name sram_clock_buffer -net_name sram_clock
+  insert_buffer -buffer_cell $sram_cell -load_pins $clock_pin -location $here -buffer_name sram_clock_buffer -net_name sram_clock
 }
 
 set branch_inputs {}
@@ -134,173 +140,251 @@ global_route -congestion_iterations 30
 estimate_parasitics -global_routing
 global_route -start_incremental
 
+# The new buffers are legalised before their nets are routed. The incremental route of the
+# balance's first round stopped on congestion (GRT-0116) that the full route after the tree did
+# not report; the parasitics only need each net's route, and the route stage routes afresh.
 proc refresh_parasitics {} {
-  global_route -end_incremental
+  detailed_placement -max_displacement {40 40}
+  global_route -end_incremental -allow_congestion
   estimate_parasitics -global_routing
   global_route -start_incremental
 }
 
-# BRANCH BALANCE
-# The tree builder puts the clock gates on a tree of their own and estimates the branches below
-# them, so the flops of different gates came out up to 180 ps apart at SS. Delay buffers at each
-# gate's clock input, and at the leaf buffers of the free-running flops, bring every branch to
-# the mean arrival of the latest one, so shift and crossing paths need few hold buffers.
+# LEAF BALANCE
+# The tree builder gives each clock gate a branch of its own and balances the branches only
+# roughly: on the first pass the flops of different gates came out up to 180 ps apart at SS, and
+# axi_clk, a shorter tree, 58 ps ahead of clk at FF. Delay buffers of the tree's own flavour
+# bring every leaf, the nets that drive register clock pins, to one target for both clocks at
+# both corners. The buffers go as high in the tree as the leaves below allow: a gate or a buffer
+# whose every leaf lacks at least one delay buffer takes the buffers that they share.
+set delay_cell BUFx2_ASAP7_75t_L
 
-# Register clock pins below a net, through clock buffers, stopping at clock gates
-proc register_clock_pins {net} {
-  set pins {}
-  set nets [list $net]
-  while {[llength $nets] > 0} {
-    set net [lindex $nets end]
-    set nets [lrange $nets 0 end-1]
+proc is_clock_gate {inst} {
+  return [string match ICG* [[$inst getMaster] getName]]
+}
+
+proc clock_input {inst} {
+  return [$inst findITerm [expr {[is_clock_gate $inst] ? "CLK" : "A"}]]
+}
+
+proc clock_output {inst} {
+  return [$inst findITerm [expr {[is_clock_gate $inst] ? "GCLK" : "Y"}]]
+}
+
+# The tree as nodes by instance name: {input pin, register clock pins on the output, child names}.
+# Returns the nodes in top-down order.
+proc clock_tree_nodes {} {
+  set block [ord::get_db_block]
+  set order {}
+  set queue {}
+  foreach port {clk axi_clk} {
+    set net [[$block findBTerm $port] getNet]
     foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[is_clock_buffer $inst]} {
-        set output [[$inst findITerm Y] getNet]
-        if {$output ne "NULL"} {
-          lappend nets $output
-        }
-      } elseif {[[$inst getMaster] isSequential] && ![string match ICG* [[$inst getMaster] getName]]} {
-        lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-      }
+      lappend queue [$iterm getInst]
     }
   }
-  return $pins
-}
-
-# Each branch is {input pin, register clock pins}: a clock gate's CLK, or a leaf buffer of free-running flops
-set clock_branches {}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[string match ICG* $master]} {
-    set output [[$inst findITerm GCLK] getNet]
-    if {$output ne "NULL"} {
-      lappend clock_branches [list [get_pins [$inst getName]/CLK] [register_clock_pins $output]]
-    }
-    continue
-  }
-  if {![is_clock_buffer $inst]} {
-    continue
-  }
-  set output [[$inst findITerm Y] getNet]
-  if {$output eq "NULL" || [$output getSigType] ne "CLOCK" || ![free_running $output]} {
-    continue
-  }
-  set flops {}
-  foreach iterm [$output getITerms] {
-    set sink [$iterm getInst]
-    if {[$iterm isInputSignal] && ![[$sink getMaster] isBlock] && [[$sink getMaster] isSequential] && ![string match ICG* [[$sink getMaster] getName]]} {
-      lappend flops [get_pins [$sink getName]/[[$iterm getMTerm] getName]]
-    }
-  }
-  if {[llength $flops] > 0} {
-    lappend clock_branches [list [get_pins [$inst getName]/A] $flops]
-  }
-}
-
-proc branch_mean {branch} {
-  set sum 0.0
-  set count 0
-  foreach pin [lindex $branch 1] {
-    set time [arrival $pin slow any]
-    if {$time ne ""} {
-      set sum [expr {$sum + $time}]
-      incr count
-    }
-  }
-  if {$count == 0} {
-    return ""
-  }
-  return [expr {$sum / $count}]
-}
-
-proc branch_clock {branch} {
-  set input [lindex $branch 0]
-  sta::worst_slack_cmd max
-  set clocks [dict keys [::clock_arrival::at_vertex [lindex [$input vertices] 0] rise 1]]
-  if {[llength $clocks] != 1} {
-    error "clock branch at [get_full_name $input] sees [llength $clocks] clocks"
-  }
-  return [lindex $clocks 0]
-}
-
-set targets {}
-set means {}
-set clocks {}
-foreach branch $clock_branches {
-  set mean [branch_mean $branch]
-  if {$mean eq ""} {
-    error "no clock arrival below [get_full_name [lindex $branch 0]]"
-  }
-  set clock [branch_clock $branch]
-  lappend clocks $clock
-  lappend means $mean
-  if {![dict exists $targets $clock] || $mean > [dict get $targets $clock]} {
-    dict set targets $clock $mean
-  }
-}
-puts "Branch balance: [llength $clock_branches] branches, latest mean [dict get $targets clk] ps (clk), [dict get $targets axi_clk] ps (axi_clk)"
-puts [format "Branch balance: branch means %.1f to %.1f ps before" [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
-
-# A BUFx2 adds about 20 ps at SS, so a branch gets up to one buffer per 25 ps it lacks a round
-set delay_buffers 0
-for {set round 0} {$round < 20} {incr round} {
-  set early 0
-  set index 0
-  foreach branch $clock_branches {
-    set mean [lindex $means $index]
-    set lack [expr {[dict get $targets [lindex $clocks $index]] - $mean}]
-    incr index
-    if {$lack < 8} {
+  while {[llength $queue] > 0} {
+    set inst [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[[$inst getMaster] isBlock] || !([is_clock_buffer $inst] || [is_clock_gate $inst])} {
       continue
     }
-    incr early
-    set input [lindex $branch 0]
-    set location [lrange [[sta::sta_to_db_pin $input] getAvgXY] 1 2]
-    set here [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
-    for {set count 0} {$count < max(1, int($lack / 25))} {incr count} {
-      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $input -location $here -buffer_name clock_balance -net_name clock_balance_net
-      incr delay_buffers
+    set name [$inst getName]
+    set output [[clock_output $inst] getNet]
+    set sinks {}
+    set children {}
+    if {$output ne "NULL"} {
+      foreach iterm [$output getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set load [$iterm getInst]
+        set master [$load getMaster]
+        if {[$master isBlock]} {
+          continue
+        }
+        if {[is_clock_buffer $load] || [is_clock_gate $load]} {
+          lappend children [$load getName]
+          lappend queue $load
+        } elseif {[$master isSequential]} {
+          lappend sinks [get_pins [$load getName]/[[$iterm getMTerm] getName]]
+        }
+      }
+    }
+    dict set ::clock_nodes $name [list [get_pins $name/[[[clock_input $inst] getMTerm] getName]] $sinks $children]
+    lappend order $name
+  }
+  return $order
+}
+
+proc mean_arrival {pins corner} {
+  set sum 0.0
+  foreach pin $pins {
+    set time [arrival $pin $corner any]
+    if {$time eq ""} {
+      error "no clock arrival at [get_full_name $pin]"
+    }
+    set sum [expr {$sum + $time}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# Means of each leaf at both corners, as a dict of name to {slow fast}
+proc leaf_means {order} {
+  set means {}
+  foreach name $order {
+    lassign [dict get $::clock_nodes $name] input sinks children
+    if {[llength $sinks] > 0} {
+      dict set means $name [list [mean_arrival $sinks slow] [mean_arrival $sinks fast]]
     }
   }
-  if {$early == 0} {
+  return $means
+}
+
+proc quantile {values fraction} {
+  set values [lsort -real $values]
+  return [lindex $values [expr {int($fraction * ([llength $values] - 1))}]]
+}
+
+proc spread_line {label means} {
+  set slow {}
+  set fast {}
+  dict for {name mean} $means {
+    lappend slow [lindex $mean 0]
+    lappend fast [lindex $mean 1]
+  }
+  return [format "%s: %d leaves, SS %.1f to %.1f ps, FF %.1f to %.1f ps" $label [llength $slow] \
+    [tcl::mathfunc::min {*}$slow] [tcl::mathfunc::max {*}$slow] [tcl::mathfunc::min {*}$fast] [tcl::mathfunc::max {*}$fast]]
+}
+
+set order [clock_tree_nodes]
+set means [leaf_means $order]
+puts [spread_line "Leaf balance before" $means]
+# The target leaves out the latest 2% of leaves, which keep their own arrival
+set slow_means {}
+set fast_means {}
+dict for {name mean} $means {
+  lappend slow_means [lindex $mean 0]
+  lappend fast_means [lindex $mean 1]
+}
+set target_slow [quantile $slow_means 0.98]
+set target_fast [quantile $fast_means 0.98]
+puts [format "Leaf balance: target %.1f ps at SS, %.1f ps at FF" $target_slow $target_fast]
+
+# A delay buffer's own delay at each corner, measured again after every round
+set step_slow 22.0
+set step_fast 12.0
+set delay_buffers 0
+for {set round 0} {$round < 8} {incr round} {
+  set ::clock_nodes {}
+  set order [clock_tree_nodes]
+  set means [leaf_means $order]
+  # Lack of each node in delay buffers: the least lack of any leaf below it, both corners averaged
+  set lack {}
+  foreach name [lreverse $order] {
+    lassign [dict get $::clock_nodes $name] input sinks children
+    set least ""
+    if {[dict exists $means $name]} {
+      lassign [dict get $means $name] slow fast
+      set least [expr {(($target_slow - $slow) / $step_slow + ($target_fast - $fast) / $step_fast) / 2}]
+    }
+    foreach child $children {
+      if {[dict exists $lack $child] && ($least eq "" || [dict get $lack $child] < $least)} {
+        set least [dict get $lack $child]
+      }
+    }
+    if {$least ne ""} {
+      dict set lack $name $least
+    }
+  }
+  # Buffers go in at the highest node that lacks one, and nothing below it takes more this round
+  set padded {}
+  set inserted 0
+  foreach name $order {
+    lassign [dict get $::clock_nodes $name] input sinks children
+    if {[dict exists $padded $name]} {
+      foreach child $children {
+        dict set padded $child 1
+      }
+      continue
+    }
+    if {![dict exists $lack $name] || [dict get $lack $name] < 0.7} {
+      continue
+    }
+    set count [expr {int([dict get $lack $name] + 0.3)}]
+    set location [lrange [[sta::sta_to_db_pin $input] getAvgXY] 1 2]
+    set here [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
+    for {set k 0} {$k < $count} {incr k} {
+      insert_buffer -buffer_cell $delay_cell -load_pins $input -location $here -buffer_name clock_balance -net_name clock_balance_net
+      incr delay_buffers
+      incr inserted
+    }
+    dict set padded $name 1
+    foreach child $children {
+      dict set padded $child 1
+    }
+  }
+  puts "Leaf balance round $round: $inserted delay buffers"
+  if {$inserted == 0} {
     break
   }
   refresh_parasitics
-  set means {}
-  foreach branch $clock_branches {
-    lappend means [branch_mean $branch]
+  # The measured step of the delay buffers for the next round
+  set sum_slow 0.0
+  set sum_fast 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clock_balance* [$inst getName]]} {
+      continue
+    }
+    set a [get_pins [$inst getName]/A]
+    set y [get_pins [$inst getName]/Y]
+    set in_slow [arrival $a slow any]
+    set out_slow [arrival $y slow any]
+    set in_fast [arrival $a fast any]
+    set out_fast [arrival $y fast any]
+    if {$in_slow ne "" && $out_slow ne "" && $in_fast ne "" && $out_fast ne ""} {
+      set sum_slow [expr {$sum_slow + $out_slow - $in_slow}]
+      set sum_fast [expr {$sum_fast + $out_fast - $in_fast}]
+      incr count
+    }
   }
-}
-puts [format "Branch balance: %d delay buffers in %d rounds, branch means %.1f to %.1f ps after" $delay_buffers $round [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
-
-# AXI CLOCK ROOT
-# The axi_clk tree drives a twentieth of the flops and comes out far shorter than the clk tree.
-# Buffers at its root bring its mean arrival to that of clk, so paths between the clocks see
-# no more skew than paths within one.
-set roots {}
-foreach pin [[[$block findBTerm axi_clk] getNet] getITerms] {
-  lappend roots [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]
-  lassign [$pin getAvgXY] found x y
-}
-set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-
-set gap [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival axi_clk slow]}]
-set inserted 0
-while {$gap > 10} {
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $roots -location $location -buffer_name axi_clock_delay -net_name axi_clock_delay_net
-  incr inserted
-  refresh_parasitics
-  set last $gap
-  set gap [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival axi_clk slow]}]
-  if {$gap > $last - 5} {
-    error "an axi_clk root buffer moved the tree by only [expr {$last - $gap}] ps"
+  if {$count > 0} {
+    set step_slow [expr {$sum_slow / $count}]
+    set step_fast [expr {$sum_fast / $count}]
   }
+  puts [format "Leaf balance: a delay buffer adds %.1f ps at SS and %.1f ps at FF" $step_slow $step_fast]
 }
-puts [format "axi_clk root: %d delay buffers, %.1f ps behind clk" $inserted $gap]
+set ::clock_nodes {}
+set order [clock_tree_nodes]
+set means [leaf_means $order]
+puts [spread_line "Leaf balance after $delay_buffers delay buffers" $means]
+foreach corner {slow fast} {
+  puts [format "Leaf balance: mean arrival at %s, clk %.1f ps, axi_clk %.1f ps" $corner \
+    [mean_clock_arrival clk $corner] [mean_clock_arrival axi_clk $corner]]
+}
+
+# The widest leaves, whose wire sets the slew at their register clock pins
+set widths {}
+foreach name $order {
+  lassign [dict get $::clock_nodes $name] input sinks children
+  if {[llength $sinks] == 0} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach pin $sinks {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  lappend widths [list $width [llength $sinks] $name]
+}
+foreach entry [lrange [lsort -real -decreasing -index 0 $widths] 0 4] {
+  lassign $entry width count name
+  puts [format "Widest leaf: %s, %d registers over %.1f um" $name $count $width]
+}
 
 # SRAM CLOCK LEAD
 # The balanced tree has a later mean than the placement estimate that chose the taps.
@@ -317,7 +401,7 @@ for {set round 0} {$round < 20} {incr round} {
   }
   foreach branch $early {
     lassign $branch clock_pin input here
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $input -location $here -buffer_name sram_clock_delay -net_name sram_clock_delay_net
+    insert_buffer -buffer_cell $sram_delay_cell -load_pins $input -location $here -buffer_name sram_clock_delay -net_name sram_clock_delay_net
   }
   if {[llength $early] == 0} {
     break
@@ -343,7 +427,7 @@ foreach corner {slow fast} {
 # The SDC is read again for the reference pins nearest the new mean. Timing repair waits for the
 # route stage, which routes afresh: in this session the resizer stopped on stale parasitics after
 # the incremental routes (EST-0104), even after a full route.
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 set ::clock_tree_built 1
 source $::env(TCAM_SDC)
 estimate_parasitics -global_routing
