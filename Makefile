@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 FLOW = $(ORFS) WORK_HOME=$(WORK) NUM_CORES=8 DONT_USE_CELLS='$(DONT_USE)'
 SYNTH = $(ORFS) WORK_HOME=$(WORK) NUM_CORES=8 DONT_USE_CELLS='$(SYNTH_DONT_USE)'
 
-.PHONY: synth floorplan place cts route final ci-place trial-synth early check-floorplan ci signoff check-final cells-final clock-report bus-plan handoff clean
+.PHONY: synth floorplan place cts route final ci-place trial-synth early check-floorplan ci signoff check-final cells-final clock-report bus-plan ir-map handoff clean
 
 # STAGE DIGESTS
 # A stage runs again when the content of its inputs changes, whatever the file dates.
@@ -30,7 +30,7 @@ FLOORPLAN_DIGEST := $(call digest,$(SYNTH_DIGEST) $(DONT_USE),$(wildcard flow/fl
 GLOBAL_PLACE_DIGEST := $(call digest,$(FLOORPLAN_DIGEST),flow/global_place.tcl flow/scan_enable_tree.tcl scripts/scan_stitch.tcl,PLACEMENT)
 PLACE_DIGEST := $(call digest,$(GLOBAL_PLACE_DIGEST),,DETAILED PLACEMENT)
 CTS_DIGEST := $(call digest,$(PLACE_DIGEST),flow/pre_cts.tcl flow/post_cts.tcl,CLOCK TREE)
-ROUTE_DIGEST := $(call digest,$(CTS_DIGEST),flow/pre_global_route.tcl,ROUTING)
+ROUTE_DIGEST := $(call digest,$(CTS_DIGEST),flow/pre_global_route.tcl flow/global_route_repair.tcl,ROUTING)
 FINAL_DIGEST := $(call digest,$(ROUTE_DIGEST),flow/pre_final_report.tcl,FINISHING)
 
 # A stage that runs drops its own stamp and those of every later stage
@@ -64,8 +64,12 @@ $(STAMPS)/cts.$(CTS_DIGEST): | $(STAMPS)/place.$(PLACE_DIGEST)
 	$(FLOW) do-cts
 	$(call restamp,cts route final)
 
+# The repair on the global route runs in a session of its own between the global and the detailed route
 $(STAMPS)/route.$(ROUTE_DIGEST): | $(STAMPS)/cts.$(CTS_DIGEST)
-	$(FLOW) do-route
+	$(FLOW) do-5_1_grt
+	cp $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt_before_repair.odb
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/global_route_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair
+	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call restamp,route final)
 
 $(STAMPS)/final.$(FINAL_DIGEST): | $(STAMPS)/route.$(ROUTE_DIGEST)
@@ -121,6 +125,11 @@ bus-plan:
 	env FLOW_HOME=$(FLOW_HOME) TCAM_ODB=$(RESULTS)/6_final.odb TCAM_SDC=constraints/tcam_stage.func.sdc TCAM_SPEF_SLOW=$(SPEF) \
 	  TCAM_RUN="the routed database of make signoff at commit $(shell git rev-parse --short HEAD)" TCAM_BUS_PLAN=doc/bus_plan.rst \
 	  openroad -threads 4 -exit scripts/bus_plan.tcl
+
+# Maps of the static drop of each supply net, from the voltages that the sign-off run's ir check wrote
+IR_DIR ?= build/signoff/tcam_stage/ir
+ir-map:
+	for net in VDD VSS; do klayout -zz -r scripts/ir_map.py -rd table=$(IR_DIR)/$$net.voltage.csv -rd net=$$net -rd out=build/signoff/ir_$$net.png || exit 1; done
 
 # HAND-OFF
 # The views for chip integration, from the final layout. Each timing view has a session of its own.

@@ -35,7 +35,7 @@ mkdir -p build/ci
 # FUNCTION
 step "signoff lock,design,bench,mutants,coverage" \
     verdict build/ci/function.log \
-    signoff run signoff/tcam_stage.toml --only lock,design,bench,mutants,coverage --out build/ci/function
+    signoff run signoff/tcam_stage.toml -j 8 --only lock,design,bench,mutants,coverage --out build/ci/function
 step "four-state reset simulation" bash tb/run_reset_x.sh
 
 # FLOW THROUGH GLOBAL PLACEMENT
