@@ -68,9 +68,9 @@ export MAX_ROUTING_LAYER = M7
 
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/pre_global_route.tcl
 
-# The balanced tree leaves no setup miss at the global route, but about 3,000 hold misses at FF,
-# which the resizer mends one endpoint at a time. This pass routes without that repair, and
-# the hold misses stand in the sign-off run.
+# The flow's own repair after the global route routes every edit incrementally, which placed
+# about 340 hold buffers in 10 minutes. flow/global_route_repair.tcl repairs design rules and
+# hold in a session of its own on the global route's parasitics, and routes afresh.
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # FINISHING
