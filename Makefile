@@ -26,7 +26,7 @@ RTL := design.json $(shell python3 -c 'import json, sys; print(" ".join(json.loa
 digest = $(firstword $(shell { echo '$(1)'; cat $(2) /dev/null; awk -v sections='$(3)' '/^\043 [A-Z][A-Z ]*$$/ { on = index(sections, substr($$0, 3)) > 0 } on' flow/config.mk; } | sha1sum))
 
 SYNTH_DIGEST := $(call digest,$(SYNTH_DONT_USE),$(RTL) constraints/tcam_stage.func.sdc,DESIGN SYNTHESIS)
-FLOORPLAN_DIGEST := $(call digest,$(SYNTH_DIGEST) $(DONT_USE),$(wildcard flow/floorplan/*.tcl) scripts/scan_swap.tcl,FLOORPLAN)
+FLOORPLAN_DIGEST := $(call digest,$(SYNTH_DIGEST) $(DONT_USE),$(wildcard flow/floorplan/*.tcl) scripts/scan_swap.tcl scripts/scan_twin.tcl,FLOORPLAN)
 GLOBAL_PLACE_DIGEST := $(call digest,$(FLOORPLAN_DIGEST),flow/global_place.tcl flow/scan_enable_tree.tcl scripts/scan_stitch.tcl,PLACEMENT)
 PLACE_DIGEST := $(call digest,$(GLOBAL_PLACE_DIGEST),,DETAILED PLACEMENT)
 CTS_DIGEST := $(call digest,$(PLACE_DIGEST),flow/pre_cts.tcl flow/post_cts.tcl,CLOCK TREE)
@@ -120,10 +120,11 @@ clock-report:
 	  TCAM_SPEF_$(shell echo $(CORNER) | tr a-z A-Z)=$(SPEF) TCAM_CLOCK_REPORT=build/signoff/clock_$(CORNER).txt \
 	  openroad -threads 4 -exit scripts/clock_report.tcl
 
-# The bus plan from the routed database at SS, written into the documents
+# The bus plan from the routed database, setup at SS and hold at FF, written into the documents
+SPEF_FAST ?=
 bus-plan:
-	env FLOW_HOME=$(FLOW_HOME) TCAM_ODB=$(RESULTS)/6_final.odb TCAM_SDC=constraints/tcam_stage.func.sdc TCAM_SPEF_SLOW=$(SPEF) \
-	  TCAM_RUN="the routed database of make signoff at commit $(shell git rev-parse --short HEAD)" TCAM_BUS_PLAN=doc/bus_plan.rst \
+	env FLOW_HOME=$(FLOW_HOME) TCAM_ODB=$(RESULTS)/6_final.odb TCAM_SDC=constraints/tcam_stage.func.sdc TCAM_SPEF_SLOW=$(SPEF) TCAM_SPEF_FAST=$(SPEF_FAST) \
+	  TCAM_RUN="the routed database of \`\`make final\`\` (6_final.odb) at commit $(shell git rev-parse --short HEAD)" TCAM_BUS_PLAN=doc/bus_plan.rst \
 	  openroad -threads 4 -exit scripts/bus_plan.tcl
 
 # Maps of the static drop of each supply net, from the voltages that the sign-off run's ir check wrote

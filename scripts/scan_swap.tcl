@@ -4,13 +4,14 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 # SWAP FLOPS FOR SCAN FLOPS
 # swapMaster refuses a master with more pins, so each flop is rebuilt under its own name.
 # The scan input stays open until the chains are stitched after global placement.
+source [file join [file dirname [info script]] scan_twin.tcl]
 set swapped 0
 foreach inst [$block getInsts] {
-  if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_([A-Z]+)$} [[$inst getMaster] getName] -> drive flavour]} {
+  set scan_master [scan_twin [$inst getMaster]]
+  if {$scan_master eq ""} {
     continue
   }
   set name [$inst getName]
-  set scan_master [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$flavour]
 
   set nets {}
   foreach pin {CLK D QN} {

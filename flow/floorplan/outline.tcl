@@ -18,13 +18,14 @@ foreach inst [$block getInsts] {
 # SCAN FLOPS
 # Every flop becomes its scan twin right after the floorplan, so the outline
 # counts the scan flop's area in its place.
+source [file join [file dirname [info script]] .. .. scripts scan_twin.tcl]
 set scan_growth 0.0
 foreach inst [$block getInsts] {
-  if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_([A-Z]+)$} [[$inst getMaster] getName] -> drive flavour]} {
+  set flop [$inst getMaster]
+  set scan_flop [scan_twin $flop]
+  if {$scan_flop eq ""} {
     continue
   }
-  set flop [$inst getMaster]
-  set scan_flop [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$flavour]
   set scan_growth [expr {$scan_growth + ([$scan_flop getWidth] - [$flop getWidth]) * [$flop getHeight] / double($dbu * $dbu)}]
 }
 set cell_area [expr {$cell_area + $scan_growth}]
