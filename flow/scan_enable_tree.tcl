@@ -118,18 +118,17 @@ puts "scan_en tree: $pins pins, [join $levels { / }] buffers from leaves to cent
 # SCAN PORT BUFFERS
 # The flow buffers its ports before the chains exist, so each scan_in port reached its chain's
 # first flop directly, and a scan_out whose tied-off port buffer the placement's repair had
-# removed was joined to its last flop's net. Each such port gets a buffer 2 um inside its pin,
-# and every scan port buffer is kept from the resizer.
+# removed was joined to its last flop's net. Each such port gets a buffer 2 um inside its pin.
+# The buffers are not marked do-not-touch: the placement's design repair stops (RSZ-3006) when it
+# cannot buffer a net whose load is such a cell.
 set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set port_buffers 0
-set kept {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[string match {scan_in*} $name]} {
     set net [$bterm getNet]
     set loads [$net getITerms]
     if {[llength $loads] == 1 && [is_buffer [[lindex $loads 0] getInst]]} {
-      lappend kept [[lindex $loads 0] getInst]
       continue
     }
     lassign [$bterm getFirstPinLocation] found pin_x pin_y
@@ -143,13 +142,11 @@ foreach bterm [$block getBTerms] {
     }
     [$inst findITerm A] connect $net
     [$inst findITerm Y] connect $inner
-    lappend kept $inst
     incr port_buffers
   } elseif {[string match {scan_out*} $name]} {
     set net [$bterm getNet]
     set driver [$net getFirstOutput]
     if {$driver ne "NULL" && [is_buffer [$driver getInst]] && [llength [$net getITerms]] == 1} {
-      lappend kept [$driver getInst]
       continue
     }
     # The chain's last flop drives the port and its own loads: a buffer of its own goes between
@@ -162,13 +159,7 @@ foreach bterm [$block getBTerms] {
     $bterm connect $outer
     [$inst findITerm A] connect $net
     [$inst findITerm Y] connect $outer
-    lappend kept $inst
     incr port_buffers
   }
 }
-# global_connect skips cells marked do-not-touch, so the supplies are joined first
-global_connect
-foreach inst $kept {
-  $inst setDoNotTouch 1
-}
-puts "scan ports: $port_buffers buffers added, every scan port buffer kept from the resizer"
+puts "scan ports: $port_buffers buffers added"
