@@ -1,0 +1,84 @@
+Closure: hold
+=============
+
+Before
+------
+
+The first full pass routed without hold repair. ``signoff run`` at b0a6e65:
+
+.. code-block:: text
+
+    FF: 1,203 of 25,284 endpoints miss hold, worst -147.6 ps
+        (u_axi_regs.staging to u_rule_engine.rule_value), 68.6 ns in all
+    SS: 1,001 miss, worst -141.9 ps (hdr_in_data[39] into header station 1)
+
+Diagnosis
+---------
+
+- **The tree.** It was balanced at SS only: ``axi_clk`` reached its registers
+  58 to 63 ps ahead of ``clk`` at FF, and the registers of one clock spread by
+  about 90 ps. Every crossing from ``axi_clk`` into the engine, every shift
+  path between branches and every port path carried that skew. The tree is
+  rebuilt (see the clock-tree record, "Closure: clock tree").
+- **No repair.** The route stage skipped the flow's own repair, which routes
+  every edit incrementally and placed about 340 hold buffers in 10 minutes.
+- **The stall on rule_index[5].** On the first pass's global route,
+  ``repair_timing -hold`` stopped gaining at
+  ``u_rule_engine.rule_index[5]/D`` (-89.3 ps at FF) while the path had
+  516.1 ps of setup slack at SS. A session on that database
+  (``report_checks -through`` each load of the driving net) showed why:
+
+  .. code-block:: text
+
+      load u_rule_engine.rule_index[5]$_DFF_P_/D      hold -89.3 ps at FF, setup 516.1 ps at SS
+      load _78199_/A   -> rule_valid[211]/D             setup 71.5 ps at SS
+      load _77701_/A1  -> s_axi_rdata[5]                setup 1,461.4 ps at SS
+
+  The inverter ``_74808_`` drives all three. The endpoint needs 104 ps more
+  at FF (89.3 ps and the 15 ps margin), about twice that at SS. A buffer at the
+  inverter's output would take it from the path to ``rule_valid[211]`` too,
+  which has 71.5 ps; a buffer at the endpoint's own pin would not, and the
+  endpoint has 516 ps. That the resizer weighs the driver's setup slack is
+  read from these figures; its code was not read.
+
+Fix
+---
+
+- The tree: LVT, and every leaf balanced for both clocks at SS and FF.
+- ``flow/global_route_repair.tcl`` (commit 508e2a7 and later), a session of
+  its own between the global and the detailed route. It reads the global
+  route from the database, so the resizer works on its parasitics without
+  routing each edit:
+
+  - ``repair_design`` with a 10% slew and capacitance margin,
+  - ``repair_timing -hold -hold_margin 15`` at both corners,
+  - delay buffers at the pin of any endpoint that the resizer leaves, while
+    the pin's own setup slack at SS stays above three times the hold they add,
+  - ``repair_design`` again, legalisation, and a fresh global route.
+
+Trial
+-----
+
+On the first pass's placement with the new tree (outside ``make``,
+4 threads), the repair session on its global route:
+
+.. code-block:: text
+
+    Global route at slow: worst setup 45.0 ps, 691 hold misses, worst hold -110.6 ps
+    Global route at fast: worst setup 295.4 ps, 824 hold misses, worst hold -66.8 ps
+    [INFO RSZ-0046] Found 2154 endpoints with hold violations.
+        final |       0 |    5857 |            0 |    +1.3% |  15.001 |   0.000 | ...
+    [INFO RSZ-0032] Inserted 5857 hold buffers.
+    Endpoint hold round 0: 0 delay buffers
+    Global route after repair at slow: worst setup 37.9 ps, 0 hold misses, worst hold 0.0 ps
+    Global route after repair at fast: worst setup 280.1 ps, 0 hold misses, worst hold 0.0 ps
+
+The global route after the repair had no overflow. ``rule_index[5]`` did not
+stand out here: with the new tree the path no longer had the 143 ps of skew
+between the clocks.
+
+After
+-----
+
+The sign-off figures come from the next full ``make signoff``; they are not
+measured yet.
