@@ -12,26 +12,40 @@ estimate_parasitics -global_routing
 
 set hold_margin $::env(HOLD_SLACK_MARGIN)
 
-# Hold path ends below a slack at one corner, worst first
+# Hold path ends below a slack at one corner, worst first, as {pin slack}. The path ends of one
+# search are gone after the next, so only their pins and slacks are kept.
 proc hold_ends {corner below} {
-  return [find_timing_paths -path_delay min -corner $corner -slack_max $below -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]
+  set ends {}
+  foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $below -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack] {
+    lappend ends [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  }
+  return $ends
+}
+
+proc worst_setup {corner {through ""}} {
+  if {$through eq ""} {
+    set paths [find_timing_paths -path_delay max -corner $corner -group_path_count 1 -sort_by_slack]
+  } else {
+    set paths [find_timing_paths -path_delay max -corner $corner -through $through -group_path_count 1 -sort_by_slack]
+  }
+  return [expr {[llength $paths] > 0 ? [get_property [lindex $paths 0] slack] : 1000.0}]
 }
 
 proc timing_summary {label} {
   foreach corner {slow fast} {
-    set setup [find_timing_paths -path_delay max -corner $corner -group_path_count 1 -sort_by_slack]
+    set setup [worst_setup $corner]
     set misses [hold_ends $corner 0]
-    set worst [expr {[llength $misses] > 0 ? [get_property [lindex $misses 0] slack] : 0.0}]
-    puts [format "%s at %s: worst setup %.1f ps, %d hold misses, worst hold %.1f ps" $label $corner \
-      [get_property [lindex $setup 0] slack] [llength $misses] $worst]
+    set worst [expr {[llength $misses] > 0 ? [lindex $misses 0 1] : 0.0}]
+    puts [format "%s at %s: worst setup %.1f ps, %d hold misses, worst hold %.1f ps" $label $corner $setup [llength $misses] $worst]
   }
 }
 
 timing_summary "Global route"
 
 # DESIGN RULES
-# The route stage had no repair in the first pass, and data nets reached 443 ps of slew at SS
-repair_design
+# The route stage had no repair in the first pass, and data nets reached 443 ps of slew at SS.
+# A margin of 10% leaves room for the routes that change after the hold buffers.
+repair_design -slew_margin 10 -cap_margin 10
 timing_summary "After design repair"
 
 # HOLD
@@ -51,19 +65,18 @@ set endpoint_buffers 0
 for {set round 0} {$round < 6} {incr round} {
   set added 0
   foreach corner {fast slow} {
-    foreach path [hold_ends $corner $hold_margin] {
-      set pin [get_property $path endpoint]
-      set name [get_full_name $pin]
+    foreach end [hold_ends $corner $hold_margin] {
+      lassign $end name slack
       if {[info exists touched($round,$name)]} {
         continue
       }
       set touched($round,$name) 1
-      if {[get_property $pin direction] ne "input" || [llength [get_cells -quiet -of_objects $pin]] == 0} {
+      set pin [sta::find_pin $name]
+      if {$pin eq "NULL" || $pin eq "" || [get_property $pin direction] ne "input"} {
         continue
       }
-      set lack [expr {$hold_margin - [get_property $path slack]}]
-      set setup_paths [find_timing_paths -path_delay max -through $pin -corner slow]
-      set setup [expr {[llength $setup_paths] > 0 ? [get_property [lindex $setup_paths 0] slack] : 1000.0}]
+      set lack [expr {$hold_margin - $slack}]
+      set setup [worst_setup slow $pin]
       if {$setup < 3 * $lack} {
         puts [format "Endpoint hold: %s lacks %.1f ps with %.1f ps of setup, left" $name $lack $setup]
         continue
@@ -86,12 +99,14 @@ for {set round 0} {$round < 6} {incr round} {
   estimate_parasitics -global_routing
 }
 timing_summary "After endpoint hold buffers ($endpoint_buffers)"
+repair_design -slew_margin 10 -cap_margin 10
 
 # LEGALISE AND ROUTE AGAIN
 detailed_placement -max_displacement {40 40}
 check_placement
+# The layer adjustments are not kept in the database. Pin access from the first global route
+# stays in the database, and the detailed route computes its own.
 source $::env(PRE_GLOBAL_ROUTE_TCL)
-pin_access
 global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_after_repair.rpt
 estimate_parasitics -global_routing
 timing_summary "Global route after repair"

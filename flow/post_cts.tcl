@@ -116,20 +116,24 @@ foreach sram [$block getInsts] {
 }
 estimate_parasitics -placement
 
-foreach branch $branches {
-  lassign $branch sram clock_pin estimate
-  lassign [[$sram findITerm clk] getAvgXY] found pin_x pin_y
-  set here [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]]
-  insert_buffer -buffer_cell $sram_cell -load_pins $clock_pin -location $here -buffer_name sram_clock_buffer -net_name sram_clock
+# The branch buffer and its delay buffers sit halfway between the tap's driver and the SRAM, so
+# that neither the tap net nor the branch carries the whole wire: with them at the SRAM pin, a
+# trial gave up to 394 ps of slew at the first delay buffer, at the far end of the tap net.
+proc branch_point {sram} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set pin [$sram findITerm clk]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  lassign [[[$pin getNet] getFirstOutput] getAvgXY] found tap_x tap_y
+  return [list [expr {($pin_x + $tap_x) / 2.0 / $dbu}] [expr {($pin_y + $tap_y) / 2.0 / $dbu}]]
 }
 
 set branch_inputs {}
 foreach branch $branches {
-  lassign $branch sram clock_pin
-  set pin [$sram findITerm clk]
-  lassign [$pin getAvgXY] found pin_x pin_y
-  set driver [[[$pin getNet] getFirstOutput] getInst]
-  lappend branch_inputs [list $clock_pin [get_pins [$driver getName]/A] [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]]]
+  lassign $branch sram clock_pin estimate
+  set here [branch_point $sram]
+  insert_buffer -buffer_cell $sram_cell -load_pins $clock_pin -location $here -buffer_name sram_clock_buffer -net_name sram_clock
+  set driver [[[[$sram findITerm clk] getNet] getFirstOutput] getInst]
+  lappend branch_inputs [list $clock_pin [get_pins [$driver getName]/A] $here]
 }
 
 # PARASITICS
@@ -279,14 +283,17 @@ for {set round 0} {$round < 8} {incr round} {
   set ::clock_nodes {}
   set order [clock_tree_nodes]
   set means [leaf_means $order]
-  # Lack of each node in delay buffers: the least lack of any leaf below it, both corners averaged
+  # Lack of each node in delay buffers: the least lack of any leaf below it. A leaf's lack at SS
+# and FF counts in ps alike, so that what one buffer too few or too many leaves splits evenly
+# between the corners: averaged in buffers, axi_clk came out 12.3 ps late at SS and 5.4 ps early
+# at FF on a trial.
   set lack {}
   foreach name [lreverse $order] {
     lassign [dict get $::clock_nodes $name] input sinks children
     set least ""
     if {[dict exists $means $name]} {
       lassign [dict get $means $name] slow fast
-      set least [expr {(($target_slow - $slow) / $step_slow + ($target_fast - $fast) / $step_fast) / 2}]
+      set least [expr {(($target_slow - $slow) + ($target_fast - $fast)) / ($step_slow + $step_fast)}]
     }
     foreach child $children {
       if {[dict exists $lack $child] && ($least eq "" || [dict get $lack $child] < $least)} {
