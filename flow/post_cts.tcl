@@ -36,6 +36,19 @@ proc is_clock_buffer {inst} {
   return [regexp {^(BUF|INV|CLKBUF)} [[$inst getMaster] getName]]
 }
 
+# NON-DEFAULT RULES
+# The tree builder gives its root nets a rule of double spacing. On the placement of 30c8ce1 the
+# incremental global route of the balance stopped on such a net (GRT-0183, heap underflow in the
+# 3D maze route, then EST-0104). The clock nets are routed with the default rule instead.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "Non-default rules taken off $ndr_nets nets"
+
 # SRAM CLOCK BRANCH
 # Each SRAM clock pin gets a branch of its own from an early point of the free-running clk tree,
 # with delay buffers until it arrives a chosen lead ahead of the mean flop. The lead covers the
