@@ -37,7 +37,7 @@ proc is_clock_buffer {inst} {
 }
 
 # NON-DEFAULT RULES
-# The tree builder gives its root nets a rule of double spacing. On the placement of 30c8ce1 the
+# The tree builder gives its root nets a rule of double spacing. On the placement of ef471ac the
 # incremental global route of the balance stopped on such a net (GRT-0183, heap underflow in the
 # 3D maze route, then EST-0104). The clock nets are routed with the default rule instead.
 set ndr_nets 0
