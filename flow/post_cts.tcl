@@ -435,35 +435,6 @@ proc lead_rounds {branch_inputs lead delay_cell} {
 refresh_parasitics
 lead_rounds $branch_inputs $lead $sram_delay_cell
 
-# The taps lie up to 230 um from their SRAMs. With the branch's cells at one point, the rest of
-# that wire has a delay that does not shrink from SS to FF, and a trial gave SS leads of 76.8 to
-# 97.9 ps but FF leads of 37.0 to 89.0 ps, the lowest on the longest branches. The branch's cells
-# are spread evenly from the tap's driver to the SRAM, and the lead is set again.
-foreach branch $branch_inputs {
-  lassign $branch clock_pin input here
-  set sram_pin [sta::sta_to_db_pin $clock_pin]
-  lassign [$sram_pin getAvgXY] found sram_x sram_y
-  set chain {}
-  set net [$sram_pin getNet]
-  while {1} {
-    set driver [[$net getFirstOutput] getInst]
-    if {![string match sram_clock* [$driver getName]]} {
-      break
-    }
-    set chain [linsert $chain 0 $driver]
-    set net [[$driver findITerm A] getNet]
-  }
-  lassign [[$net getFirstOutput] getAvgXY] found tap_x tap_y
-  set count [llength $chain]
-  set k 0
-  foreach inst $chain {
-    incr k
-    set share [expr {double($k) / ($count + 1)}]
-    set box [$inst getBBox]
-    $inst setLocation [expr {int($tap_x + $share * ($sram_x - $tap_x)) - [$box getDX] / 2}] [expr {int($tap_y + $share * ($sram_y - $tap_y)) - [$box getDY] / 2}]
-  }
-}
-lead_rounds $branch_inputs $lead $sram_delay_cell
 
 global_connect
 detailed_placement -max_displacement {40 40}
