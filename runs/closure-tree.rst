@@ -1,0 +1,95 @@
+Closure: clock tree
+===================
+
+Before
+------
+
+The first full pass (flow at 12f68df, own clock report at b0a6e65 on the
+extracted parasitics):
+
+=====================  ==========================  ==========================
+Figure                 SS                          FF
+=====================  ==========================  ==========================
+``clk`` mean           697.0 ps, skew 84.5 ps      399.5 ps, skew 62.4 ps
+``axi_clk`` mean       22.9 ps ahead of ``clk``    58.3 ps ahead of ``clk``
+P1 port registers      -22.3 to +42.4 ps           one at -31.7 ps
+SRAM lead              49.5 to 128.2 ps            51.4 to 90.9 ps
+=====================  ==========================  ==========================
+
+``signoff run`` also found 41 register clock pins over 60 ps of slew at TT,
+worst 141.2 ps.
+
+Diagnosis
+---------
+
+- The tree builder picked RVT BUFx24 for every level, and the balance padded
+  the free-running branches with RVT BUFx2 chains to the latest gated branch,
+  at SS only: about 790 ps of insertion on the global route.
+- The cells of the padding and of the tree scaled differently from SS to FF,
+  so ``axi_clk``, padded at its root, came out 58 to 63 ps ahead at FF.
+- The balance worked on branch means (a clock gate and all below it), so the
+  leaves within a branch still spread.
+- Some clock gates sat far from their registers after global placement: up to
+  130 um (``u_axi_regs.u_read_gate``) on the first pass.
+
+Fix
+---
+
+Commits 6786881, 6a76e22, e6bcbf4 and e16d688:
+
+- Global placement moves each clock gate to the centre of its registers.
+- The tree builder uses LVT BUFx12f (``CTS_BUF_LIST``), and the clock gates
+  move to LVT before the tree, so gates and buffers scale alike.
+- ``flow/post_cts.tcl`` balances on the global route, at SS and FF together,
+  every leaf (each net that drives register clock pins) of both clocks to one
+  target, the 98th percentile of the leaf means. Delay buffers (LVT BUFx2) go
+  in as high in the tree as the leaves below allow, in rounds, and a leaf's
+  lack at SS and FF counts in ps alike. The separate ``axi_clk`` root delay is
+  gone: its leaves meet the same target.
+- The SRAM clock branches keep their own taps and lead of 95 ps at SS, in
+  RVT cells, whose delay shrinks more at FF. Their cells are spread evenly
+  from the tap to the SRAM, so that little of the branch is bare wire.
+
+Trials
+------
+
+On the first pass's placement (outside ``make``, 4 threads), first with the
+SRAM branch at its SRAM pin and LVT delay buffers, then with the branch
+halfway to its tap in RVT:
+
+========================  ==========================  ==========================
+Figure                    Trial 1                     Trial 2
+========================  ==========================  ==========================
+Leaves before, SS         294.6 to 534.9 ps           294.3 to 524.9 ps
+Leaves after, SS          504.7 to 548.3 ps           489.7 to 533.2 ps
+Leaves after, FF          288.0 to 312.3 ps           281.2 to 304.5 ps
+Delay buffers             455                         466
+``clk`` mean SS / FF      524.0 / 301.1 ps            511.5 / 294.0 ps
+``axi_clk`` mean SS / FF  533.8 / 293.4 ps            523.8 / 288.6 ps
+SRAM lead SS              83.7 to 101.3 ps            76.8 to 97.9 ps
+SRAM lead FF              31.2 to 77.5 ps             37.0 to 89.0 ps
+========================  ==========================  ==========================
+
+- Trial 2 averaged each leaf's lack in buffers; ``axi_clk`` then stood
+  12.3 ps late at SS and 5.4 ps early at FF. Counting the lack in ps at both
+  corners splits the rounding evenly (e6bcbf4).
+- A global route of trial 2's tree showed why the SRAM lead fell short at FF:
+  the taps were root buffers 30 to 233 um from their SRAMs. The longest
+  branch had 3 cells, 257 ps at SS and 172 ps at FF beyond its tap, a ratio
+  of 0.67, against 0.50 on a 36 um branch of 9 cells.
+- Trial 3 (e16d688) spread each branch's cells along the line from the tap to
+  the SRAM after the lead was set. Each weak RVT BUFx2 then drove a stretch
+  of wire: the SS lead fell to -20.8 to 81.4 ps, and the worst FF lead stayed
+  at 37.4 ps. The spread was dropped (34ba939). Trial 3's leaves: 410 delay
+  buffers, ``clk`` 509.4 / 292.8 ps and ``axi_clk`` 516.8 / 284.3 ps at SS /
+  FF, 7.4 ps late and 8.5 ps early, within the plan's 10 ps at both corners.
+- On the placement of the flow (ef471ac) the first incremental global route
+  of the balance stopped with GRT-0183 (heap underflow in 3D maze routing) on
+  a delay buffer's net, then EST-0104. The builder's non-default rules come
+  off the clock nets before the balance (6f46f27).
+
+After
+-----
+
+The figures of the tree in the flow come from the next full run; they are not
+measured yet.
