@@ -48,6 +48,13 @@ timing_summary "Global route"
 repair_design -slew_margin 10 -cap_margin 10
 timing_summary "After design repair"
 
+# SETUP
+# The tree of 34ba939 left the worst setup path at -0.8 ps at SS on the tree stage's global
+# route. The repair takes every path to a margin of 10 ps first, so that the hold repair,
+# which keeps setup slack from going negative, has room.
+repair_timing -setup -setup_margin 10 -repair_tns 100
+timing_summary "After setup repair"
+
 # HOLD
 # Both corners are loaded, and the repair holds each endpoint to the margin at both
 repair_timing -hold -hold_margin $hold_margin -repair_tns 100 -max_buffer_percent 10
