@@ -6,6 +6,8 @@
 
 The design is **not signed off**. The RTL is frozen, and a full `make signoff` has run from a clean checkout to GDS (route stage at commit 12f68df, sign-off again at b0a6e65). `signoff run` gave SIGNOFF FAIL at 12f68df and SIGNOFF OPEN at b0a6e65, where every item that fails stands in [`signoff/pending`](signoff/pending): hold, slew, unbuffered scan ports, clock-pin slew and IR drop ([record](runs/first-full-pass.rst)).
 
+A second pass that fixes each class at its cause is in the flow (floorplan to route, commits 01adb5e to f934f2f) and has reached detailed routing in a clean clone; `signoff run` has not measured it yet. The table below is still the first pass's ([closure records](#status)).
+
 ## Targets and results
 
 Unless a row says otherwise, the figures come from `make signoff` in a clean clone: flow at 12f68df, `signoff run` and the own checks at b0a6e65 on the same database.
@@ -43,7 +45,7 @@ Closed: the specification, the review table, the RTL at 16 slices with per-slice
 
 The slice count is 16, not the 20 first planned, because trial synthesis put 16 slices nearest the 50,000-cell estimate ([record](runs/trial-synthesis.rst)). The key is therefore 96 bits and the design has 16 SRAMs.
 
-Open, each with its figure in [`signoff/pending`](signoff/pending):
+Open, each with its figure in [`signoff/pending`](signoff/pending), from the first pass:
 
 - hold at every corner: the tree is balanced at SS only, and this pass routes without hold repair ([record](runs/clock-tree.rst), with trial runs for the next tree),
 - slew on the `scan_en` tree, whose root drives 19 region buffers across the die, and on data nets that the route stage did not repair,
@@ -52,6 +54,14 @@ Open, each with its figure in [`signoff/pending`](signoff/pending):
 - static IR drop on both rails, worst along one VSS rail beside the top SRAM row,
 - the clock report's targets: the `axi_clk` mean against `clk`, port registers within 30 ps, and the SRAM lead at SS,
 - `runs/signoff.csv`, which the `record` check reads; it is written once the run no longer fails.
+
+In the second pass (not yet measured by `signoff run`; each record names its runs):
+
+- [IR drop](runs/closure-ir.rst): vias on the rail below each SRAM row, which lay in the SRAM grid's halo, and M3 strap pairs at the row ends beside the SRAMs.
+- [Clock tree](runs/closure-tree.rst): LVT buffers and clock gates, clock gates moved beside their registers, and every leaf of both clocks balanced to one target at SS and FF on the global route. On the flow's tree stage (34ba939): `clk` 510.2 ps and `axi_clk` 520.0 ps at SS, 294.3 and 288.2 ps at FF, against about 790 ps on the first pass. The SRAM lead, 77.1 to 98.9 ps at SS and 48.8 to 84.8 ps at FF, still falls a little short of 80 and 50 ps.
+- [Hold](runs/closure-hold.rst): setup, design-rule and hold repair on the global route in a session of its own, with delay buffers at endpoints that the resizer leaves. On the flow's route stage (f934f2f): no hold miss at SS or FF and +10.0 ps of setup at SS on the fresh global route, with no overflow.
+- [Electrical](runs/closure-electrical.rst): the `scan_en` tree by levels, built in 2 s instead of about 16 minutes, and a buffer at every scan port.
+- CI: 29 minutes at f934f2f (5 passed), against 58 at 4afdb48; the global placement step took 1,460 s, of which the `scan_en` tree about 2 s.
 
 ## Building
 
@@ -63,6 +73,7 @@ The project needs the tools of this machine: OpenROAD and OpenROAD-flow-scripts 
 | `make signoff` | The flow to GDS, `signoff run signoff/tcam_stage.toml` in full, then the project's own checks: scan shift through every chain, the four-state reset simulation, the floorplan check on the final database, the SLVT share, the clock report at SS and FF, and the bus plan. It takes hours and fails unless every part passes. |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | The flow by stage in `build/flow`. A stage runs again when the content of its inputs changes. |
 | `make handoff` | GDS, LEF abstract, netlist, SPEF and Liberty of each corner, and the constraints, in `build/handoff`. |
+| `make ir-map` | Maps of the static drop of VDD and VSS from the voltages of the last `signoff run` (`scripts/ir_map.py`), in `build/signoff`. |
 | `make report-STAGE` | Timing by path group at both corners and the cell counts of one database, for example `make report-3_place`. |
 | `make trial-synth` | Synthesis at 16, 20 and 24 slices, with cell counts. |
 | `bash tb/run_reset_x.sh` | Four-state reset simulation in Icarus. |
