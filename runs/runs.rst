@@ -157,3 +157,43 @@ ps. Hold, DRC and routing figures appear once the run reaches those stages.
      -
      - 359.64 x 179.82 um die, 52.0%
      - rtl-freeze.rst
+   * - clock-tree trials on the first pass's placement, 4 threads
+     - 6a76e22, e6bcbf4, e16d688, and a repeated-branch variant not committed
+     - clock tree, global route
+     - +26.6 to +37.9 after the tree
+     -
+     - -96.8 to -109.6 after the tree, not repaired
+     -
+     -
+     - 410 to 466 delay buffers
+     - closure-tree.rst
+   * - route-stage repair trial on trial 1's tree
+     - 508e2a7 (script as at that commit)
+     - global route, repaired and routed again
+     - +37.9
+     -
+     - 0 misses at SS and FF after 5,857 hold buffers
+     - 0 on every layer
+     -
+     - +1.3% area in hold buffers
+     - closure-hold.rst
+   * - second pass in a clean clone, floorplan to detailed route
+     - ef471ac (placement), 34ba939 (tree), f934f2f (route stage)
+     - detailed route running at the time of this record
+     - +10.0 (global route after the route-stage repair)
+     -
+     - 0 misses at SS and FF on the global route, after 235 hold and 159 endpoint delay buffers
+     - 0 on every layer
+     -
+     - 539 delay buffers in the tree
+     - closure-tree.rst, closure-hold.rst, closure-electrical.rst
+   * - CI in a clean clone with empty HOME
+     - f934f2f
+     - flow through global placement and its checks
+     -
+     -
+     -
+     -
+     -
+     - 5 passed in 29 minutes (global placement step 1,460 s)
+     - README
