@@ -158,7 +158,7 @@ ps. Hold, DRC and routing figures appear once the run reaches those stages.
      - 359.64 x 179.82 um die, 52.0%
      - rtl-freeze.rst
    * - clock-tree trials on the first pass's placement, 4 threads
-     - 6a76e22, e6bcbf4, e16d688, and a repeated-branch variant not committed
+     - working tree from 6a76e22 to e16d688, and a repeated-branch variant not committed (the record describes each trial)
      - clock tree, global route
      - +26.6 to +37.9 after the tree
      -
