@@ -88,8 +88,38 @@ SRAM lead FF              31.2 to 77.5 ps             37.0 to 89.0 ps
   a delay buffer's net, then EST-0104. The builder's non-default rules come
   off the clock nets before the balance (6f46f27).
 
-After
------
+- Trial 4 (not committed) gave each SRAM branch a repeater (RVT BUFx4f) every
+  40 um from its tap, with the lead's delay buffers beside the branch buffer:
+  FF lead 57.1 to 98.3 ps, but SS lead 42.1 to 101.7 ps, since the repeaters
+  alone made some branches later than the lead allows. ``clk`` 504.5 / 290.6
+  ps and ``axi_clk`` 511.4 / 283.4 ps, 436 delay buffers.
 
-The figures of the tree in the flow come from the next full run; they are not
-measured yet.
+In the flow
+-----------
+
+The tree stage of the second pass ran in a clean clone at 34ba939 on the
+placement of ef471ac (8 threads, 989 s in ``flow/post_cts.tcl``). On its
+global route:
+
+.. code-block:: text
+
+    Leaf balance after 539 delay buffers: 1337 leaves, SS 495.0 to 530.8 ps, FF 280.3 to 311.4 ps
+    Leaf balance: mean arrival at slow, clk 510.2 ps, axi_clk 520.0 ps
+    Leaf balance: mean arrival at fast, clk 294.3 ps, axi_clk 288.2 ps
+    SRAM clock lead at slow: 77.1 to 98.9 ps ahead of the mean flop (507.0 ps)
+    SRAM clock lead at fast: 48.8 to 84.8 ps ahead of the mean flop (290.2 ps)
+    worst slack max -0.80
+    worst slack min -106.30
+
+- ``axi_clk`` is 9.8 ps late at SS and 6.1 ps early at FF, within the plan's
+  10 ps. The insertion fell from about 790 ps to 510 ps at SS.
+- The SRAM lead is short by 2.9 ps at SS and 1.2 ps at FF on the worst
+  branches. It stays open; trial 4 shows that repeaters alone trade one
+  corner for the other.
+- An earlier tree-stage run of the same clone, stopped by hand, kept running
+  in the background and wrote into the same log and results until 21:41; the
+  stage's own run then ended its database and constraints normally (21:52)
+  but failed to move its log. The stage's last copy step was run by hand and
+  its stamp set, so the lines above come from the mixed log: they follow the
+  stopped run's last line, and the final figures come from the extracted
+  clock report of the next ``make signoff``.
