@@ -129,24 +129,34 @@ foreach sram [$block getInsts] {
 }
 estimate_parasitics -placement
 
-# The branch buffer and its delay buffers sit halfway between the tap's driver and the SRAM, so
-# that neither the tap net nor the branch carries the whole wire: with them at the SRAM pin, a
-# trial gave up to 394 ps of slew at the first delay buffer, at the far end of the tap net.
-proc branch_point {sram} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set pin [$sram findITerm clk]
-  lassign [$pin getAvgXY] found pin_x pin_y
-  lassign [[[$pin getNet] getFirstOutput] getAvgXY] found tap_x tap_y
-  return [list [expr {($pin_x + $tap_x) / 2.0 / $dbu}] [expr {($pin_y + $tap_y) / 2.0 / $dbu}]]
-}
-
+# REPEATED BRANCHES
+# The taps lie up to 230 um from their SRAMs. A bare wire of that length has a delay that does
+# not shrink from SS to FF: on a trial the longest branch took 257 ps at SS and 172 ps at FF
+# beyond its tap, a ratio of 0.67 against 0.50 on a 36 um branch, and its FF lead was the lowest.
+# Each branch gets a fast LVT repeater every 50 um from the tap and an RVT branch buffer at the
+# SRAM, and the lead's RVT delay buffers go in beside the branch buffer, so that most of the
+# branch's delay is RVT delay, which shrinks most at FF. With RVT repeaters every 40 um, some
+# branches were already later than the lead allows (SS lead down to 42.1 ps on a trial).
+set repeat_distance 50.0
+set repeater_cell BUFx12f_ASAP7_75t_L
 set branch_inputs {}
 foreach branch $branches {
   lassign $branch sram clock_pin estimate
-  set here [branch_point $sram]
+  set pin [$sram findITerm clk]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  lassign [[[$pin getNet] getFirstOutput] getAvgXY] found tap_x tap_y
+  set length [expr {(abs($pin_x - $tap_x) + abs($pin_y - $tap_y)) / double($dbu)}]
+  set repeaters [expr {int($length / $repeat_distance)}]
+  set here [list [expr {($tap_x + 0.95 * ($pin_x - $tap_x)) / $dbu}] [expr {($tap_y + 0.95 * ($pin_y - $tap_y)) / $dbu}]]
   insert_buffer -buffer_cell $sram_cell -load_pins $clock_pin -location $here -buffer_name sram_clock_buffer -net_name sram_clock
-  set driver [[[[$sram findITerm clk] getNet] getFirstOutput] getInst]
-  lappend branch_inputs [list $clock_pin [get_pins [$driver getName]/A] $here]
+  set driver [[[$pin getNet] getFirstOutput] getInst]
+  set input [get_pins [$driver getName]/A]
+  for {set k 1} {$k <= $repeaters} {incr k} {
+    set share [expr {double($k) / ($repeaters + 1)}]
+    set point [list [expr {($tap_x + $share * ($pin_x - $tap_x)) / $dbu}] [expr {($tap_y + $share * ($pin_y - $tap_y)) / $dbu}]]
+    insert_buffer -buffer_cell $repeater_cell -load_pins $input -location $point -buffer_name sram_clock_repeater -net_name sram_clock_repeated
+  }
+  lappend branch_inputs [list $clock_pin $input $here]
 }
 
 # PARASITICS
