@@ -94,6 +94,34 @@ SRAM lead FF              31.2 to 77.5 ps             37.0 to 89.0 ps
   alone made some branches later than the lead allows. ``clk`` 504.5 / 290.6
   ps and ``axi_clk`` 511.4 / 283.4 ps, 436 delay buffers.
 
+- Trial 5 (e3940f3) repeats each SRAM branch every 50 um from its tap with
+  LVT BUFx12f, the fastest cell, and keeps RVT for the branch buffer and the
+  lead's delay buffers: SRAM lead 84.3 to 102.9 ps at SS and 68.4 to 99.4 ps
+  at FF, both within the plan. Leaves 501.8 to 538.6 ps at SS and 285.5 to
+  318.7 ps at FF after 446 delay buffers; ``clk`` 518.9 / 301.1 ps and
+  ``axi_clk`` 529.5 / 293.4 ps, 10.6 ps late at SS (0.6 ps over the plan)
+  and 7.7 ps early at FF.
+
+Cell delay from SS to FF, from the Liberty tables at 10 ps of input slew and
+the second load point (``cell_rise``):
+
+=============  ==============  ==============  ==============
+Cell           RVT             LVT             SLVT
+=============  ==============  ==============  ==============
+BUFx2          31.6 / 16.7     24.8 / 14.1     20.8 / 12.5
+               ratio 0.527     ratio 0.570     ratio 0.599
+BUFx4f         30.2 / 16.2     23.8 / 13.7     19.9 / 12.1
+               ratio 0.535     ratio 0.577     ratio 0.608
+BUFx12f        26.8 / 15.2     21.3 / 12.9     18.0 / 11.5
+               ratio 0.566     ratio 0.608     ratio 0.642
+=============  ==============  ==============  ==============
+
+The leaf target's own ratio (FF over SS) was about 0.59, and the tree's cells
+(LVT BUFx12f) have 0.608, while the LVT BUFx2 delay buffers have 0.570
+(0.555 as placed). ``axi_clk``, the shorter tree, carries the most padding and
+so drifts late at SS and early at FF. The RVT cells' low ratio is what lets
+the SRAM branches keep their lead at FF.
+
 In the flow
 -----------
 
