@@ -184,7 +184,7 @@ proc refresh_parasitics {} {
 # bring every leaf, the nets that drive register clock pins, to one target for both clocks at
 # both corners. The buffers go as high in the tree as the leaves below allow: a gate or a buffer
 # whose every leaf lacks at least one delay buffer takes the buffers that they share.
-set delay_cell BUFx2_ASAP7_75t_L
+set delay_cell BUFx12f_ASAP7_75t_L
 
 proc is_clock_gate {inst} {
   return [string match ICG* [[$inst getMaster] getName]]
@@ -299,8 +299,8 @@ set target_fast [quantile $fast_means 0.98]
 puts [format "Leaf balance: target %.1f ps at SS, %.1f ps at FF" $target_slow $target_fast]
 
 # A delay buffer's own delay at each corner, measured again after every round
-set step_slow 22.0
-set step_fast 12.0
+set step_slow 17.0
+set step_fast 10.5
 set delay_buffers 0
 for {set round 0} {$round < 8} {incr round} {
   set ::clock_nodes {}
@@ -417,33 +417,39 @@ foreach entry [lrange [lsort -real -decreasing -index 0 $widths] 0 4] {
 }
 
 # SRAM CLOCK LEAD
-# The balanced tree has a later mean than the placement estimate that chose the taps.
-# Delay buffers go in at the input of each branch buffer, a round at a time.
-# A new delay buffer goes in next to the branch buffer, whose input it drives
-proc lead_rounds {branch_inputs lead delay_cell} {
+# The balanced tree has a later mean than the placement estimate that chose the taps. Delay
+# buffers go in beside each branch buffer, a round at a time, while the lead at SS stays at
+# least 82 ps after the buffer: an RVT BUFx2 (about 31 ps at SS) while the lead is 115 ps or
+# more, then an LVT BUFx2 (about 25 ps) while it is 109 ps or more. With RVT buffers alone
+# and a stop 8 ps past the 95 ps aim, a trial ended at 79.0 to 102.4 ps.
+proc lead_rounds {branch_inputs coarse_cell fine_cell} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set want [expr {[mean_clock_arrival clk slow] - $lead}]
   for {set round 0} {$round < 20} {incr round} {
     refresh_parasitics
-    set early {}
+    set mean [mean_clock_arrival clk slow]
+    set inserted 0
     foreach branch $branch_inputs {
-      if {[arrival [lindex $branch 0] slow] < $want - 8} {
-        lappend early $branch
-      }
-    }
-    foreach branch $early {
       lassign $branch clock_pin input
+      set lead [expr {$mean - [arrival $clock_pin slow]}]
+      if {$lead >= 115} {
+        set cell $coarse_cell
+      } elseif {$lead >= 109} {
+        set cell $fine_cell
+      } else {
+        continue
+      }
       lassign [[sta::sta_to_db_pin $input] getAvgXY] found x y
-      insert_buffer -buffer_cell $delay_cell -load_pins $input -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      insert_buffer -buffer_cell $cell -load_pins $input -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
         -buffer_name sram_clock_delay -net_name sram_clock_delay_net
+      incr inserted
     }
-    if {[llength $early] == 0} {
+    if {$inserted == 0} {
       break
     }
   }
 }
 refresh_parasitics
-lead_rounds $branch_inputs $lead $sram_delay_cell
+lead_rounds $branch_inputs $sram_delay_cell BUFx2_ASAP7_75t_L
 
 
 global_connect
