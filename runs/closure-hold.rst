@@ -77,8 +77,34 @@ The global route after the repair had no overflow. ``rule_index[5]`` did not
 stand out here: with the new tree the path no longer had the 143 ps of skew
 between the clocks.
 
-After
------
+In the flow
+-----------
 
-The sign-off figures come from the next full ``make signoff``; they are not
-measured yet.
+The route stage of the second pass (clean clone, tree of 34ba939, route stage
+at f934f2f, 8 threads), from ``flow/global_route_repair.tcl``:
+
+.. code-block:: text
+
+    Global route at slow: worst setup -14.3 ps, 712 hold misses, worst hold -100.8 ps
+    Global route at fast: worst setup 244.5 ps, 840 hold misses, worst hold -68.0 ps
+    After setup repair at slow: worst setup 27.5 ps, 713 hold misses, worst hold -100.8 ps
+    [INFO RSZ-0046] Found 1302 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 235 hold buffers.
+    After hold repair at slow: worst setup 3.7 ps, 0 hold misses, worst hold 0.0 ps
+    Endpoint hold round 0: 158 delay buffers
+    Endpoint hold round 1: 1 delay buffers
+    Global route after repair at slow: worst setup 10.0 ps, 0 hold misses, worst hold 0.0 ps
+    Global route after repair at fast: worst setup 272.1 ps, 0 hold misses, worst hold 0.0 ps
+
+- The resizer's hold repair ended at 0.27 ps, not at the 15 ps margin; the
+  endpoint buffers took the 159 endpoints left below the margin to it. Why the
+  resizer stopped short is not known.
+- The session took about 11 minutes; the fresh global route had no overflow
+  (M2 36.73%, M3 32.89%, M4 38.82%, M5 22.52%, M6 25.95%, M7 4.00%).
+- The detailed route then took 1 h 07 min on 8 threads (34.2 GB peak):
+  18,404, 1,726, 787 and 20 violations in the first four iterations, then 1
+  to the end. The one left is an M2 spacing between the wire of
+  ``columns[2].u_column.slices[4].u_slice.u_sram.write_data[79]`` and that
+  SRAM's edge, at (309.515, 151.146) um.
+
+The sign-off figures come from ``make signoff`` on this database.
