@@ -36,6 +36,53 @@ proc is_clock_buffer {inst} {
   return [regexp {^(BUF|INV|CLKBUF)} [[$inst getMaster] getName]]
 }
 
+# LEAF BUFFERS BESIDE THEIR REGISTERS
+# The tree builder leaves some leaf buffers at the points of its own tree, far from the cluster
+# that they drive: on the second pass clkbuf_4_0__f_clk_regs sat at (158.3, 65.7) um and drove
+# 18 registers at x = 73 to 83 um, and their clock pins had up to 134.6 ps of slew at TT
+# against 60 ps. Each buffer that drives only register clock pins moves to the centre of those
+# pins, when it lies more than 10 um from it, and the detailed placement legalises it there.
+set moved_leaves 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![regexp {^(BUF|CLKBUF)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  set registers_only 1
+  foreach iterm [[$output getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} {
+      set registers_only 0
+      break
+    }
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+    incr count
+  }
+  if {!$registers_only || $count == 0} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {$sum_x / $count - [$box getDX] / 2}]
+  set y [expr {$sum_y / $count - [$box getDY] / 2}]
+  if {abs($x - [$box xMin]) + abs($y - [$box yMin]) > 10 * [[ord::get_db_block] getDbUnitsPerMicron]} {
+    $inst setLocation $x $y
+    incr moved_leaves
+  }
+}
+detailed_placement -max_displacement {40 40}
+puts "Leaf buffers: $moved_leaves moved to the centre of their registers"
+
 # NON-DEFAULT RULES
 # The tree builder gives its root nets a rule of double spacing. On the placement of ef471ac the
 # incremental global route of the balance stopped on such a net (GRT-0183, heap underflow in the
