@@ -439,15 +439,16 @@ Header stations as built
 
 The places in the pipeline table are where each cycle's logic was planned.
 No region or fence holds the placer to them, and it keeps to them loosely:
-in the bus plan of the first full pass (routed database at b0a6e65) the key
-register of P2 spans x = 35.2 to 115.4 um rather than the 24 um west strip.
+in the bus plan of the second pass (routed database of ``make final`` at
+f934f2f) the key register of P2 spans x = 36.5 to 112.2 um rather than the
+24 um west strip.
 The header vector's own registers, which pass the 512 bits from station to
 station with no logic between, spread furthest: P1 spans x = 1.5 to
-74.4 um, P2 76.9 to 234.0 um and P7 224.9 to 357.1 um, each over most of
+73.5 um, P2 77.9 to 237.0 um and P7 224.9 to 357.0 um, each over most of
 the core's height, moving east from station to station.
 
-These registers have a full cycle from station to station, with 350 to
-660 ps of setup slack at SS in that bus plan, so no band is imposed on them.
+These registers have a full cycle from station to station, with 252 to
+614 ps of setup slack at SS in that bus plan, so no band is imposed on them.
 Fencing the 3,584 registers into bands by station was not tried, and what it
 would gain in wirelength and power is not measured.
 

@@ -65,5 +65,17 @@ Fix
 After
 -----
 
-The figures after the fix come from the next full ``make signoff``; they are
-not measured yet.
+``make signoff`` of the second pass in a clean clone (flow at f934f2f):
+
+.. code-block:: text
+
+    port_buffers pass 0 ports meet logic with no buffer or pad between
+    slew/func/SS fail 114 pins over; worst _69139_/A 0.4259 ns (at most 0.32), _69227_/A1 0.4258 ns (at most 0.32)
+    capacitance/func/SS pass 0 pins over; worst _87518_/Y 9.494 fF (at most 23.04)
+
+- The port buffers pass, and no ``scan_en`` pin is among the slew misses.
+- 98 of the 114 pins are loads of one net, ``net11826``, driven by
+  ``place11828`` (BUFx10 LVT). The route-stage repair left no slew miss on the
+  global route, 10% inside the limit; after the detailed route this net
+  stands at 425.9 ps. It is open: the next route-stage repair or an ECO on the
+  routed database must split it.

@@ -107,4 +107,20 @@ at f934f2f, 8 threads), from ``flow/global_route_repair.tcl``:
   ``columns[2].u_column.slices[4].u_slice.u_sram.write_data[79]`` and that
   SRAM's edge, at (309.515, 151.146) um.
 
-The sign-off figures come from ``make signoff`` on this database.
+After
+-----
+
+``make signoff`` on that database (``signoff run`` at f934f2f):
+
+.. code-block:: text
+
+    hold/func/SS pass 0.022692 ns (at least 0), hdr_in_tenant[0] to stations[1].u_station.tenant_out[0]$_DFF_P_/D
+    hold/func/TT pass 0.009371 ns (at least 0), hdr_in_data[25] to stations[1].u_station.data_group[0].data[25]$_DFF_P_/D
+    hold/func/FF fail -0.009658 ns (at least 0), u_axi_regs.crossbar[10].select[5]$_DFF_P_/QN to u_crossbar.key_group[1].key_part[82]$_DFF_P_/D; 19 of 25284 endpoints miss, by 0.07085 ns in all
+    setup/func/SS pass 0.037614 ns (at least 0)
+
+Hold went from 1,203 endpoints at FF (worst -147.6 ps) and 1,001 at SS to 19
+at FF (worst -9.7 ps) and none at SS. On the extracted routes ``axi_clk``
+reaches its registers about 25 ps before ``clk`` (clock-tree record), which is
+the skew that the remaining AXI-to-crossbar paths see; the 15 ps margin on the
+global route did not cover it. These 19 are open.

@@ -65,5 +65,17 @@ In ``flow/floorplan/pdn.tcl`` (commit 01adb5e):
 After
 -----
 
-The ``ir`` figures after the fix come from the next full ``make signoff``;
-they are not measured yet.
+``make signoff`` of the second pass in a clean clone (floorplan at ef471ac,
+``signoff run`` at f934f2f):
+
+.. code-block:: text
+
+    drop/VDD pass 1.2406 % (at most 2), 8.68 mV at columns[0].u_column.slices[4].u_slice.u_sram.u_macro (114.365, 155.232)
+    drop/VSS pass 1.0423 % (at most 2), 7.3 mV at columns[0].u_column.slices[3].u_slice.u_sram.u_macro (41.735, 154.848)
+
+No terminal is over 2% on either rail, and the worst drop now sits at SRAMs,
+not on a rail.
+
+.. image:: ir-vss-after.png
+
+.. image:: ir-vdd-after.png

@@ -151,3 +151,37 @@ global route:
   its stamp set, so the lines above come from the mixed log: they follow the
   stopped run's last line, and the final figures come from the extracted
   clock report of the next ``make signoff``.
+
+After
+-----
+
+``make signoff`` on the second pass (tree of 34ba939), the own clock report
+on the extracted parasitics:
+
+=====================  ==========================  ==========================
+Figure                 SS                          FF
+=====================  ==========================  ==========================
+``clk`` mean           484.1 ps, skew 52.3 ps      278.2 ps, skew 37.0 ps
+``axi_clk`` mean       28.2 ps ahead of ``clk``    24.5 ps ahead of ``clk``
+Port registers         -16.8 to +17.8 ps           -10.2 to +19.4 ps
+SRAM lead              74.5 to 119.4 ps            42.6 to 95.0 ps
+=====================  ==========================  ==========================
+
+``signoff run``: port skew within 20.8 ps (pass); clock-pin slew at TT
+134.6 ps on 57 pins (fail).
+
+- Insertion and skew fell (697.0 to 484.1 ps, 84.5 to 52.3 ps at SS), and
+  the port registers pass the plan's 30 ps.
+- ``axi_clk`` came out early on the extracted routes, though the tree
+  stage's global route had it 9.8 ps late at SS. Why the two differ for
+  ``axi_clk`` is not traced. The later tree (464df4b, c6d14f1) tracks better
+  on the global route; a balance on the extracted routes, or a clock ECO at
+  the ``axi_clk`` root after routing, is the next step if the gap stays.
+- The worst clock-pin slew is on ``clkbuf_4_0__f_clk_regs``: at (158.3,
+  65.7) um it drove 18 registers at x = 73 to 83 um, y = 36 to 43 um. The
+  tree builder leaves some leaf buffers far from their registers; c6d14f1
+  moves each leaf buffer that drives only registers to their centre (41 on
+  trial 8, which then gave ``clk`` 517.8 / 307.0 ps, ``axi_clk`` 518.9 /
+  301.4 ps and an SRAM lead of 93.4 to 108.1 ps at SS and 73.9 to 106.7 ps at
+  FF on the global route; its TT slew was not measured).
+

@@ -177,16 +177,16 @@ ps. Hold, DRC and routing figures appear once the run reaches those stages.
      -
      - +1.3% area in hold buffers
      - closure-hold.rst
-   * - second pass in a clean clone, floorplan to detailed route
-     - ef471ac (placement), 34ba939 (tree), f934f2f (route stage)
-     - detailed route running at the time of this record
-     - +10.0 (global route after the route-stage repair)
-     -
-     - 0 misses at SS and FF on the global route, after 235 hold and 159 endpoint delay buffers
+   * - second pass, make signoff in a clean clone
+     - ef471ac (placement), 34ba939 (tree), f934f2f (route stage, sign-off)
+     - GDS and sign-off verdict: SIGNOFF FAIL (IR and port-buffer rows no longer failed; one M2 spacing)
+     - +37.6 (routed, extracted); +10.0 on the global route after the repair
+     - 0
+     - 19 misses at FF, worst -9.7; none at SS
      - 0 on every layer
-     -
-     - 539 delay buffers in the tree
-     - closure-tree.rst, closure-hold.rst, closure-electrical.rst
+     - 1 router violation (M2 spacing at an SRAM pin); signoff drc passes
+     - 8,934 um2 of cells, 65,967 cells; 539 delay buffers in the tree
+     - closure-tree.rst, closure-hold.rst, closure-electrical.rst, closure-ir.rst
    * - CI in a clean clone with empty HOME
      - f934f2f
      - flow through global placement and its checks
@@ -197,3 +197,13 @@ ps. Hold, DRC and routing figures appear once the run reaches those stages.
      -
      - 5 passed in 29 minutes (global placement step 1,460 s)
      - README
+   * - tree trials 6 to 8 on the first pass's placement, 4 threads
+     - 464df4b, c6d14f1
+     - clock tree, global route
+     - +28.3 to +29.1 after the tree
+     -
+     - -87.9 to -96.1 after the tree, not repaired
+     -
+     -
+     - 274 to 280 delay buffers (BUFx12f LVT)
+     - closure-tree.rst

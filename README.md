@@ -2,65 +2,57 @@
 
 `tcam_stage` is the ternary match stage of a 3.2 Tb/s switch pipeline, built flat in ASAP7 at 1.0 GHz. Each cycle it samples a 512-bit header vector with a valid and a 4-bit tenant, builds a 96-bit key from 12 header bytes through a byte crossbar, reads one 256-bit word from each of 16 `fakeram7_64x256` SRAMs, and ANDs the words into a match vector with one bit per rule. The vector is masked by the tenant's rule window and the rule-valid vector, and a priority encoder returns hit and the lowest matching rule index seven cycles after the header, on the east edge beside the same header. A host rewrites rules over AXI4-Lite in the cycles that carry no header. The switch has 48 copies.
 
-![Final routed database of the first full pass (clean clone, route at commit 12f68df): cells in blue, the sixteen SRAMs in three macro columns in grey, M7 straps and wires in orange](runs/final-layout.png)
+![Final routed database of the second pass (clean clone, flow at commit f934f2f): cells in blue, the sixteen SRAMs in three macro columns in grey, M7 straps and wires in orange](runs/final-layout.png)
 
-The design is **not signed off**. The RTL is frozen, and a full `make signoff` has run from a clean checkout to GDS (route stage at commit 12f68df, sign-off again at b0a6e65). `signoff run` gave SIGNOFF FAIL at 12f68df and SIGNOFF OPEN at b0a6e65, where every item that fails stands in [`signoff/pending`](signoff/pending): hold, slew, unbuffered scan ports, clock-pin slew and IR drop ([record](runs/first-full-pass.rst)).
-
-A second pass that fixes each class at its cause is in the flow (floorplan to route, commits 01adb5e to f934f2f) and has reached detailed routing in a clean clone; `signoff run` has not measured it yet. The table below is still the first pass's ([closure records](#status)).
+The design is **not signed off**. The RTL is frozen. The second pass, which fixes each class of the first pass's misses at its cause, has run as a full `make signoff` in a clean clone: placement at ef471ac, clock tree at 34ba939 and route stage at f934f2f, with `signoff run` and the own checks at f934f2f. `signoff run` gave **SIGNOFF FAIL**: IR drop and the scan port buffers now pass, so their pending rows had to go, and one M2 spacing at an SRAM pin was new. With the rows brought up to date, what still fails is in [`signoff/pending`](signoff/pending): hold at FF on 19 endpoints (worst -9.7 ps), slew on one net, clock-pin slew at TT, that M2 spacing, and the own clock report's `axi_clk` mean and SRAM lead. The first pass is recorded in [runs/first-full-pass.rst](runs/first-full-pass.rst).
 
 ## Targets and results
 
-Unless a row says otherwise, the figures come from `make signoff` in a clean clone: flow at 12f68df, `signoff run` and the own checks at b0a6e65 on the same database.
+Unless a row says otherwise, the figures come from `make signoff` in a clean clone at f934f2f (the second pass). The tree commits after 34ba939 (e3940f3, 464df4b) are not in this run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | 1.0 lookup/ns | 1.0 lookup/ns | bench workload, and `goals` of `make signoff` |
 | Header-to-result latency | at most 7 cycles | 7 cycles in every run | bench, `goals` |
-| Rule write | at most 160 free cycles | 132 in the workload, at most 138 in any run | `goals`; bench at 47835f0 for 138 ([record](runs/bench-mutants-coverage.rst)) |
+| Rule write | at most 160 free cycles | 132 in the workload, at most 138 in any run | `goals` |
 | No lookup sees a partly written rule | none | none | bench, and `gatesim` on the synthesized and final netlists |
-| Coverage of lines and branches | 90% | 100% and 100% | `coverage`, and CI |
-| Mutants caught (all, control) | 85%, 70% | 29 of 30, 18 of 20 | `--only mutants,coverage` at c08c66c; `mutants` passes in `make signoff` |
-| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack >= 0 | +62.1 ps, routed and extracted; met at TT and FF and in shift mode | `slack` |
-| Hold at every corner, 10 ps uncertainty | slack >= 0 | **fails**: 1,203 endpoints at FF, worst -147.6 ps; 1,001 at SS, worst -141.9 ps; not repaired in this pass | `slack` ([pending](signoff/pending), [tree record](runs/clock-tree.rst)) |
-| Port registers near the mean clock arrival | sign-off limit (50 ps for `clk`) | within 42.4 ps at every corner, pass (the plan's own 30 ps fails, next row) | `clocks` |
-| Clock-pin slew at TT | 60 ps | **fails**: 141.2 ps, 41 of 10,421 pins | `clocks` ([pending](signoff/pending)) |
-| Slew, capacitance, port buffers | Liberty and SDC | **fails**: slew up to 1,548 ps on the `scan_en` tree, 27 ports without a buffer | `electrical` ([pending](signoff/pending)) |
-| SRAM clock lead | 80 to 110 ps at SS, at least 50 ps at FF | **fails at SS**: 49.5 to 128.2 ps; 51.4 to 90.9 ps at FF | `make clock-report`, SS and FF, extracted ([pending](signoff/pending)) |
-| Insertion delay and skew at the registers | reported; `axi_clk` mean within 10 ps of `clk`; port registers within 30 ps of the mean | `clk` 697.0 ps mean, 84.5 ps skew at SS; 399.5 ps, 62.4 ps at FF. **Fails**: `axi_clk` 22.9 ps (SS) and 58.3 ps (FF) ahead of `clk`; P1 registers up to +42.4 ps at SS | `make clock-report` ([pending](signoff/pending)) |
-| Static IR drop, 4 mW per SRAM | 2% per rail | **fails**: VDD 2.20%, VSS 6.82% | `ir` ([pending](signoff/pending)) |
-| Power of one copy | reported | 132.7 mW on the workload at TT (SRAMs 4 mW each, as configured) | `power` |
+| Coverage of lines and branches | 90% | 100% and 100% | `coverage` |
+| Mutants caught (all, control) | 85%, 70% | 96.7% and 90% | `mutants` |
+| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack >= 0 | +37.6 ps, routed and extracted; met at TT and FF and in shift mode | `slack` |
+| Hold at every corner, 10 ps uncertainty | slack >= 0 | **fails at FF**: 19 of 25,284 endpoints, worst -9.7 ps, 70.9 ps in all; +22.7 ps at SS, +9.4 ps at TT | `slack` ([pending](signoff/pending), [record](runs/closure-hold.rst)) |
+| Port registers near the mean clock arrival | sign-off limit (50 ps for `clk`) | within 20.8 ps at every corner | `clocks` |
+| Clock-pin slew at TT | 60 ps | **fails**: 134.6 ps, 57 of 10,421 pins | `clocks` ([pending](signoff/pending)) |
+| Slew and capacitance | Liberty and SDC | **slew fails**: 114 pins over 320 ps at SS, worst 425.9 ps, 98 of them on one net; capacitance passes | `electrical` ([pending](signoff/pending), [record](runs/closure-electrical.rst)) |
+| A buffer at every port | every port | pass | `electrical` |
+| Insertion delay and skew at the registers | reported; `axi_clk` mean within 10 ps of `clk`; port registers within 30 ps of the mean | `clk` 484.1 ps mean, 52.3 ps skew at SS; 278.2 ps, 37.0 ps at FF; port registers within -16.8 to +19.4 ps, pass. **Fails**: `axi_clk` 28.2 ps (SS) and 24.5 ps (FF) ahead of `clk` | `make clock-report` ([pending](signoff/pending), [record](runs/closure-tree.rst)) |
+| SRAM clock lead | 80 to 110 ps at SS, at least 50 ps at FF | **fails**: 74.5 to 119.4 ps at SS, 42.6 to 95.0 ps at FF | `make clock-report` ([pending](signoff/pending)) |
+| Static IR drop, 4 mW per SRAM | 2% per rail | VDD 1.24%, VSS 1.04%, pass | `ir` ([record](runs/closure-ir.rst)) |
+| Power of one copy | reported | 131.4 mW on the workload at TT (SRAMs 4 mW each, as configured) | `power` |
 | DRC, LVS | kit deck, no class beyond a stock block's | pass; the DRC deck ran on a sample of 130 of the die's 648 windows, as `signoff` draws them | `drc`, `lvs` |
-| Signal layers | M1 to M7 | M2 to M7; 0 overflow at the global route, 0 violations after detailed route | flow at 12f68df ([record](runs/first-full-pass.rst)) |
-| Outline | 2:1 at 52% starting utilization | 359.64 x 179.82 um die (64,670 um2), 357.48 x 177.66 um core, 52.0%, fixed at RTL freeze | clean clone, commit d469dcf ([record](runs/rtl-freeze.rst)) |
+| Routing | no open, short or rule violation | **fails**: one M2 spacing at an SRAM pin, left by the detailed router; no open or short | `routing` ([pending](signoff/pending)) |
+| Signal layers | M1 to M7 | M2 to M7; 0 overflow at the global route | flow |
+| Outline | 2:1 at 52% starting utilization, die at most 64,671 um2 | 359.64 x 179.82 um die (64,670 um2), 357.48 x 177.66 um core, fixed at RTL freeze | `goals` ([record](runs/rtl-freeze.rst)) |
 | Pin sides and order, macros, chains | plan | pass on the final database | `make check-final` |
 | Scan shift through every chain | every chain | 16 chains, 10,421 flops, pass on the final netlist | `scripts/scan_shift.sh` |
-| SLVT share | at most 25% of cells | 0.5% | `make cells-final` |
-| Cells | about 50,000 (ceiling 100,000) | 57,010 synthesized, 61,057 in the final database | `size`, `make cells-final` |
+| SLVT share | at most 25% of cells | 0.5% of 65,967 cells, pass | `make cells-final` |
+| Cells | about 50,000 (ceiling 100,000) | 57,010 synthesized, 65,967 placed in the final database | `size`, `routing` |
 
 ## Status
 
 RTL freeze: commit c08c66c, with the outline above ([record](runs/rtl-freeze.rst)).
 
-Closed: the specification, the review table, the RTL at 16 slices with per-slice copies of the rule index, the self-checking bench with its reference model, mutants and coverage (in CI), the four-state reset simulation, the constraints of both modes, the floorplan, pins and scan chains, routing to GDS with no violation, DRC and LVS, and the project's own sign-off scripts: the scan shift simulation, the clock report, the bus plan, the SLVT share and the hand-off views.
+Closed: the specification, the review table, the RTL at 16 slices with per-slice copies of the rule index, the self-checking bench with its reference model, mutants and coverage (in CI), the four-state reset simulation, the constraints of both modes, the floorplan, pins and scan chains, routing to GDS, DRC and LVS, and the project's own sign-off scripts: the scan shift simulation, the clock report, the bus plan, the SLVT share and the hand-off views.
 
 The slice count is 16, not the 20 first planned, because trial synthesis put 16 slices nearest the 50,000-cell estimate ([record](runs/trial-synthesis.rst)). The key is therefore 96 bits and the design has 16 SRAMs.
 
-Open, each with its figure in [`signoff/pending`](signoff/pending), from the first pass:
+The second pass, by class (each record gives the diagnosis, the fix, the trials and the figures before and after):
 
-- hold at every corner: the tree is balanced at SS only, and this pass routes without hold repair ([record](runs/clock-tree.rst), with trial runs for the next tree),
-- slew on the `scan_en` tree, whose root drives 19 region buffers across the die, and on data nets that the route stage did not repair,
-- buffers at the scan ports: the chains are stitched after the flow buffers its ports, so `scan_in` meets the first flop of a chain directly,
-- clock-pin slew at TT on 41 pins,
-- static IR drop on both rails, worst along one VSS rail beside the top SRAM row,
-- the clock report's targets: the `axi_clk` mean against `clk`, port registers within 30 ps, and the SRAM lead at SS,
-- `runs/signoff.csv`, which the `record` check reads; it is written once the run no longer fails.
-
-In the second pass (not yet measured by `signoff run`; each record names its runs):
-
-- [IR drop](runs/closure-ir.rst): vias on the rail below each SRAM row, which lay in the SRAM grid's halo, and M3 strap pairs at the row ends beside the SRAMs.
-- [Clock tree](runs/closure-tree.rst): LVT buffers and clock gates, clock gates moved beside their registers, and every leaf of both clocks balanced to one target at SS and FF on the global route. On the flow's tree stage (34ba939): `clk` 510.2 ps and `axi_clk` 520.0 ps at SS, 294.3 and 288.2 ps at FF, against about 790 ps on the first pass. The SRAM lead, 77.1 to 98.9 ps at SS and 48.8 to 84.8 ps at FF, still falls a little short of 80 and 50 ps.
-- [Hold](runs/closure-hold.rst): setup, design-rule and hold repair on the global route in a session of its own, with delay buffers at endpoints that the resizer leaves. On the flow's route stage (f934f2f): no hold miss at SS or FF and +10.0 ps of setup at SS on the fresh global route, with no overflow.
-- [Electrical](runs/closure-electrical.rst): the `scan_en` tree by levels, built in 2 s instead of about 16 minutes, and a buffer at every scan port.
+- [IR drop](runs/closure-ir.rst): the rail below each SRAM row lay in the SRAM grid's halo and had no via stack along the SRAMs, and row ends beside the SRAMs lay up to 10 um from a strap. Closed: VDD 2.20% to 1.24%, VSS 6.82% to 1.04%.
+- [Electrical](runs/closure-electrical.rst): the `scan_en` tree by levels, built in 2 s instead of about 16 minutes, a buffer at every scan port, and design-rule repair on the global route. Port buffers closed; the `scan_en` slew is gone. Open: one data net of 98 loads at 425.9 ps after the detailed route.
+- [Clock tree](runs/closure-tree.rst): LVT buffers and gates, gates beside their registers, every leaf of both clocks balanced to one target at SS and FF on the global route. Insertion at SS fell from 697.0 to 484.1 ps and skew from 84.5 to 52.3 ps, and port registers are within 20 ps. Open: on the extracted routes `axi_clk` came out 28.2 ps (SS) and 24.5 ps (FF) ahead of `clk`, where the global route had it 9.8 ps behind at SS; the SRAM lead; and clock-pin slew at TT, traced to leaf buffers that the tree builder left up to about 110 um from their registers. Later commits (e3940f3, 464df4b, not in this run) repeat the SRAM branches, use the tree's own cell as delay buffer and set the lead in two steps; on trials they met the lead at both corners and held `axi_clk` within 2.3 ps on the global route.
+- [Hold](runs/closure-hold.rst): setup, design-rule and hold repair on the global route in a session of its own. Hold went from 1,203 endpoints at FF (worst -147.6 ps) to 19 (worst -9.7 ps), and SS meets it.
+- Routing: one M2 spacing at an SRAM pin that the detailed router could not clear. It is open.
+- `runs/signoff.csv`, which the `record` check reads, is written once the run no longer fails.
 - CI: 29 minutes at f934f2f (5 passed), against 58 at 4afdb48; the global placement step took 1,460 s, of which the `scan_en` tree about 2 s.
 
 ## Building
