@@ -10,7 +10,10 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 
-set hold_margin $::env(HOLD_SLACK_MARGIN)
+# The route stage holds every endpoint to 25 ps, above the flow's 15 ps: with 15 ps on the global
+# route, the second pass's detailed route and extraction left 19 endpoints at FF up to 9.7 ps
+# short, where axi_clk came out about 25 ps earlier on the extracted routes than on the global route.
+set hold_margin 25
 
 # Hold path ends below a slack at one corner, worst first, as {pin slack}. The path ends of one
 # search are gone after the next, so only their pins and slacks are kept.
@@ -44,7 +47,11 @@ timing_summary "Global route"
 
 # DESIGN RULES
 # The route stage had no repair in the first pass, and data nets reached 443 ps of slew at SS.
-# A margin of 10% leaves room for the routes that change after the hold buffers.
+# A margin of 10% leaves room for the routes that change after the hold buffers. On the second
+# pass one net of 98 loads passed on the global route and reached 425.9 ps after the detailed
+# route, so the repair also splits every net of more than 32 loads; neither Liberty nor the
+# SDC limits fanout, and this limit holds in this session only.
+set_max_fanout 32 [current_design]
 repair_design -slew_margin 10 -cap_margin 10
 timing_summary "After design repair"
 
@@ -89,9 +96,9 @@ for {set round 0} {$round < 6} {incr round} {
         continue
       }
       set count [expr {max(1, int(ceil($lack / 12.0)))}]
-      set location [lrange [[sta::sta_to_db_pin $pin] getAvgXY] 1 2]
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
       set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-      set here [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
+      set here [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
       for {set k 0} {$k < $count} {incr k} {
         insert_buffer -buffer_cell $delay_cell -load_pins $pin -location $here -buffer_name hold_endpoint -net_name hold_endpoint_net
         incr added
