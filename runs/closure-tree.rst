@@ -185,3 +185,28 @@ SRAM lead              74.5 to 119.4 ps            42.6 to 95.0 ps
   301.4 ps and an SRAM lead of 93.4 to 108.1 ps at SS and 73.9 to 106.7 ps at
   FF on the global route; its TT slew was not measured).
 
+Third pass, tree stage
+----------------------
+
+A clean clone at c6d14f1 took the second pass's placement (ef471ac; the
+placement's digest is unchanged) and built the tree with the later commits
+(8 threads, 950 s in ``flow/post_cts.tcl``). On its global route:
+
+.. code-block:: text
+
+    Leaf buffers: 48 moved to the centre of their registers
+    Leaf balance before: 1337 leaves, SS 294.0 to 526.1 ps, FF 161.6 to 309.0 ps
+    Leaf balance after 352 delay buffers: 1337 leaves, SS 497.6 to 540.1 ps, FF 293.0 to 327.1 ps
+    Leaf balance: mean arrival at slow, clk 515.4 ps, axi_clk 517.8 ps
+    Leaf balance: mean arrival at fast, clk 303.1 ps, axi_clk 303.7 ps
+    SRAM clock lead at slow: 92.3 to 108.6 ps ahead of the mean flop (515.4 ps)
+    SRAM clock lead at fast: 70.4 to 99.2 ps ahead of the mean flop (303.1 ps)
+    worst slack max -4.12
+    worst slack min -100.50
+
+On the global route every clock target of the plan is met: ``axi_clk`` 2.4 ps
+late at SS and 0.6 ps at FF, and the SRAM lead within 80 to 110 ps at SS and
+above 50 ps at FF. Whether the extracted routes keep it, after the
+second pass's 38 ps shift of ``axi_clk`` between the global route and
+extraction, is for that pass's sign-off.
+
