@@ -207,3 +207,13 @@ ps. Hold, DRC and routing figures appear once the run reaches those stages.
      -
      - 274 to 280 delay buffers (BUFx12f LVT)
      - closure-tree.rst
+   * - third pass in a clean clone, tree stage
+     - ef471ac (placement, reused), c6d14f1 (tree)
+     - clock tree, global route
+     - -4.1 after the tree, before the route-stage repair
+     -
+     - -100.5 after the tree, not repaired
+     -
+     -
+     - 352 delay buffers; every clock target met on the global route
+     - closure-tree.rst

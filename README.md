@@ -50,6 +50,7 @@ The second pass, by class (each record gives the diagnosis, the fix, the trials 
 - [IR drop](runs/closure-ir.rst): the rail below each SRAM row lay in the SRAM grid's halo and had no via stack along the SRAMs, and row ends beside the SRAMs lay up to 10 um from a strap. Closed: VDD 2.20% to 1.24%, VSS 6.82% to 1.04%.
 - [Electrical](runs/closure-electrical.rst): the `scan_en` tree by levels, built in 2 s instead of about 16 minutes, a buffer at every scan port, and design-rule repair on the global route. Port buffers closed; the `scan_en` slew is gone. Open: one data net of 98 loads at 425.9 ps after the detailed route.
 - [Clock tree](runs/closure-tree.rst): LVT buffers and gates, gates beside their registers, every leaf of both clocks balanced to one target at SS and FF on the global route. Insertion at SS fell from 697.0 to 484.1 ps and skew from 84.5 to 52.3 ps, and port registers are within 20 ps. Open: on the extracted routes `axi_clk` came out 28.2 ps (SS) and 24.5 ps (FF) ahead of `clk`, where the global route had it 9.8 ps behind at SS; the SRAM lead; and clock-pin slew at TT, traced to leaf buffers that the tree builder left up to about 110 um from their registers. Later commits (e3940f3, 464df4b, not in this run) repeat the SRAM branches, use the tree's own cell as delay buffer and set the lead in two steps; on trials they met the lead at both corners and held `axi_clk` within 2.3 ps on the global route.
+- Third pass (started): a clean clone at c6d14f1 took the second pass's placement and built the later tree. On its global route every clock target of the plan is met (`axi_clk` 2.4 ps late at SS and 0.6 ps at FF, SRAM lead 92.3 to 108.6 ps at SS and 70.4 to 99.2 ps at FF); the extracted figures need its route and sign-off.
 - [Hold](runs/closure-hold.rst): setup, design-rule and hold repair on the global route in a session of its own. Hold went from 1,203 endpoints at FF (worst -147.6 ps) to 19 (worst -9.7 ps), and SS meets it.
 - Routing: one M2 spacing at an SRAM pin that the detailed router could not clear. It is open.
 - `runs/signoff.csv`, which the `record` check reads, is written once the run no longer fails.
