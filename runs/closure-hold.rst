@@ -124,3 +124,28 @@ at FF (worst -9.7 ps) and none at SS. On the extracted routes ``axi_clk``
 reaches its registers about 25 ps before ``clk`` (clock-tree record), which is
 the skew that the remaining AXI-to-crossbar paths see; the 15 ps margin on the
 global route did not cover it. These 19 are open.
+
+Next route-stage settings, judged on the third pass's global route
+-----------------------------------------------------------------
+
+8b6f1d6 raised the route stage's hold margin to 25 ps and split every net of
+more than 32 loads. On the third pass's global route (tree of c6d14f1):
+
+.. code-block:: text
+
+    Global route at slow: worst setup -6.3 ps, 695 hold misses, worst hold -105.2 ps
+    [INFO RSZ-0035] Found 349 fanout violations.
+    [INFO RSZ-0038] Inserted 681 buffers in 373 nets.
+    After design repair at slow: worst setup -204.4 ps, 695 hold misses, worst hold -105.2 ps
+    [INFO RSZ-0051] Resized 135 instances: 23 up, 0 up match, 0 down, 112 VT
+    After setup repair at slow: worst setup 10.2 ps, 695 hold misses, worst hold -105.2 ps
+    [INFO RSZ-0046] Found 8585 endpoints with hold violations.
+
+- The fanout limit buffered 373 nets and cost 198 ps of setup, which the
+  setup repair won back with 135 resized cells, 112 of them to a faster Vt.
+- At 25 ps the hold repair had 8,585 endpoints to mend, against 1,302 at
+  15 ps on the second pass. After 20 minutes it had not ended, and it was
+  stopped so that the session's runs end before landing. Neither setting is
+  judged good yet; a narrower fix (the one net of 98 loads, and the 19
+  endpoints on the extracted routes by an ECO) is the alternative.
+
