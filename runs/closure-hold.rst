@@ -144,7 +144,7 @@ more than 32 loads. On the third pass's global route (tree of c6d14f1):
 - The fanout limit buffered 373 nets and cost 198 ps of setup, which the
   setup repair won back with 135 resized cells, 112 of them to a faster Vt.
 - At 25 ps the hold repair had 8,585 endpoints to mend, against 1,302 at
-  15 ps on the second pass. After 20 minutes it had not ended, and it was
+  15 ps on the second pass. After about 17 minutes it had not ended, and it was
   stopped so that the session's runs end before landing. Neither setting is
   judged good yet; a narrower fix (the one net of 98 loads, and the 19
   endpoints on the extracted routes by an ECO) is the alternative.
