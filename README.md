@@ -8,7 +8,7 @@ The design is **not signed off**. The RTL is frozen. The second pass, which fixe
 
 ## Targets and results
 
-Unless a row says otherwise, the figures come from `make signoff` in a clean clone at f934f2f (the second pass). The tree commits after 34ba939 (e3940f3, 464df4b) are not in this run.
+Unless a row says otherwise, the figures come from `make signoff` in a clean clone at f934f2f (the second pass). The commits after f934f2f that change the flow (e3940f3, 464df4b and c6d14f1 for the tree, 8b6f1d6 for the route stage) are not in this run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
