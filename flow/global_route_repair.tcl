@@ -10,10 +10,11 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 
-# The route stage holds every endpoint to 25 ps, above the flow's 15 ps: with 15 ps on the global
-# route, the second pass's detailed route and extraction left 19 endpoints at FF up to 9.7 ps
-# short, where axi_clk came out about 25 ps earlier on the extracted routes than on the global route.
-set hold_margin 25
+# The route stage holds every endpoint to 15 ps at both corners. A margin of 25 ps gave 8,585
+# endpoints on the third pass's global route against 1,302 at 15 ps on the second pass's, and the
+# repair had not ended after about 17 minutes. What the detailed route and extraction take off
+# the margin is mended by the ECO stage on the routed database, with the sign-off parasitics.
+set hold_margin 15
 
 # Hold path ends below a slack at one corner, worst first, as {pin slack}. The path ends of one
 # search are gone after the next, so only their pins and slacks are kept.
@@ -48,10 +49,13 @@ timing_summary "Global route"
 # DESIGN RULES
 # The route stage had no repair in the first pass, and data nets reached 443 ps of slew at SS.
 # A margin of 10% leaves room for the routes that change after the hold buffers. On the second
-# pass one net of 98 loads passed on the global route and reached 425.9 ps after the detailed
-# route, so the repair also splits every net of more than 32 loads; neither Liberty nor the
-# SDC limits fanout, and this limit holds in this session only.
-set_max_fanout 32 [current_design]
+# pass one net, net11826, passed on the global route and reached 425.9 ps after the detailed
+# route: its BUFx10 drove 98 loads packed into 13 by 12 um, and the extracted wire added 140.8 ps
+# of delay behind a driver slew of 112 ps, as a long chain through the cluster does. The repair
+# therefore splits every net of more than 64 loads, 95 nets on the third pass's tree stage. A
+# limit of 32 split 373 nets and took setup at SS from -6.3 to -204.4 ps before the setup repair.
+# Neither Liberty nor the SDC limits fanout, and this limit holds in this session only.
+set_max_fanout 64 [current_design]
 repair_design -slew_margin 10 -cap_margin 10
 timing_summary "After design repair"
 
