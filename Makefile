@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 FLOW = $(ORFS) WORK_HOME=$(WORK) NUM_CORES=8 DONT_USE_CELLS='$(DONT_USE)'
 SYNTH = $(ORFS) WORK_HOME=$(WORK) NUM_CORES=8 DONT_USE_CELLS='$(SYNTH_DONT_USE)'
 
-.PHONY: synth floorplan place cts route final ci-place trial-synth early check-floorplan ci signoff check-final cells-final clock-report bus-plan ir-map handoff clean
+.PHONY: synth floorplan place cts route eco final ci-place trial-synth early check-floorplan ci signoff check-final cells-final clock-report bus-plan ir-map handoff clean
 
 # STAGE DIGESTS
 # A stage runs again when the content of its inputs changes, whatever the file dates.
@@ -31,7 +31,8 @@ GLOBAL_PLACE_DIGEST := $(call digest,$(FLOORPLAN_DIGEST),flow/global_place.tcl f
 PLACE_DIGEST := $(call digest,$(GLOBAL_PLACE_DIGEST),,DETAILED PLACEMENT)
 CTS_DIGEST := $(call digest,$(PLACE_DIGEST),flow/pre_cts.tcl flow/post_cts.tcl,CLOCK TREE)
 ROUTE_DIGEST := $(call digest,$(CTS_DIGEST),flow/pre_global_route.tcl flow/global_route_repair.tcl,ROUTING)
-FINAL_DIGEST := $(call digest,$(ROUTE_DIGEST),flow/pre_final_report.tcl,FINISHING)
+ECO_DIGEST := $(call digest,$(ROUTE_DIGEST),flow/eco.tcl,)
+FINAL_DIGEST := $(call digest,$(ECO_DIGEST),flow/pre_final_report.tcl,FINISHING)
 
 # A stage that runs drops its own stamp and those of every later stage
 restamp = rm -f $(foreach stage,$(1),$(STAMPS)/$(stage).*) && mkdir -p $(STAMPS) && touch $@
@@ -42,27 +43,28 @@ floorplan: $(STAMPS)/floorplan.$(FLOORPLAN_DIGEST)
 place: $(STAMPS)/place.$(PLACE_DIGEST)
 cts: $(STAMPS)/cts.$(CTS_DIGEST)
 route: $(STAMPS)/route.$(ROUTE_DIGEST)
+eco: $(STAMPS)/eco.$(ECO_DIGEST)
 final: $(STAMPS)/final.$(FINAL_DIGEST)
 
 $(STAMPS)/synth.$(SYNTH_DIGEST):
 	$(SYNTH) do-yosys-canonicalize do-yosys do-1_synth
-	$(call restamp,synth floorplan global_place place cts route final)
+	$(call restamp,synth floorplan global_place place cts route eco final)
 
 $(STAMPS)/floorplan.$(FLOORPLAN_DIGEST): | $(STAMPS)/synth.$(SYNTH_DIGEST)
 	$(FLOW) do-floorplan
-	$(call restamp,floorplan global_place place cts route final)
+	$(call restamp,floorplan global_place place cts route eco final)
 
 $(STAMPS)/global_place.$(GLOBAL_PLACE_DIGEST): | $(STAMPS)/floorplan.$(FLOORPLAN_DIGEST)
 	$(FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
-	$(call restamp,global_place place cts route final)
+	$(call restamp,global_place place cts route eco final)
 
 $(STAMPS)/place.$(PLACE_DIGEST): | $(STAMPS)/global_place.$(GLOBAL_PLACE_DIGEST)
 	$(FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
-	$(call restamp,place cts route final)
+	$(call restamp,place cts route eco final)
 
 $(STAMPS)/cts.$(CTS_DIGEST): | $(STAMPS)/place.$(PLACE_DIGEST)
 	$(FLOW) do-cts
-	$(call restamp,cts route final)
+	$(call restamp,cts route eco final)
 
 # The repair on the global route runs in a session of its own between the global and the detailed route
 $(STAMPS)/route.$(ROUTE_DIGEST): | $(STAMPS)/cts.$(CTS_DIGEST)
@@ -70,9 +72,15 @@ $(STAMPS)/route.$(ROUTE_DIGEST): | $(STAMPS)/cts.$(CTS_DIGEST)
 	cp $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt_before_repair.odb
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/global_route_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair
 	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-	$(call restamp,route final)
+	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_routed.odb
+	$(call restamp,route eco final)
 
-$(STAMPS)/final.$(FINAL_DIGEST): | $(STAMPS)/route.$(ROUTE_DIGEST)
+# The ECO on the routed database reads 5_route_routed.odb and writes 5_route.odb for the final stage
+$(STAMPS)/eco.$(ECO_DIGEST): | $(STAMPS)/route.$(ROUTE_DIGEST)
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(call restamp,eco final)
+
+$(STAMPS)/final.$(FINAL_DIGEST): | $(STAMPS)/eco.$(ECO_DIGEST)
 	$(FLOW) do-finish do-gds
 	$(call restamp,final)
 

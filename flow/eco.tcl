@@ -1,0 +1,227 @@
+# ECO ON THE ROUTED DATABASE
+# A session of its own between the route and the final stage. It extracts the routed database
+# with the platform's extraction rules, as the sign-off parasitics are made, and mends what the
+# detailed route took past the limits: hold at both corners, and slew. The edits are legalised
+# with every other cell held in place, only the nets of new, resized or moved cells lose their
+# wires, and the detailed router routes them again. The input is the route stage's database,
+# 5_route_routed.odb, and the output replaces 5_route.odb for the final stage.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route_routed.odb 5_route.sdc
+set_dont_use $::env(DONT_USE_CELLS)
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# EXTRACTION
+# The technology LEF gives the cuts no resistance, so they take the platform's via figures
+# from its RC file, in kilohms there and in ohms in the database.
+proc set_cut_resistance {} {
+  set tech [ord::get_db_tech]
+  set rc [open $::env(PLATFORM_DIR)/setRC.tcl]
+  set cuts 0
+  while {[gets $rc line] >= 0} {
+    if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> via kohm]} {
+      set layer [$tech findLayer $via]
+      if {$layer eq "NULL"} {
+        error "ECO: the platform names a via layer $via that the technology does not have"
+      }
+      $layer setResistance [expr {$kohm * 1000.0}]
+      incr cuts
+    }
+  }
+  close $rc
+  if {$cuts == 0} {
+    error "ECO: no via resistance read from $::env(PLATFORM_DIR)/setRC.tcl"
+  }
+}
+
+proc extract {name} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/$name.spef
+  write_spef $spef
+  read_spef $spef
+}
+
+# Hold path ends below a slack at one corner, worst first, as {pin slack}
+proc hold_ends {corner below} {
+  set ends {}
+  foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $below -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack] {
+    lappend ends [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  }
+  return $ends
+}
+
+proc worst_setup {corner {through ""}} {
+  if {$through eq ""} {
+    set paths [find_timing_paths -path_delay max -corner $corner -group_path_count 1 -sort_by_slack]
+  } else {
+    set paths [find_timing_paths -path_delay max -corner $corner -through $through -group_path_count 1 -sort_by_slack]
+  }
+  return [expr {[llength $paths] > 0 ? [get_property [lindex $paths 0] slack] : 1000.0}]
+}
+
+proc timing_summary {label} {
+  foreach corner {slow fast} {
+    set misses [hold_ends $corner 0]
+    set worst [expr {[llength $misses] > 0 ? [lindex $misses 0 1] : 0.0}]
+    set total 0.0
+    foreach end $misses {
+      set total [expr {$total + [lindex $end 1]}]
+    }
+    puts [format "%s at %s: worst setup %.1f ps, %d hold misses, worst hold %.1f ps, %.1f ps in all" \
+      $label $corner [worst_setup $corner] [llength $misses] $worst $total]
+  }
+  puts [format "%s: %d pins over their slew limit, %d over their capacitance limit" \
+    $label [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+set_cut_resistance
+extract 5_4_eco_before
+timing_summary "Routed"
+
+# The cells as routed: the ones that keep master and place stay fixed from here on
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# EDITS
+remove_fillers
+global_route -start_incremental
+
+# Slew, on the extracted wires of the nets that miss and on estimates of the new ones
+repair_design -slew_margin 10 -cap_margin 10
+
+# Hold, to a margin of 5 ps at both corners, without taking setup below 0
+set hold_margin 5
+repair_timing -hold -hold_margin $hold_margin -repair_tns 100 -max_buffer_percent 2
+
+# The endpoints the resizer leaves (RSZ-0064) get delay cells at their own D pins, while the
+# pin's setup slack at SS stays above three times the hold that they add at FF
+set delay_cell BUFx2_ASAP7_75t_R
+set endpoint_buffers 0
+for {set round 0} {$round < 4} {incr round} {
+  set added 0
+  foreach corner {fast slow} {
+    foreach end [hold_ends $corner $hold_margin] {
+      lassign $end name slack
+      if {[info exists touched($round,$name)]} {
+        continue
+      }
+      set touched($round,$name) 1
+      set pin [sta::find_pin $name]
+      if {$pin eq "NULL" || $pin eq "" || [get_property $pin direction] ne "input"} {
+        continue
+      }
+      set lack [expr {$hold_margin - $slack}]
+      set setup [worst_setup slow $pin]
+      if {$setup < 3 * $lack} {
+        puts [format "Endpoint hold: %s lacks %.1f ps with %.1f ps of setup, left" $name $lack $setup]
+        continue
+      }
+      set count [expr {max(1, int(ceil($lack / 12.0)))}]
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      set dbu [$block getDbUnitsPerMicron]
+      set here [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      for {set k 0} {$k < $count} {incr k} {
+        insert_buffer -buffer_cell $delay_cell -load_pins $pin -location $here -buffer_name eco_hold -net_name eco_hold_net
+        incr added
+      }
+    }
+  }
+  incr endpoint_buffers $added
+  puts "ECO endpoint hold round $round: $added delay cells"
+  if {$added == 0} {
+    break
+  }
+}
+puts "ECO: $endpoint_buffers endpoint delay cells"
+repair_design -slew_margin 10 -cap_margin 10
+timing_summary "After the edits"
+report_check_types -max_slew -max_capacitance -violators -digits 1
+
+# LEGALISE
+# Cells that kept master and place are locked, so that only new and resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement -max_displacement {20 20}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Nets of cells that are new, resized or moved lose their wires and are routed again
+set rerouted 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists before($name)] && $before($name) eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    if {[info exists dirty([$net getName])]} {
+      continue
+    }
+    set dirty([$net getName]) 1
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  }
+}
+puts "ECO: $rerouted nets to route again"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# ROUTE, FILL
+# The router can stop with DRT-1231, a pin without an access point, on a net that was not
+# touched. That net then loses its wires too, and the route runs once more.
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1]
+if {[catch {detailed_route {*}$route_args} message]} {
+  if {![string match "*DRT-1231*" $message]} {
+    error $message
+  }
+  set stripped 0
+  foreach token [regexp -all -inline {\S+/\S+} $message] {
+    set token [string trimright $token .]
+    set slash [string last / $token]
+    set inst [$block findInst [string range $token 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set iterm [$inst findITerm [string range $token [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set wire [[$iterm getNet] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr stripped
+  }
+  if {$stripped == 0} {
+    error "ECO: the router stopped with DRT-1231 and no pin of it was found: $message"
+  }
+  puts "ECO: DRT-1231 on $stripped pins, whose nets are routed again"
+  detailed_route {*}$route_args
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+if {![design_is_routed]} {
+  error "ECO: the design has unrouted nets"
+}
+
+extract 5_4_eco_after
+timing_summary "After the ECO"
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
