@@ -5,8 +5,17 @@
 # with every other cell held in place, only the nets of new, resized or moved cells lose their
 # wires, and the detailed router routes them again. The input is the route stage's database,
 # 5_route_routed.odb, and the output replaces 5_route.odb for the final stage.
+#
+# The project's SDC is read afresh rather than the flow's copy: its input delays refer to the
+# register nearest the mean clock arrival, and that register is chosen on the routed tree here,
+# as in sign-off, not on the tree stage's global route.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route_routed.odb 5_route.sdc
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_route_routed.odb
+set ::clock_tree_built 1
+source $::env(TCAM_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
