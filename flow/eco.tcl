@@ -2,8 +2,8 @@
 # A session of its own between the route and the final stage. It extracts the routed database
 # with the platform's extraction rules, as the sign-off parasitics are made, and mends what the
 # detailed route took past the limits: hold at both corners, and slew. The edits are legalised
-# with every other cell held in place, only the nets of new, resized or moved cells lose their
-# wires, and the detailed router routes them again. The input is the route stage's database,
+# with every other cell held in place, and the design is routed again from the updated global
+# route. The input is the route stage's database,
 # 5_route_routed.odb, and the output replaces 5_route.odb for the final stage.
 #
 # The project's SDC is read afresh rather than the flow's copy: its input delays refer to the
@@ -95,13 +95,16 @@ foreach inst [$block getInsts] {
 
 # EDITS
 remove_fillers
+# The layer adjustments of the route stage are not kept in the database
+source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 
 # Slew, on the extracted wires of the nets that miss and on estimates of the new ones
 repair_design -slew_margin 10 -cap_margin 10
 
-# Hold, to a margin of 5 ps at both corners, without taking setup below 0
-set hold_margin 5
+# Hold, to a margin of 10 ps at both corners, without taking setup below 0. The whole design is
+# routed again below, which moves slack by a few picoseconds either way.
+set hold_margin 10
 repair_timing -hold -hold_margin $hold_margin -repair_tns 100 -max_buffer_percent 2
 
 # The endpoints the resizer leaves (RSZ-0064) get delay cells at their own D pins, while the
@@ -165,64 +168,28 @@ foreach inst $locked {
 }
 check_placement
 
-# Nets of cells that are new, resized or moved lose their wires and are routed again
-set rerouted 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[info exists before($name)] && $before($name) eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
-      continue
-    }
-    if {[info exists dirty([$net getName])]} {
-      continue
-    }
-    set dirty([$net getName]) 1
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    incr rerouted
-  }
-}
-puts "ECO: $rerouted nets to route again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # ROUTE, FILL
-# The router can stop with DRT-1231, a pin without an access point, on a net that was not
-# touched. That net then loses its wires too, and the route runs once more.
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1]
-if {[catch {detailed_route {*}$route_args} message]} {
-  if {![string match "*DRT-1231*" $message]} {
-    error $message
+# Every signal wire is taken off and the detailed router routes the whole design again from the
+# global route's guides, which the incremental global route has brought up to date for the
+# touched nets. With the wires of only the touched nets taken off, the router read the routed
+# database as a fresh route with every old wire in place: it counted 1,049,094 violations at
+# 30% of its first iteration and crashed.
+set stripped 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} {
+    continue
   }
-  set stripped 0
-  foreach token [regexp -all -inline {\S+/\S+} $message] {
-    set token [string trimright $token .]
-    set slash [string last / $token]
-    set inst [$block findInst [string range $token 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-      continue
-    }
-    set iterm [$inst findITerm [string range $token [expr {$slash + 1}] end]]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    set wire [[$iterm getNet] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
     incr stripped
   }
-  if {$stripped == 0} {
-    error "ECO: the router stopped with DRT-1231 and no pin of it was found: $message"
-  }
-  puts "ECO: DRT-1231 on $stripped pins, whose nets are routed again"
-  detailed_route {*}$route_args
 }
+puts "ECO: wires of $stripped nets taken off"
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
+  -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

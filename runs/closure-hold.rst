@@ -149,3 +149,52 @@ more than 32 loads. On the third pass's global route (tree of c6d14f1):
   judged good yet; a narrower fix (the one net of 98 loads, and the 19
   endpoints on the extracted routes by an ECO) is the alternative.
 
+
+Route stage of the third pass (9a0fb1b)
+---------------------------------------
+
+9a0fb1b took the hold margin back to 15 ps and split only nets of more than
+64 loads: the second pass's one slew miss, net11826, had 98 loads in a cluster
+of 13 by 12 um, and its extracted wire added 140.8 ps behind a driver slew of
+112 ps (sign-off's SS timing of that run). From ``make route`` in the third
+pass's clone (tree of c6d14f1):
+
+.. code-block:: text
+
+    Global route at slow: worst setup -6.3 ps, 695 hold misses, worst hold -105.2 ps
+    [INFO RSZ-0038] Inserted 169 buffers in 119 nets.
+    After design repair at slow: worst setup -209.2 ps, 695 hold misses, worst hold -105.2 ps
+    [INFO RSZ-0051] Resized 86 instances: 22 up, 0 up match, 0 down, 64 VT
+    After setup repair at slow: worst setup 10.7 ps, 695 hold misses, worst hold -105.2 ps
+    [INFO RSZ-0046] Found 1319 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 5073 hold buffers.
+    After hold repair at fast: worst setup 282.0 ps, 0 hold misses, worst hold 0.0 ps
+    Global route after repair at slow: worst setup 6.4 ps, 0 hold misses, worst hold 0.0 ps
+
+The limit of 64 cost as much setup before repair as 32 did (-209.2 against
+-204.4 ps): the nets of more than 64 loads are the ones on the critical key
+paths. The hold endpoints below 15 ps on that global route, grouped by
+register name (a query on the database before the repair):
+
+.. code-block:: text
+
+    slow   512 worst   -84.0  hdr_in_data[] -> stations[].u_station.data_group[].data[]/D
+    slow    91 worst   -39.1  u_axi_regs.staging[].care[] -> u_rule_engine.rule_care[]/D
+    slow    91 worst   -33.9  u_axi_regs.staging[].value[] -> u_rule_engine.rule_value[]/D
+    fast   512 worst   -66.9  hdr_in_data[] -> stations[].u_station.data_group[].data[]/D
+    fast   384 worst    -8.8  stations[].data[] -> stations[].data[]/D
+    fast    96 worst   -66.1  u_axi_regs.staging[].care[] -> u_rule_engine.rule_care[]/D
+    fast    96 worst   -63.8  u_axi_regs.staging[].value[] -> u_rule_engine.rule_value[]/D
+
+Most of the 5,073 buffers are on the 512 header inputs. Their input delay of
+0 ps at minimum refers to a register near the mean arrival
+(``columns[2]...hold_part[3]``, 500.3 ps at SS by the SDC's own measure,
+against a mean of 502.9 ps), and the station register that captures
+``hdr_in_data[238]`` arrives at 514.7 ps. In the hold check the reference
+register's clock path takes the early derate (461.6 ps) and the capturing
+one the late derate (553.9 ps), with no common-path credit between an input
+delay's reference and the capturing register. That is about 50 ps of the
+5% derate on a 500 ps tree, 14 ps of later arrival, 10 ps of uncertainty and
+4.3 ps of hold time, against 22.6 ps of path: -84.0 ps. The header's input
+delay comes from the interface specification and stays; the buffers are the
+price of the derate on the tree's depth.
