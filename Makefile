@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 FLOW = $(ORFS) WORK_HOME=$(WORK) NUM_CORES=8 DONT_USE_CELLS='$(DONT_USE)'
 SYNTH = $(ORFS) WORK_HOME=$(WORK) NUM_CORES=8 DONT_USE_CELLS='$(SYNTH_DONT_USE)'
 
-.PHONY: synth floorplan place cts route eco final ci-place trial-synth early check-floorplan ci signoff check-final cells-final clock-report bus-plan ir-map handoff clean
+.PHONY: synth floorplan place cts route eco final ci-place trial-synth early check-floorplan ci signoff check-final cells-final clock-report bus-plan ir-map handoff liberty-compare clean
 
 # STAGE DIGESTS
 # A stage runs again when the content of its inputs changes, whatever the file dates.
@@ -162,6 +162,18 @@ handoff:
 	$(call handoff_session,fast)
 	@for view in $(HANDOFF_VIEWS); do test -s $(HANDOFF)/$$view || { echo "$(HANDOFF)/$$view is missing or empty"; exit 1; }; done
 	@ls -l $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
+
+# The hand-off Liberty model at SS against the flat layout, for a few port paths; run after make handoff
+liberty-compare:
+	env FLOW_HOME=$(FLOW_HOME) TCAM_LIBERTY_VIEW=model TCAM_HANDOFF_DIR=$(HANDOFF) TCAM_TABLE=$(HANDOFF)/liberty_model.tsv \
+	  sta -no_init -no_splash -threads 4 -exit scripts/liberty_compare.tcl > $(HANDOFF)/logs/liberty_model.log 2>&1
+	env FLOW_HOME=$(FLOW_HOME) TCAM_LIBERTY_VIEW=flat TCAM_HANDOFF_DIR=$(HANDOFF) TCAM_ODB=$(HANDOFF_ODB) TCAM_TABLE=$(HANDOFF)/liberty_flat.tsv \
+	  openroad -threads 4 -no_init -log $(HANDOFF)/logs/liberty_flat.log -exit scripts/liberty_compare.tcl
+	paste $(HANDOFF)/liberty_model.tsv $(HANDOFF)/liberty_flat.tsv | awk -F'\t' \
+	  'BEGIN { printf "%-16s %-8s %-20s %9s %9s %9s\n", "port", "clock", "arc (ps at SS)", "model", "flat", "model-flat" } \
+	   $$1 != $$5 || $$3 != $$7 { print "rows differ: " $$0; bad = 1; exit 1 } \
+	   { printf "%-16s %-8s %-20s %9.1f %9.1f %9.1f\n", $$1, $$2, $$3, $$4, $$8, $$4 - $$8; rows++ } \
+	   END { if (bad || rows == 0) exit 1 }' | tee $(HANDOFF)/liberty_compare.txt
 
 # TRIAL SYNTHESIS
 # Each slice count builds from its own copy of the package, four threads each
