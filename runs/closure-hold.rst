@@ -198,3 +198,83 @@ delay's reference and the capturing register. That is about 50 ps of the
 4.3 ps of hold time, against 22.6 ps of path: -84.0 ps. The header's input
 delay comes from the interface specification and stays; the buffers are the
 price of the derate on the tree's depth.
+
+The detailed route of that database took 53 minutes on 8 threads (peak
+33.4 GB) and ended with no violation: 17,651, 1,569, 697, 11, then 0.
+
+ECO on the routed database (flow/eco.tcl)
+-----------------------------------------
+
+``make eco`` extracts the routed database with the platform's OpenRCX rules
+and via resistances, the same extraction as sign-off's, and reads the
+project's SDC afresh, so that each input delay refers to the register nearest
+the mean arrival of the routed tree. Its first figures on the second pass's
+routed database, against that run's sign-off:
+
+.. code-block:: text
+
+    ECO session   setup SS +37.6 ps; 29 hold misses at FF, worst -11.6 ps, 109.2 ps in all; 114 slew pins
+    sign-off      setup SS +37.6 ps; 19 hold misses at FF, worst  -9.7 ps,  70.9 ps in all; 114 slew pins
+
+With both corners loaded the session picks the reference register by its
+arrival at both, where sign-off picks it one corner at a time, so the session
+reads hold a little worse, which is the safe side.
+
+On the third pass's routed database (route stage of 9a0fb1b):
+
+.. code-block:: text
+
+    Routed at slow: worst setup 20.7 ps, 0 hold misses, worst hold 0.0 ps, 0.0 ps in all
+    Routed at fast: worst setup 312.7 ps, 0 hold misses, worst hold 0.0 ps, 0.0 ps in all
+    Routed: 25 pins over their slew limit, 0 over their capacitance limit
+    [INFO RSZ-0038] Inserted 36 buffers in 27 nets.
+    [INFO RSZ-0032] Inserted 144 hold buffers.
+    After the edits: 1 pins over their slew limit, 0 over their capacitance limit
+    wire18296/A                           320.0  321.0   -1.0 (VIOLATED)
+
+The route stage's hold repair on the global route left no hold miss at either
+corner after the detailed route and extraction. The ECO adds 144 hold buffers
+for a margin of 10 ps and 36 buffers for slew; the one pin left over the limit
+is on estimated wire of a new buffer.
+
+First attempt: only the touched nets routed again
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the wires of the 124 touched nets taken off (legalisation with every
+unchanged cell locked, then ``global_route -end_incremental``), the detailed
+router read the routed database as a fresh route with every old wire in
+place. It counted 1,049,094 violations at 30% of its first iteration, printed
+8,230 ``checkConnectivity break`` errors and stopped on signal 11.
+
+Second attempt (9bd081b): every signal wire comes off, and the detailed
+router routes the whole design from the guides, which the incremental global
+route has brought up to date for the touched nets. It costs a full detailed
+route.
+
+That route took about 60 minutes on 8 threads and ended with no violation
+(17,777, 1,409, then 1 and 0). Extracted again at the end of the ECO session:
+
+.. code-block:: text
+
+    After the ECO at slow: worst setup 17.6 ps, 0 hold misses, worst hold 0.0 ps, 0.0 ps in all
+    After the ECO at fast: worst setup 311.5 ps, 2 hold misses, worst hold -9.9 ps, -16.1 ps in all
+    After the ECO: 0 pins over their slew limit, 0 over their capacitance limit
+
+The slew misses are gone. Two hold endpoints that the first route had above
+10 ps fell below 0 in the second route, both from ``axi_clk`` staging
+registers into the rule engine's ``clk`` registers at FF:
+
+.. code-block:: text
+
+    u_axi_regs.staging[0].value[0]/CLK (axi_clk)  255.9 ps
+      QN, three hold buffers (BUFx2_ASAP7_75t_R), INVx1_ASAP7_75t_R   342.2 ps at D
+    u_rule_engine.rule_value[0]/CLK (clk)          300.4 ps
+      + 50.0 inter-clock hold uncertainty + 1.7 hold time              352.1 ps required
+    slack -9.9 ps
+
+The capturing register's clock arrives 44.5 ps after the launching one at FF.
+Routing the whole design again also routes the clock nets again, so the
+arrivals move, and the 10 ps margin did not cover the change on these paths.
+Every cell on the data path is already RVT, the slowest flavour the flow
+uses, so no swap of flavour in place can add the delay; a hold buffer needs
+another route.
