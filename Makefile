@@ -31,7 +31,7 @@ GLOBAL_PLACE_DIGEST := $(call digest,$(FLOORPLAN_DIGEST),flow/global_place.tcl f
 PLACE_DIGEST := $(call digest,$(GLOBAL_PLACE_DIGEST),,DETAILED PLACEMENT)
 CTS_DIGEST := $(call digest,$(PLACE_DIGEST),flow/pre_cts.tcl flow/post_cts.tcl,CLOCK TREE)
 ROUTE_DIGEST := $(call digest,$(CTS_DIGEST),flow/pre_global_route.tcl flow/global_route_repair.tcl,ROUTING)
-ECO_DIGEST := $(call digest,$(ROUTE_DIGEST),flow/eco.tcl,)
+ECO_DIGEST := $(call digest,$(ROUTE_DIGEST),flow/eco.tcl flow/eco_extract.tcl flow/eco_timing.tcl,)
 FINAL_DIGEST := $(call digest,$(ECO_DIGEST),flow/pre_final_report.tcl,FINISHING)
 
 # A stage that runs drops its own stamp and those of every later stage
@@ -75,9 +75,12 @@ $(STAMPS)/route.$(ROUTE_DIGEST): | $(STAMPS)/cts.$(CTS_DIGEST)
 	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_routed.odb
 	$(call restamp,route eco final)
 
-# The ECO on the routed database reads 5_route_routed.odb and writes 5_route.odb for the final stage
+# The ECO on the routed database reads 5_route_routed.odb and writes 5_route.odb for the final stage.
+# Extraction has sessions of its own before and after, since it rewrites the wires of the session's copy.
 $(STAMPS)/eco.$(ECO_DIGEST): | $(STAMPS)/route.$(ROUTE_DIGEST)
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_before TCAM_ECO_ODB=5_route_routed.odb TCAM_ECO_SPEF=5_4_eco_before
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_after TCAM_ECO_ODB=5_route.odb TCAM_ECO_SPEF=5_4_eco_after
 	$(call restamp,eco final)
 
 $(STAMPS)/final.$(FINAL_DIGEST): | $(STAMPS)/eco.$(ECO_DIGEST)
