@@ -242,13 +242,12 @@ First attempt: only the touched nets routed again
 
 With the wires of the 124 touched nets taken off (legalisation with every
 unchanged cell locked, then ``global_route -end_incremental``), the detailed
-router read the routed database as a fresh route with every old wire in
-place. It counted 1,049,094 violations at 30% of its first iteration, printed
+router counted 1,049,094 violations at 30% of its first iteration, printed
 8,230 ``checkConnectivity break`` errors and stopped on signal 11.
 
-Second attempt (9bd081b): every signal wire comes off, and the detailed
-router routes the whole design from the guides, which the incremental global
-route has brought up to date for the touched nets. It costs a full detailed
+Second attempt (9bd081b): every signal wire came off, and the detailed
+router routed the whole design from the guides, which the incremental global
+route had brought up to date for the touched nets. It costs a full detailed
 route.
 
 That route took about 60 minutes on 8 threads and ended with no violation
@@ -278,3 +277,43 @@ arrivals move, and the 10 ps margin did not cover the change on these paths.
 Every cell on the data path is already RVT, the slowest flavour the flow
 uses, so no swap of flavour in place can add the delay; a hold buffer needs
 another route.
+
+``make signoff`` on the database of the second attempt (clean clone of the
+third pass, flow at 6a74bb9 with the ECO stage of 9bd081b):
+
+.. code-block:: text
+
+    FAIL  lvs          6 of 7 items passed
+            fail gds/wires: 3 wires, vias or pins of the database are missing from the GDS
+    OPEN  slack        34 of 36 items passed
+            fail hold/func/FF: -0.009952 ns (at least 0), u_axi_regs.staging[0].value[0]$_DFF_P_/QN to u_rule_engine.rule_value[0]$_DFF_P_/D; 2 of 25284 endpoints miss, by 0.01543 ns in all
+    OPEN  clocks       14 of 16 items passed
+            fail slew/func/TT: 95.806 ps (at most 60), columns[0].u_column.slices[1].u_slice.write_bypass$_DFF_P_/CLK; 19 of 10421 pins over
+    FAIL  routing      5 of 22 items passed
+            fail rules/Corner_Spacing/M3: 3488 ...
+            fail rules/Min_Area/M2: 21314 ...
+    FAIL  drc          2 of 10 items passed
+            fail rule/V1.M2.EN.2: 27011 of 'enclosure of V1 by M2 on one side : 5nm' ...
+    figures: ... power_mw=133.2 period_ns=1 setup_slack_ns=0.01758 hold_slack_ns=-0.009952 ...
+    SIGNOFF FAIL tcam_stage (not signed off): 21 passed; failed: routing, drc, lvs, electrical; open: slack, clocks, record
+
+The ECO session's own hold figures (2 endpoints, -9.9 ps) match sign-off's.
+Slew now passes (its pending row no longer matched), and clock-pin slew at TT
+fell from 57 pins at 134.6 ps to 19 at 95.8 ps with the tree of c6d14f1.
+
+The routing, DRC and GDS misses follow from the wires that the ECO session
+wrote, not from the router, whose own count ended at 0. Extraction
+rewrites every wire of the session's copy of the database: on the route
+stage's database, all of 3,001 nets sampled had a different wire after
+``extract_parasitics`` (``_00000_``: dbWire length 89 and count 38 before, 38 and 6
+after). The second attempt extracted again after its route, before it wrote
+the database, so it wrote the rewritten wires; the first attempt had
+extracted before its edits, so the router met rewritten wires on every net it
+was to keep. The route stage's own database was never extracted in a session
+that writes it.
+
+Third attempt (7c6e231): extraction runs in sessions of its own
+(flow/eco_extract.tcl) before and after the ECO, which read the database and
+write only SPEF. The edit session reads that SPEF, never extracts, and routes
+only the nets of new, resized or moved cells.
+
