@@ -82,8 +82,13 @@ tcam_stage.shift.sdc  a copy of the scan shift constraints
   them. The chip must apply its own OCV and uncertainty to the block's arcs.
 - Setup and hold are single values measured with an ideal edge at the pin, so
   they are estimates for the slew that the chip drives.
-- The abstract has no antenna values, so the chip's antenna check cannot see
-  the gates behind the block's pins.
+- The abstract has no antenna values, and none can be written: the ASAP7
+  kit defines no antenna rules, its cell and SRAM LEFs carry no antenna
+  areas, and ``signoff`` reports its antenna check as not applicable for the
+  kit. A chip flow that adds antenna rules must check the merged GDS with the
+  block flat in it. Each signal pin meets one buffer inside the block, which
+  ``signoff``'s port-buffer check confirms on the final database, so an input
+  pin sees one buffer's gate and an output pin one buffer's diffusion.
 - Both SDC files source the sign-off helper ``/opt/signoff/sdc.tcl`` for the
   mean clock arrival, which the chip's timing session must also load.
 

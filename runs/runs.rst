@@ -217,3 +217,33 @@ ps. Hold, DRC and routing figures appear once the run reaches those stages.
      -
      - 352 delay buffers; every clock target met on the global route
      - closure-tree.rst
+   * - third pass, route stage in the clean clone, 8 threads
+     - 9a0fb1b (tree of c6d14f1)
+     - detailed route
+     - +6.4 on the global route after repair; +20.7 extracted
+     -
+     - no miss at SS or FF, extracted
+     - 0
+     - 0 router violations (53 min)
+     - 169 fanout buffers, 5,073 hold buffers; 25 slew pins extracted
+     - closure-hold.rst
+   * - ECO second attempt (whole design routed again), make signoff
+     - 6a74bb9 (ECO stage of 9bd081b)
+     - sign-off
+     - +17.6
+     -
+     - 2 endpoints at FF, worst -9.9
+     -
+     - 21,314 M2 minimum-area and 27,011 V1 enclosure misses from wires rewritten by extraction
+     - 144 hold and 36 slew buffers; slew passes; clock-pin slew at TT 19 pins, 95.8 ps
+     - closure-hold.rst
+   * - CI in a clean clone with empty HOME
+     - 6a74bb9
+     - flow through global placement and its checks
+     -
+     -
+     -
+     -
+     -
+     - 5 passed in 28 minutes (global placement step 1,400 s)
+     - README

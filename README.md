@@ -64,8 +64,9 @@ The project needs the tools of this machine: OpenROAD and OpenROAD-flow-scripts 
 |---|---|
 | `make ci` | The test command: lock, design, bench, mutants and coverage, the four-state reset simulation, the flow through global placement, `signoff --early` on the placed database, and the floorplan check. It ends with a passed and failed count. |
 | `make signoff` | The flow to GDS, `signoff run signoff/tcam_stage.toml` in full, then the project's own checks: scan shift through every chain, the four-state reset simulation, the floorplan check on the final database, the SLVT share, the clock report at SS and FF, and the bus plan. It takes hours and fails unless every part passes. |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | The flow by stage in `build/flow`. A stage runs again when the content of its inputs changes. `eco` extracts the routed database, mends hold and slew with the extracted wires, and routes the touched nets again (`flow/eco.tcl`). |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | The flow by stage in `build/flow`. A stage runs again when the content of its inputs changes. `eco` extracts the routed database in a session of its own (`flow/eco_extract.tcl`), mends hold and slew on those parasitics, routes the touched nets again (`flow/eco.tcl`), and extracts the result. |
 | `make handoff` | GDS, LEF abstract, netlist, SPEF and Liberty of each corner, and the constraints, in `build/handoff`. |
+| `make liberty-compare` | After `make handoff`: ten input and eight output arcs of the SS Liberty model against the flat layout (`scripts/liberty_compare.tcl`). |
 | `make ir-map` | Maps of the static drop of VDD and VSS from the voltages of the last `signoff run` (`scripts/ir_map.py`), in `build/signoff`. |
 | `make report-STAGE` | Timing by path group at both corners and the cell counts of one database, for example `make report-3_place`. |
 | `make trial-synth` | Synthesis at 16, 20 and 24 slices, with cell counts. |
