@@ -317,3 +317,34 @@ Third attempt (7c6e231): extraction runs in sessions of its own
 write only SPEF. The edit session reads that SPEF, never extracts, and routes
 only the nets of new, resized or moved cells.
 
+
+The third attempt on the third pass's routed database (``make eco`` at
+7c6e231): the edits were those of the second attempt (36 slew buffers, 144
+hold buffers, 9 resized cells), 380 nets lost their wires, and the detailed
+router took 32 minutes 46 seconds on 8 threads (peak 34.8 GB): 809
+violations after its first iteration, then 0. The extraction session on the
+result:
+
+.. code-block:: text
+
+    5_route.odb at slow: worst setup 20.7 ps, 0 hold misses, worst hold 0.0 ps, 0.0 ps in all
+    5_route.odb at fast: worst setup 312.0 ps, 2 hold misses, worst hold -10.0 ps, -14.2 ps in all
+    5_route.odb: 0 pins over their slew limit, 0 over their capacitance limit
+
+The same two endpoints miss as after the second attempt, so the full route
+of the clock nets was not their cause. The path to
+``u_rule_engine.rule_value[0]`` before and after the ECO, at FF:
+
+.. code-block:: text
+
+    routed    staging[0].value[0] SDFHx1_ASAP7_75t_R, QN load 23.5 fF, slew 161.4 ps, clock to QN 82.5 ps
+              hold14683 (BUFx2_ASAP7_75t_R) 30.4 ps, INVx1 6.3 ps          slack +23.1 ps
+    after     staging[0].value[0] SDFHx2_ASAP7_75t_R, QN load 3.5 fF, clock to QN 42.3 ps
+              hold18310, hold14683, hold18311 (BUFx2_ASAP7_75t_R) 38.3 ps, INVx1 5.3 ps   slack -10.0 ps
+
+The slew repair sized the launching register up and took most of its load
+off QN, which made the path 40 ps faster; the hold repair then added two
+buffers on estimated wires, and the routed wires left the path 20 ps short of
+the 10 ps margin. ``rule_value[41]`` is the same case (-4.2 ps). A second
+round of the ECO, hold alone on the extracted result, would mend them at the
+cost of another route of about 35 minutes; it did not fit before landing.
