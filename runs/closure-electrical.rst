@@ -79,3 +79,13 @@ After
   global route, 10% inside the limit; after the detailed route this net
   stands at 425.9 ps. It is open: the next route-stage repair or an ECO on the
   routed database must split it.
+
+Third pass
+----------
+
+The route stage of 9a0fb1b split the nets of more than 64 loads (169 buffers
+in 119 nets), and the ECO stage repaired slew on the extracted routes of the
+route stage's database, where 25 pins were over the limit (36 buffers in 27
+nets, 9 cells resized). ``make signoff`` on the final database (flow at
+7c6e231): no slew or capacitance miss at any corner or mode, worst slew
+287.9 ps at SS against 320 ps; the port buffers pass.

@@ -210,3 +210,23 @@ above 50 ps at FF. Whether the extracted routes keep it, after the
 second pass's 38 ps shift of ``axi_clk`` between the global route and
 extraction, is for that pass's sign-off.
 
+
+Third pass, extracted
+---------------------
+
+``make signoff`` on the third pass's final database (tree of c6d14f1, flow at
+7c6e231), the project's clock report:
+
+.. code-block:: text
+
+    SS  clk 489.6 ps mean, 52.2 ps skew; axi_clk 494.3 ps, +4.6 ps from clk (pass)
+        port registers -21.3 to +23.1 ps (pass); SRAM lead 72.8 to 104.4 ps (FAIL, 80 to 110)
+    FF  clk 288.0 ps mean; axi_clk 287.4 ps, -0.6 ps from clk (pass)
+        P1 port registers -9.5 to +30.5 ps (FAIL, 30); SRAM lead 68.7 to 98.1 ps (pass)
+
+``signoff``'s clock-pin slew at TT: 19 of 10,421 pins over 60 ps, worst
+98.3 ps, against 57 pins at 134.6 ps in the second pass. The worst pin's leaf
+net, clknet_4_1__leaf_clk_regs, has 13 sinks over x = 70.3 to 165.5 um and
+y = 44.2 to 88.7 um behind one BUFx12f_ASAP7_75t_L at (166.2, 86.8) um.
+`axi_clk` now tracks `clk` on the extracted routes; the extracted SRAM branches
+come out up to 19.5 ps faster at SS than on the tree stage's global route.

@@ -247,3 +247,13 @@ ps. Hold, DRC and routing figures appear once the run reaches those stages.
      -
      - 5 passed in 28 minutes (global placement step 1,400 s)
      - README
+   * - third pass, make signoff (ECO third attempt), clean clone
+     - 7c6e231 (flow), f40fc41 (sign-off)
+     - sign-off
+     - +20.7
+     -
+     - 2 endpoints at FF, worst -9.9, 13.2 in all
+     - 0
+     - routing, DRC, LVS pass
+     - 66,493 cells; slew passes; clock-pin slew at TT 19 pins, 98.3 ps; power 133.2 mW; IR 1.24% / 1.05%
+     - closure-hold.rst, README
