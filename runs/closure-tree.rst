@@ -228,5 +228,5 @@ Third pass, extracted
 98.3 ps, against 57 pins at 134.6 ps in the second pass. The worst pin's leaf
 net, clknet_4_1__leaf_clk_regs, has 13 sinks over x = 70.3 to 165.5 um and
 y = 44.2 to 88.7 um behind one BUFx12f_ASAP7_75t_L at (166.2, 86.8) um.
-`axi_clk` now tracks `clk` on the extracted routes; the extracted SRAM branches
+``axi_clk`` now tracks ``clk`` on the extracted routes; the extracted SRAM branches
 come out up to 19.5 ps faster at SS than on the tree stage's global route.
