@@ -51,7 +51,7 @@ Closure by class, second and third passes (each record gives the diagnosis, the 
 
 - [IR drop](runs/closure-ir.rst): the rail below each SRAM row lay in the SRAM grid's halo and had no via stack along the SRAMs, and row ends beside the SRAMs lay up to 10 um from a strap. Closed: VDD 2.20% to 1.24%, VSS 6.82% to 1.05% (third pass).
 - [Electrical](runs/closure-electrical.rst): the `scan_en` tree by levels, a buffer at every scan port, design-rule repair on the global route with nets of more than 64 loads split, and slew repair on the extracted routes in the ECO stage. Closed: no slew or capacitance miss at any corner (third pass).
-- [Clock tree](runs/closure-tree.rst): LVT buffers and gates beside their registers, every leaf of both clocks balanced at SS and FF, SRAM branches repeated, leaf buffers moved to their registers. In the third pass `axi_clk` is within 4.7 ps of `clk` at every corner and clock-pin slew at TT fell from 57 pins at 134.6 ps to 19 at 98.3 ps. Open: those 19 pins, behind a leaf net whose sinks span about 95 um.
+- [Clock tree](runs/closure-tree.rst): LVT buffers and gates beside their registers, every leaf of both clocks balanced at SS and FF, SRAM branches repeated, leaf buffers moved to their registers. In the third pass `axi_clk` is within 4.6 ps of `clk` at every corner and clock-pin slew at TT fell from 57 pins at 134.6 ps to 19 at 98.3 ps. Open: those 19 pins, behind a leaf net whose sinks span about 95 um.
 - [Hold](runs/closure-hold.rst): setup, design-rule and hold repair on the global route, then the ECO stage on the extracted routes. The route stage left no hold miss in the third pass; the ECO's slew repair then sped up two `axi_clk` to `clk` paths, and 2 endpoints at FF miss by up to 9.9 ps. The ECO stage's first two attempts failed because extraction rewrites the wires of its session's database; the third routes only the touched nets and is clean.
 - Routing: the second pass's M2 spacing at an SRAM pin did not recur; the third pass routed with 0 violations, and the ECO's route too.
 - `runs/signoff.csv`, which the `record` check reads, is written once the run no longer fails.
@@ -61,7 +61,7 @@ Closure by class, second and third passes (each record gives the diagnosis, the 
 
 Release 1.0 is the commit tagged `v1.0`. It holds the RTL frozen at c08c66c, the bench, the constraints of both modes, the flow that builds the third pass's final database (stages as run at 7c6e231), the sign-off configuration and pending list, and the documents: the plan, the interface, the design review, the integration notes and the bus plan. The views of the hand-off (GDS, LEF, netlist, SPEF and Liberty per corner) are built by `make signoff` and then `make handoff` from these files and are not committed.
 
-**1.0 is not signed off.** Its database misses hold at FF on 2 endpoints (worst -9.9 ps) and clock-pin slew at TT on 19 pins (worst 98.3 ps), and the own clock report misses the SRAM lead at SS and the port-register window at FF by 0.5 ps, as `signoff/pending` states with the causes. It is the best routed database of the closure work. Hold stood after three attempts (runs/closure-hold.rst); clock-pin slew and the two clock-report rows had fewer, and stay open. RELEASE_VERDICT
+**1.0 is not signed off.** Its database misses hold at FF on 2 endpoints (worst -9.9 ps) and clock-pin slew at TT on 19 pins (worst 98.3 ps), and the own clock report misses the SRAM lead at SS (72.8 ps against 80) and the port-register window at FF (30.5 ps against 30), as `signoff/pending` states with the causes. It is the best routed database of the closure work. Hold stood after three attempts (runs/closure-hold.rst); clock-pin slew and the two clock-report rows had fewer, and stay open. RELEASE_VERDICT
 
 ## Building
 
