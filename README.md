@@ -61,7 +61,7 @@ Closure by class, second and third passes (each record gives the diagnosis, the 
 
 Release 1.0 is the commit tagged `v1.0`. It holds the RTL frozen at c08c66c, the bench, the constraints of both modes, the flow that builds the third pass's final database (stages as run at 7c6e231), the sign-off configuration and pending list, and the documents: the plan, the interface, the design review, the integration notes and the bus plan. The views of the hand-off (GDS, LEF, netlist, SPEF and Liberty per corner) are built by `make signoff` and then `make handoff` from these files and are not committed.
 
-**1.0 is not signed off.** Its database misses hold at FF on 2 endpoints (worst -9.9 ps) and clock-pin slew at TT on 19 pins (worst 98.3 ps), and the own clock report misses the SRAM lead at SS (72.8 ps against 80) and the port-register window at FF (30.5 ps against 30), as `signoff/pending` states with the causes. It is the best routed database of the closure work. Hold stood after three attempts (runs/closure-hold.rst); clock-pin slew and the two clock-report rows had fewer, and stay open. RELEASE_VERDICT
+**1.0 is not signed off.** Its database misses hold at FF on 2 endpoints (worst -9.9 ps) and clock-pin slew at TT on 19 pins (worst 98.3 ps), and the own clock report misses the SRAM lead at SS (72.8 ps against 80) and the port-register window at FF (30.5 ps against 30), as `signoff/pending` states with the causes. It is the best routed database of the closure work. Hold stood after three attempts (runs/closure-hold.rst); clock-pin slew and the two clock-report rows had fewer, and stay open. `signoff run signoff/tcam_stage.toml --release` was started on this database at c218532. When 1.0 landed it had failed `slack` (hold at FF) and `clocks` (clock-pin slew at TT), since the release bars fail an open item, and it had not yet finished routing, DRC and mutants, so it gave no verdict line.
 
 ## Building
 
