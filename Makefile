@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 FLOW = $(ORFS) WORK_HOME=$(WORK) NUM_CORES=8 DONT_USE_CELLS='$(DONT_USE)'
 SYNTH = $(ORFS) WORK_HOME=$(WORK) NUM_CORES=8 DONT_USE_CELLS='$(SYNTH_DONT_USE)'
 
-.PHONY: synth floorplan place cts route eco final ci-place trial-synth early check-floorplan ci signoff check-final cells-final clock-report bus-plan ir-map handoff liberty-compare clean
+.PHONY: synth floorplan place cts route eco eco2 final ci-place trial-synth early check-floorplan ci signoff check-final cells-final clock-report bus-plan ir-map handoff liberty-compare clean
 
 # STAGE DIGESTS
 # A stage runs again when the content of its inputs changes, whatever the file dates.
@@ -32,7 +32,8 @@ PLACE_DIGEST := $(call digest,$(GLOBAL_PLACE_DIGEST),,DETAILED PLACEMENT)
 CTS_DIGEST := $(call digest,$(PLACE_DIGEST),flow/pre_cts.tcl flow/post_cts.tcl,CLOCK TREE)
 ROUTE_DIGEST := $(call digest,$(CTS_DIGEST),flow/pre_global_route.tcl flow/global_route_repair.tcl,ROUTING)
 ECO_DIGEST := $(call digest,$(ROUTE_DIGEST),flow/eco.tcl flow/eco_extract.tcl flow/eco_timing.tcl,)
-FINAL_DIGEST := $(call digest,$(ECO_DIGEST),flow/pre_final_report.tcl,FINISHING)
+ECO2_DIGEST := $(call digest,$(ECO_DIGEST),flow/eco2.tcl flow/eco_route.tcl flow/port_registers.tcl,)
+FINAL_DIGEST := $(call digest,$(ECO2_DIGEST),flow/pre_final_report.tcl,FINISHING)
 
 # A stage that runs drops its own stamp and those of every later stage
 restamp = rm -f $(foreach stage,$(1),$(STAMPS)/$(stage).*) && mkdir -p $(STAMPS) && touch $@
@@ -44,27 +45,28 @@ place: $(STAMPS)/place.$(PLACE_DIGEST)
 cts: $(STAMPS)/cts.$(CTS_DIGEST)
 route: $(STAMPS)/route.$(ROUTE_DIGEST)
 eco: $(STAMPS)/eco.$(ECO_DIGEST)
+eco2: $(STAMPS)/eco2.$(ECO2_DIGEST)
 final: $(STAMPS)/final.$(FINAL_DIGEST)
 
 $(STAMPS)/synth.$(SYNTH_DIGEST):
 	$(SYNTH) do-yosys-canonicalize do-yosys do-1_synth
-	$(call restamp,synth floorplan global_place place cts route eco final)
+	$(call restamp,synth floorplan global_place place cts route eco eco2 final)
 
 $(STAMPS)/floorplan.$(FLOORPLAN_DIGEST): | $(STAMPS)/synth.$(SYNTH_DIGEST)
 	$(FLOW) do-floorplan
-	$(call restamp,floorplan global_place place cts route eco final)
+	$(call restamp,floorplan global_place place cts route eco eco2 final)
 
 $(STAMPS)/global_place.$(GLOBAL_PLACE_DIGEST): | $(STAMPS)/floorplan.$(FLOORPLAN_DIGEST)
 	$(FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
-	$(call restamp,global_place place cts route eco final)
+	$(call restamp,global_place place cts route eco eco2 final)
 
 $(STAMPS)/place.$(PLACE_DIGEST): | $(STAMPS)/global_place.$(GLOBAL_PLACE_DIGEST)
 	$(FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
-	$(call restamp,place cts route eco final)
+	$(call restamp,place cts route eco eco2 final)
 
 $(STAMPS)/cts.$(CTS_DIGEST): | $(STAMPS)/place.$(PLACE_DIGEST)
 	$(FLOW) do-cts
-	$(call restamp,cts route eco final)
+	$(call restamp,cts route eco eco2 final)
 
 # The repair on the global route runs in a session of its own between the global and the detailed route
 $(STAMPS)/route.$(ROUTE_DIGEST): | $(STAMPS)/cts.$(CTS_DIGEST)
@@ -73,17 +75,24 @@ $(STAMPS)/route.$(ROUTE_DIGEST): | $(STAMPS)/cts.$(CTS_DIGEST)
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/global_route_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair
 	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_routed.odb
-	$(call restamp,route eco final)
+	$(call restamp,route eco eco2 final)
 
-# The ECO on the routed database reads 5_route_routed.odb and writes 5_route.odb for the final stage.
+# The ECO on the routed database reads 5_route_routed.odb and writes 5_route.odb, kept as 5_4_eco1.odb.
 # Extraction has sessions of its own before and after, since it rewrites the wires of the session's copy.
 $(STAMPS)/eco.$(ECO_DIGEST): | $(STAMPS)/route.$(ROUTE_DIGEST)
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_before TCAM_ECO_ODB=5_route_routed.odb TCAM_ECO_SPEF=5_4_eco_before
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_after TCAM_ECO_ODB=5_route.odb TCAM_ECO_SPEF=5_4_eco_after
-	$(call restamp,eco final)
+	cp $(RESULTS)/5_route.odb $(RESULTS)/5_4_eco1.odb
+	$(call restamp,eco eco2 final)
 
-$(STAMPS)/final.$(FINAL_DIGEST): | $(STAMPS)/eco.$(ECO_DIGEST)
+# The second ECO round reads 5_4_eco1.odb with the first round's extracted parasitics and writes 5_route.odb
+$(STAMPS)/eco2.$(ECO2_DIGEST): | $(STAMPS)/eco.$(ECO_DIGEST)
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco2.tcl RUN_LOG_NAME_STEM=5_5_eco2
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_eco2_extract_after TCAM_ECO_ODB=5_route.odb TCAM_ECO_SPEF=5_5_eco2_after
+	$(call restamp,eco2 final)
+
+$(STAMPS)/final.$(FINAL_DIGEST): | $(STAMPS)/eco2.$(ECO2_DIGEST)
 	$(FLOW) do-finish do-gds
 	$(call restamp,final)
 
