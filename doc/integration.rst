@@ -96,13 +96,12 @@ The bus plan (stations, layers and repeaters of the header, key, SRAM
 read-data and write-data buses, with the worst routed setup slack per station
 at SS) is written into the documents by ``make bus-plan``.
 
-``make handoff`` ran on the final database of the third pass (clean clone,
-flow at 7c6e231, views at f40fc41) in about 4 minutes: the LEF has 1,188
-pins, and the SPEF files are those of that database's sign-off run. That
-database is not signed off (see the README), so these views are the best
-routed ones, not signed-off ones. Nothing else was run on the views: no chip
-was timed or placed with them, and the GDS was not read back apart from the
-sign-off run's own checks on the flow's GDS.
+``make handoff`` ran on the final database of the fourth pass (clean clone,
+flow at 703d059, views at 77b8902) in about 4 minutes: the LEF has 1,188
+pins, and the SPEF files are those of that database's ``make signoff`` run.
+Nothing else was run on the views: no chip was timed or placed with them, and
+the GDS was not read back apart from the sign-off run's own checks on the
+flow's GDS.
 
 Liberty model against the flat layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -110,36 +109,36 @@ Liberty model against the flat layout
 ``make liberty-compare`` times ten input and eight output arcs at SS twice,
 through ``tcam_stage_slow.lib`` and through the flat layout with its SPEF,
 with the clocks at the pins, no uncertainty or derate, 20 ps of input slew
-and the functional loads. On the third pass's views (the figures are
+and the functional loads. On the fourth pass's views (the figures are
 estimates for one slew and one load):
 
 .. code-block:: text
 
     port             clock    arc (ps at SS)           model      flat model-flat
-    hdr_in_data[0]   clk      setup                   -199.0    -195.0      -4.0
-    hdr_in_data[0]   clk      hold                     254.7     250.1       4.6
-    hdr_in_data[511] clk      setup                   -169.9    -165.9      -4.0
-    hdr_in_data[511] clk      hold                     240.8     236.2       4.6
+    hdr_in_data[0]   clk      setup                   -199.1    -195.0      -4.1
+    hdr_in_data[0]   clk      hold                     254.8     250.2       4.6
+    hdr_in_data[511] clk      setup                   -155.1    -151.0      -4.1
+    hdr_in_data[511] clk      hold                     223.8     219.2       4.6
     hdr_in_valid     clk      setup                    -67.2     -67.1      -0.1
     hdr_in_valid     clk      hold                     262.1     263.5      -1.4
-    s_axi_wdata[0]   axi_clk  setup                   -133.2    -128.6      -4.6
+    s_axi_wdata[0]   axi_clk  setup                   -133.3    -128.7      -4.6
     s_axi_wdata[0]   axi_clk  hold                     282.0     279.5       2.5
     s_axi_awaddr[5]  axi_clk  setup                     64.8      67.3      -2.5
-    s_axi_awaddr[5]  axi_clk  hold                     173.3     168.9       4.4
+    s_axi_awaddr[5]  axi_clk  hold                     173.3     169.0       4.3
     res_index[0]     clk      clock_to_output_max      608.9     612.3      -3.4
-    res_index[0]     clk      clock_to_output_min      601.1     574.1      27.0
-    res_hit          clk      clock_to_output_max      580.5     583.7      -3.2
+    res_index[0]     clk      clock_to_output_min      601.2     574.2      27.0
+    res_hit          clk      clock_to_output_max      580.5     583.8      -3.3
     res_hit          clk      clock_to_output_min      573.9     550.8      23.1
     hdr_out_data[0]  clk      clock_to_output_max      684.8     687.8      -3.0
     hdr_out_data[0]  clk      clock_to_output_min      681.6     656.9      24.7
-    s_axi_rdata[0]   axi_clk  clock_to_output_max      773.2     776.3      -3.1
-    s_axi_rdata[0]   axi_clk  clock_to_output_min      766.8     743.9      22.9
+    s_axi_rdata[0]   axi_clk  clock_to_output_max      775.9     779.0      -3.1
+    s_axi_rdata[0]   axi_clk  clock_to_output_min      769.4     746.9      22.5
 
 - Setup, hold and the latest clock-to-output agree with the flat timing
   within 4.6 ps. The model's setup is up to 4.6 ps smaller and its latest
   clock-to-output up to 3.4 ps earlier, so a chip timed with it should keep
   5 ps of setup margin at the block's pins.
-- The model's earliest clock-to-output is 22.9 to 27.0 ps later than the flat
+- The model's earliest clock-to-output is 22.5 to 27.0 ps later than the flat
   one. A chip's hold check on paths from the block's outputs reads that much
   better with the model than flat, so such paths need 27 ps more hold margin
   at the chip, or a flat check.
@@ -166,18 +165,19 @@ both            200 MHz in ``shift``      both clocks run at the shift rate
 - The port budgets count from the mean clock arrival at the block's port
   registers, which are held within 30 ps of that mean. The chip's clock tree
   must balance the block's clock insertion delay against the neighbours'
-  registers. In the third pass's sign-off run (clean clone, flow at 7c6e231,
+  registers. In the fourth pass's sign-off run (clean clone, flow at 703d059,
   extracted parasitics) the mean insertion delay at the registers is:
 
   ===========  ========  ========  ========
   Clock        SS        TT        FF
   ===========  ========  ========  ========
-  ``clk``      489.6 ps  358.2 ps  288.0 ps
-  ``axi_clk``  494.3 ps  360.5 ps  287.4 ps
+  ``clk``      489.5 ps  358.2 ps  288.0 ps
+  ``axi_clk``  494.5 ps  360.6 ps  287.5 ps
   ===========  ========  ========  ========
 
-  Port registers lie within 30.5 ps of their clock's mean at every corner.
-  The database is not signed off, so the figures may still move.
+  Port registers lie within 26.2 ps of their clock's mean at every corner
+  (sign-off's ``clocks`` check at SS, TT and FF, and the project's clock
+  report at SS and FF).
 
 
 Resets
@@ -281,16 +281,16 @@ Power
   grid's drop to those pins adds to it, so the chip must hold its share
   to keep the sum within its budget.
 - The power of one copy is 133.2 mW on the sustained workload at TT, about
-  6.4 W for 48 copies (third pass's sign-off run, flow at 7c6e231).
+  6.4 W for 48 copies (fourth pass's sign-off run, flow at 703d059).
   The sixteen SRAMs count 4 mW each, as configured, since their Liberty has
   no power, so the figure is an estimate.
 - SLVT cells are held to 25% of the cells, for the leakage of 48 copies. The
-  share is 0.6% of 66,493 cells in the final database of the third pass.
+  share is 0.6% of 66,505 cells in the final database of the fourth pass.
 - The block's grid uses M5 to M7 straps over the whole core, SRAMs included,
   and M8 and M9 straps of 1.6 um at a 21.6 um pitch. "Plan of tcam_stage",
   section Power and IR drop, gives the layers.
 
-The third pass's sign-off run measured a static drop of 1.24% on VDD and
+The fourth pass's sign-off run measured a static drop of 1.24% on VDD and
 1.05% on VSS against 2% per rail, fed at the block's M9 pins with that power
 and ideal supplies there. A chip grid's drop to those pins adds to these
 figures one for one, so the chip's own share must stay within what its budget
@@ -309,17 +309,20 @@ Scan
   of the clock gates, so a 1 opens all gates.
 - Shift runs at 200 MHz on both clocks with ``scan_en`` at 1.
 - The shift simulation (``scripts/scan_shift.sh``) passed through all 16
-  chains of the final netlist, 10,421 flops in 913 shift cycles, in the third
-  pass's ``make signoff`` run (flow at 7c6e231). The repairs put buffers into
+  chains of the final netlist, 10,421 flops in 913 shift cycles, in the fourth
+  pass's ``make signoff`` run (flow at 703d059). The repairs put buffers into
   some chains, and the chains keep their lengths.
 
 
-Figures of the third pass
--------------------------
+Figures of the fourth pass
+--------------------------
 
-``make signoff`` in a clean clone (flow at 7c6e231, sign-off at f40fc41)
-measured the routed design. It is not signed off: hold at FF misses on 2
-endpoints by up to 9.9 ps, and 19 register clock pins exceed 60 ps of slew at
-TT (98.3 ps at worst). Setup at SS is +20.7 ps, slew and capacitance pass at
-every corner, and routing, DRC, LVS and IR drop pass. The README's targets
-table lists the rest.
+``make signoff`` in a clean clone (flow at 703d059) measured the routed
+design: setup at SS +10.3 ps, hold at FF +3.0 ps (+8.0 at TT, +15.0 at SS),
+clock-pin slew at TT 59.1 ps against 60, slew and capacitance within limits
+at every corner, and routing, DRC, LVS and IR drop pass. ``signoff run`` left
+only ``record`` open, since runs/signoff.csv did not exist yet. With the record
+written (``signoff run --record``), ``make signoff`` at e827822 gave SIGNOFF
+PASS with every own check passing, and ``signoff run --release`` on the same
+database gave SIGNOFF PASS. These views are signed off as release 1.1. The
+README's targets table lists the rest.

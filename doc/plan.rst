@@ -439,16 +439,16 @@ Header stations as built
 
 The places in the pipeline table are where each cycle's logic was planned.
 No region or fence holds the placer to them, and it keeps to them loosely:
-in the bus plan of the second pass (routed database of ``make final`` at
-f934f2f) the key register of P2 spans x = 36.5 to 112.2 um rather than the
+in the bus plan of the fourth pass (routed database of ``make final`` at
+703d059) the key register of P2 spans x = 36.5 to 112.2 um rather than the
 24 um west strip.
 The header vector's own registers, which pass the 512 bits from station to
 station with no logic between, spread furthest: P1 spans x = 1.5 to
-73.5 um, P2 77.9 to 237.0 um and P7 224.9 to 357.0 um, each over most of
+73.5 um, P2 77.9 to 237.1 um and P7 224.9 to 357.0 um, each over most of
 the core's height, moving east from station to station.
 
-These registers have a full cycle from station to station, with 252 to
-614 ps of setup slack at SS in that bus plan, so no band is imposed on them.
+These registers have a full cycle from station to station, with 200.9 to
+629.8 ps of setup slack at SS in that bus plan, so no band is imposed on them.
 Fencing the 3,584 registers into bands by station was not tried, and what it
 would gain in wirelength and power is not measured.
 

@@ -348,3 +348,78 @@ buffers on estimated wires, and the routed wires left the path 20 ps short of
 the 10 ps margin. ``rule_value[41]`` is the same case (-4.2 ps). A second
 round of the ECO, hold alone on the extracted result, would mend them at the
 cost of another route of about 35 minutes; it did not fit before landing.
+
+
+Fourth attempt: second ECO round (flow/eco2.tcl, 703d059)
+---------------------------------------------------------
+
+The second round reads the first round's database (kept as
+``5_4_eco1.odb``) with the parasitics extracted from it, so that hold is
+judged on routed wires. After its clock edits (see the clock-tree record),
+each endpoint below the 10 ps margin gets delay cells (BUFx2_ASAP7_75t_R) at
+its own D pin, while the pin's setup slack at SS stays above three times the
+hold they add. The resizer's repair commands are not used: with the global
+route as the source of estimates, ``repair_design`` stopped on a net that the
+routed database has no global route for (RSZ-0074).
+Two other ways to estimate the changed nets were tried in the trials and
+failed: ``est::estimate_parasitic_net`` on a moved leaf left the timer's slews
+unchanged, even after ``sta::delays_invalid`` (and without a prior
+``estimate_parasitics`` it stopped on signal 11), and with
+``estimate_parasitics -placement`` run before the SPEF was read,
+``insert_buffer`` stopped on the mix (EST-0104). The round therefore times a
+changed net without wire, as the first round did (EST-0027), which for a
+delay cell at its own D pin is close, and leaves the rest to the extraction
+after the route.
+
+.. code-block:: text
+
+    First round, extracted at slow: worst setup 20.7 ps, 0 hold misses, worst hold 0.0 ps, 0.0 ps in all
+    First round, extracted at fast: worst setup 312.0 ps, 2 hold misses, worst hold -10.0 ps, -14.2 ps in all
+    ECO endpoint hold round 0: 12 delay cells
+    ECO endpoint hold round 1: 0 delay cells
+    ECO: 30 nets to route again
+
+The detailed router took 37 minutes on 8 threads (peak 35.3 GB): 225
+violations after its first iteration, then 6, 3 and 0. The extraction
+session on the result:
+
+.. code-block:: text
+
+    5_route.odb at slow: worst setup 10.3 ps, 0 hold misses, worst hold 0.0 ps, 0.0 ps in all
+    5_route.odb at fast: worst setup 312.5 ps, 0 hold misses, worst hold 0.0 ps, 0.0 ps in all
+    5_route.odb: 0 pins over their slew limit, 0 over their capacitance limit
+
+``make signoff`` of the fourth pass (the third pass's clean clone with the
+second round, flow at 703d059):
+
+.. code-block:: text
+
+    PASS  slack        36 of 36 items passed
+    slack hold/func/FF pass 0.002967 ns (at least 0), s_axi_wdata[16] to u_axi_regs.crossbar[10].select[0]$_DFF_P_/D
+    slack hold/func/TT pass 0.008032 ns (at least 0), s_axi_wdata[16] to u_axi_regs.crossbar[10].select[0]$_DFF_P_/D
+    slack hold/func/SS pass 0.015044 ns (at least 0), s_axi_wdata[11] to u_axi_regs.crossbar[5].select[3]$_DFF_P_/D
+    slack setup/func/SS pass 0.010261 ns (at least 0), columns[1].u_column.slices[0].u_slice.match_bit$_DFF_P_/QN to columns[1].u_column.slices[0].u_slice.u_sram.u_macro/wd_in[229]
+    SIGNOFF OPEN tcam_stage (not signed off): 27 passed; open: record
+
+With runs/signoff.csv written by ``signoff run --record`` (77b8902),
+``make signoff`` at e827822 gave ``SIGNOFF PASS tcam_stage: 28 passed`` with the
+same slack figures, and every own check passed.
+
+Hold is met at every corner and mode. Closed on the fourth attempt: the
+second round judged the two endpoints on the extracted wires of the first
+round's route, and the delay cells at their own D pins left the wires of the
+other paths as they were.
+
+What is left thin:
+
+- The worst hold slack is +3.0 ps at FF, on an AXI input path
+  (``s_axi_wdata[16]``), which the ECO did not touch: the route stage's
+  repair left it so.
+- Setup at SS fell from +20.7 to +10.3 ps, on the path that was already the
+  worst: ``columns[1].u_column.slices[0].u_slice.match_bit`` to an SRAM's
+  ``wd_in[229]``. The launching register's clock now arrives 10.1 ps later
+  (521.2 to 531.3 ps at SS). It hangs on leaf ``clknet_4_2__leaf_clk_regs``,
+  whose parent net ``clknet_3_1_0_clk_regs`` also feeds
+  ``clkbuf_4_3__f_clk_regs``, one of the four leaf buffers that the round
+  moved (see the clock-tree record); that net was routed again to the
+  buffer's new place, about 88 um away.

@@ -230,3 +230,73 @@ net, clknet_4_1__leaf_clk_regs, has 13 sinks over x = 70.3 to 165.5 um and
 y = 44.2 to 88.7 um behind one BUFx12f_ASAP7_75t_L at (166.2, 86.8) um.
 ``axi_clk`` now tracks ``clk`` on the extracted routes; the extracted SRAM branches
 come out up to 19.5 ps faster at SS than on the tree stage's global route.
+
+
+Fourth pass: second ECO round (flow/eco2.tcl)
+---------------------------------------------
+
+Cause of the clock-pin slew. The tree stage moves a leaf buffer to the centre
+of its registers only when it drives registers alone. The tree builder had
+hung a dummy load (an inverter with no output net) on four leaf buffers, which
+kept them at the points of the builder's own tree. ``clknet_4_1__leaf_clk_regs``
+is one: its 12 registers lie at x = 70 to 88 um, and its buffer and dummy load
+(``clkload2``) at (166.2, 86.8) um. The "13 sinks over x = 70.3 to 165.5 um"
+of the third pass count the dummy load.
+
+Fix. The second ECO round reads the first round's database with its extracted
+parasitics. It moves the buffer and dummy loads of each leaf whose registers
+see more than 55 ps at SS (about 50 ps at TT), when the buffer lies more than
+15 um from their centre. The round also mends the two rows of the clock report:
+
+- SRAM branches whose lead at SS is under 85 ps take a faster flavour on their
+  cells, from the SRAM up, one cell at a time.
+- Port registers later than 27 ps on their clock's mean take a faster flavour
+  on the clock cells above them, up to and including their clock gate.
+
+Flavour swaps keep footprint and pins, so their wires stay. The session's
+figures (``make signoff`` of the fourth pass, flow at 703d059, on the third
+pass's first ECO round):
+
+.. code-block:: text
+
+    Clock leaf clknet_4_1__leaf_clk_regs: 12 registers, 104.8 ps at SS, buffer clkbuf_4_1__f_clk_regs and 1 dummy loads moved 96.5 um
+    Clock leaf clknet_4_3__leaf_clk_regs: 8 registers, 76.0 ps at SS, buffer clkbuf_4_3__f_clk_regs and 1 dummy loads moved 87.6 um
+    Clock leaf clknet_4_9__leaf_clk_regs: 6 registers, 63.9 ps at SS, buffer clkbuf_4_9__f_clk_regs and 1 dummy loads moved 53.7 um
+    Clock leaf clknet_2_1_0_u_axi_regs.read_clk: 5 registers, 64.0 ps at SS, buffer clkbuf_2_1_0_u_axi_regs.read_clk and 1 dummy loads moved 45.8 um
+    SRAM ...slices\[3\]...: sram_clock_buffer12414 to BUFx4f_ASAP7_75t_L, lead 79.2 to 92.3 ps
+    SRAM ...slices\[4\]...: sram_clock_buffer12417 to BUFx4f_ASAP7_75t_L, lead 72.8 to 85.6 ps
+    SRAM clock lead at slow: 85.6 to 104.4 ps
+    SRAM clock lead at fast: 62.3 to 89.9 ps
+    Port registers round 0: 44 later than 27.0 ps, 12 clock cells made faster
+    Port registers P1 at fast: -6.8 to +26.4 ps
+
+The lead and port figures are on the extracted wires, which a swap keeps. The
+leaf moves are not timed in the session, since a moved cell's nets keep the
+parasitics of the old place; the third pass had at least 22 ps of hold slack
+at FF and 36.9 ps of setup slack at SS on every path into and out of the
+registers of the four leaves. The extraction after the round measures them.
+
+``make signoff`` of the fourth pass (flow at 703d059), ``signoff run``:
+
+.. code-block:: text
+
+    PASS  clocks       16 of 16 items passed
+    clocks slew/func/TT pass 59.058 ps (at most 60), columns[1].u_column.slices[1].u_slice.index_copy[0]$_DFF_P_/CLK; 0 of 10421 pins over
+    clocks port_skew/func/FF/clk pass 0.026164 ns (at most 0.05), stations[1].u_station.data_group[6].data[7]$_DFF_P_/CLK at 0.3141, mean 0.288; 0 of 1072 port registers over
+
+The project's clock report on the same run:
+
+.. code-block:: text
+
+    SS  clk 489.5 ps mean, 52.2 ps skew; axi_clk 494.5 ps, +5.0 ps from clk (pass)
+        port registers -21.2 to +18.9 ps (pass); SRAM lead 85.5 to 104.3 ps (pass, 80 to 110)
+    FF  clk 288.0 ps mean, 43.3 ps skew; axi_clk 287.5 ps, -0.5 ps from clk (pass)
+        P1 port registers -9.5 to +26.2 ps (pass, 30); SRAM lead 68.7 to 98.0 ps (pass, at least 50)
+
+Every clock target of the plan and of sign-off is met. Clock-pin slew at TT
+passes with 0.9 ps to spare. The worst pin is on ``clknet_4_9__leaf_clk_regs``,
+one of the moved leaves: its six registers themselves span x = 189.0 to
+284.2 um, so its buffer, now at their centre (259.2, 57.4) um, still lies
+about 70 um from the farthest. A split of such a leaf into two buffers would
+give margin; the tree stage builds none. Hold and setup after the round are
+in the hold record.

@@ -257,3 +257,53 @@ ps. Hold, DRC and routing figures appear once the run reaches those stages.
      - routing, DRC, LVS pass
      - 66,493 cells; slew passes; clock-pin slew at TT 19 pins, 98.3 ps; power 133.2 mW; IR 1.24% / 1.05%
      - closure-hold.rst, README
+   * - second ECO round, five trials stopped before the route, third pass's database
+     - working tree before 703d059
+     - ECO edits
+     - +20.7 (session's parasitics)
+     -
+     - no miss at SS or FF after 12 delay cells, on the session's parasitics
+     -
+     -
+     - 4 clock leaves moved, 2 SRAM branch cells and 12 port-register clock cells made faster; the estimators tried are in closure-hold.rst
+     - closure-tree.rst
+   * - fourth pass, make signoff (second ECO round), clean clone of the third pass
+     - 703d059
+     - sign-off
+     - +10.3
+     -
+     - met at every corner: +3.0 at FF, +8.0 at TT, +15.0 at SS
+     - 0
+     - routing, DRC, LVS pass; second round's route 37 min, 0 violations
+     - 66,505 cells; clock-pin slew at TT 59.1 (60); power 133.2 mW; IR 1.24% / 1.05%; SIGNOFF OPEN (record only); own checks pass
+     - closure-hold.rst, closure-tree.rst, README
+   * - signoff run --record on the fourth pass's final database
+     - 77b8902 (flow at 703d059)
+     - sign-off
+     - +10.3
+     -
+     - +3.0 at FF
+     -
+     - routing, DRC, LVS pass
+     - SIGNOFF PASS, 27 passed, record not applicable in its own run; wrote runs/signoff.csv (e827822)
+     - README
+   * - fourth pass, make signoff again with the record
+     - e827822 (flow at 703d059)
+     - sign-off
+     - +10.3
+     -
+     - +3.0 at FF
+     - 0
+     - routing, DRC, LVS pass
+     - SIGNOFF PASS, 28 passed, record 20 of 20; own checks 9 passed, 0 failed
+     - README
+   * - signoff run --release on the fourth pass's final database, 6 jobs
+     - e827822 (flow at 703d059)
+     - sign-off with the release bars
+     - +10.3
+     -
+     - +3.0 at FF
+     - 0
+     - routing, DRC, LVS pass
+     - SIGNOFF PASS, 28 passed (2,347 s beside the make signoff run)
+     - README

@@ -2,13 +2,13 @@
 
 `tcam_stage` is the ternary match stage of a 3.2 Tb/s switch pipeline, built flat in ASAP7 at 1.0 GHz. Each cycle it samples a 512-bit header vector with a valid and a 4-bit tenant, builds a 96-bit key from 12 header bytes through a byte crossbar, reads one 256-bit word from each of 16 `fakeram7_64x256` SRAMs, and ANDs the words into a match vector with one bit per rule. The vector is masked by the tenant's rule window and the rule-valid vector, and a priority encoder returns hit and the lowest matching rule index seven cycles after the header, on the east edge beside the same header. A host rewrites rules over AXI4-Lite in the cycles that carry no header. The switch has 48 copies.
 
-![Final routed database of the third pass (clean clone, flow at commit 7c6e231): cells in blue, the sixteen SRAMs in grey, M7 straps and wires in orange](runs/final-layout.png)
+![Final routed database of the fourth pass (clean clone, flow at commit 703d059): cells in blue, the sixteen SRAMs in grey, M7 straps and wires in orange](runs/final-layout.png)
 
-The design is **not signed off**. The RTL is frozen. The third pass ran `make signoff` in a clean clone: placement of the second pass reused by its content digest (ef471ac), clock tree at c6d14f1, route stage at 9a0fb1b, ECO stage at 7c6e231, and `signoff run` with the own checks at f40fc41. `signoff run` gave **SIGNOFF FAIL**, because two pending rows (slew and the M2 spacing) no longer matched a failure; with the rows brought up to date, what still fails is in [`signoff/pending`](signoff/pending): hold at FF on 2 endpoints (worst -9.9 ps) and clock-pin slew at TT on 19 pins (worst 98.3 ps), and in the own clock report the SRAM lead at SS (72.8 ps against 80) and two port registers at FF (30.5 ps against 30). Routing, DRC, LVS, slew, IR drop and setup pass. Release 1.0 is this database, not signed off (see Release). The first and second passes are recorded in [runs/first-full-pass.rst](runs/first-full-pass.rst) and the closure records.
+The design is **signed off**. `make signoff` in the fourth pass's clean clone at commit e827822 gave **SIGNOFF PASS** (28 passed, `record` included) and passed every own check. The flow stages ran at these commits: the second pass's placement, reused by its content digest (ef471ac); the clock tree at c6d14f1; the route stage at 9a0fb1b; the first ECO round at 7c6e231; the second ECO round at 703d059. `signoff run signoff/tcam_stage.toml --release` on the same database also gave SIGNOFF PASS. The thinnest margins are hold at FF (+3.0 ps), setup at SS (+10.3 ps) and clock-pin slew at TT (59.1 ps against 60). Release 1.1 is this database; release 1.0 was the third pass's, which was not signed off (see Release). The earlier passes are recorded in [runs/first-full-pass.rst](runs/first-full-pass.rst) and the closure records.
 
 ## Targets and results
 
-Unless a row says otherwise, the figures come from `make signoff` in the third pass's clean clone (flow at 7c6e231, sign-off at f40fc41), on the final database after the ECO stage.
+Unless a row says otherwise, the figures come from `make signoff` at e827822 in the fourth pass's clean clone (flow at 703d059), on the final database after the second ECO round.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -18,26 +18,26 @@ Unless a row says otherwise, the figures come from `make signoff` in the third p
 | No lookup sees a partly written rule | none | none | bench, and `gatesim` on the synthesized and final netlists |
 | Coverage of lines and branches | 90% | 100% and 100% | `coverage` |
 | Mutants caught (all, control) | 85%, 70% | 96.7% and 90% | `mutants` |
-| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack >= 0 | +20.7 ps, routed and extracted; +251.1 ps at TT, +306.5 ps at FF; met in shift mode | `slack` |
-| Hold at every corner, 10 ps uncertainty | slack >= 0 | **fails at FF**: 2 of 25,284 endpoints, worst -9.9 ps, 13.2 ps in all; +16.0 ps at SS, +8.4 ps at TT | `slack` ([pending](signoff/pending), [record](runs/closure-hold.rst)) |
-| Port registers near the mean clock arrival | sign-off limit (50 ps for `clk`, 100 ps for `axi_clk`) | within 30.5 ps for `clk` and 17.3 ps for `axi_clk` at every corner | `clocks` |
-| Clock-pin slew at TT | 60 ps | **fails**: 98.3 ps, 19 of 10,421 pins | `clocks` ([pending](signoff/pending)) |
+| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack >= 0 | +10.3 ps, routed and extracted; +251.5 ps at TT, +317.7 ps at FF; met in shift mode | `slack` ([record](runs/closure-hold.rst)) |
+| Hold at every corner, 10 ps uncertainty | slack >= 0 | +3.0 ps at FF, +8.0 ps at TT, +15.0 ps at SS, in both modes | `slack` ([record](runs/closure-hold.rst)) |
+| Port registers near the mean clock arrival | sign-off limit (50 ps for `clk`, 100 ps for `axi_clk`) | within 26.2 ps for `clk` and 17.1 ps for `axi_clk` at every corner | `clocks` |
+| Clock-pin slew at TT | 60 ps | 59.1 ps at worst, 0 of 10,421 pins over | `clocks` ([record](runs/closure-tree.rst)) |
 | Slew and capacitance | Liberty and SDC | pass at every corner and mode: worst slew 287.9 ps at SS against 320 | `electrical` ([record](runs/closure-electrical.rst)) |
 | A buffer at every port | every port | pass | `electrical` |
-| Mean clock insertion delay | reported | `clk` 489.6 ps at SS, 358.2 ps at TT, 288.0 ps at FF; `axi_clk` 494.3, 360.5 and 287.4 ps | `clocks` figures |
+| Mean clock insertion delay | reported | `clk` 489.5 ps at SS, 358.2 ps at TT, 288.0 ps at FF; `axi_clk` 494.5, 360.6 and 287.5 ps | `clocks` figures |
 | Static IR drop, 4 mW per SRAM | 2% per rail | VDD 1.24%, VSS 1.05%, pass | `ir` ([record](runs/closure-ir.rst)) |
 | Power of one copy | reported | 133.2 mW on the workload at TT (SRAMs 4 mW each, as configured), about 6.4 W for 48 copies | `power` |
 | DRC, LVS | kit deck, no class beyond a stock block's | pass; the DRC deck ran on a sample of 130 of the die's 648 windows, as `signoff` draws them | `drc`, `lvs` |
 | Routing | no open, short or rule violation | pass: 0 router violations, no open or short | `routing` |
 | Signal layers | M1 to M7 | M2 to M7; 0 overflow at the global route | flow |
 | Outline | 2:1 at 52% starting utilization, die at most 64,671 um2 | 359.64 x 179.82 um die (64,670 um2), 357.48 x 177.66 um core, fixed at RTL freeze | `goals` ([record](runs/rtl-freeze.rst)) |
-| Cells | about 50,000 (ceiling 100,000) | 57,010 synthesized, 66,493 placed in the final database | `size`, `routing` |
-| Insertion delay and skew at the registers | `axi_clk` mean within 10 ps of `clk`; port registers within 30 ps of the mean | `axi_clk` +4.6 ps (SS) and -0.6 ps (FF) from `clk`; `clk` skew 52.2 ps at SS. **Fails at FF**: 2 of 517 P1 port registers at +30.5 ps | `make clock-report` ([pending](signoff/pending), [record](runs/closure-tree.rst)) |
-| SRAM clock lead | 80 to 110 ps at SS, at least 50 ps at FF | **fails at SS**: 72.8 to 104.4 ps; 68.7 to 98.1 ps at FF, pass | `make clock-report` ([pending](signoff/pending)) |
+| Cells | about 50,000 (ceiling 100,000) | 57,010 synthesized, 66,505 placed in the final database | `size`, `routing` |
+| Insertion delay and skew at the registers | `axi_clk` mean within 10 ps of `clk`; port registers within 30 ps of the mean | `axi_clk` +5.0 ps (SS) and -0.5 ps (FF) from `clk`; `clk` skew 52.2 ps at SS; port registers -21.2 to +18.9 ps at SS, -14.4 to +26.2 ps at FF, pass | `make clock-report` ([record](runs/closure-tree.rst)) |
+| SRAM clock lead | 80 to 110 ps at SS, at least 50 ps at FF | 85.5 to 104.3 ps at SS, 68.7 to 98.0 ps at FF, pass | `make clock-report` ([record](runs/closure-tree.rst)) |
 | Pin sides and order, macros, chains | plan | pass on the final database | `make check-final` |
 | Scan shift through every chain | every chain | 16 chains, 10,421 flops, 913 shift cycles, pass on the final netlist | `scripts/scan_shift.sh` |
 | Four-state reset simulation | no X after reset | pass | `tb/run_reset_x.sh` |
-| SLVT share | at most 25% of cells | 0.6% of 66,493 cells, pass | `make cells-final` |
+| SLVT share | at most 25% of cells | 0.6% of 66,505 cells, pass | `make cells-final` |
 
 ## Status
 
@@ -47,21 +47,25 @@ Closed: the specification, the review table, the RTL at 16 slices with per-slice
 
 The slice count is 16, not the 20 first planned, because trial synthesis put 16 slices nearest the 50,000-cell estimate ([record](runs/trial-synthesis.rst)). The key is therefore 96 bits and the design has 16 SRAMs.
 
-Closure by class, second and third passes (each record gives the diagnosis, the fix, the trials and the figures before and after):
+Closure by class, second to fourth passes (each record gives the diagnosis, the fix, the trials and the figures before and after):
 
-- [IR drop](runs/closure-ir.rst): the rail below each SRAM row lay in the SRAM grid's halo and had no via stack along the SRAMs, and row ends beside the SRAMs lay up to 10 um from a strap. Closed: VDD 2.20% to 1.24%, VSS 6.82% to 1.05% (third pass).
-- [Electrical](runs/closure-electrical.rst): the `scan_en` tree by levels, a buffer at every scan port, design-rule repair on the global route with nets of more than 64 loads split, and slew repair on the extracted routes in the ECO stage. Closed: no slew or capacitance miss at any corner (third pass).
-- [Clock tree](runs/closure-tree.rst): LVT buffers and gates beside their registers, every leaf of both clocks balanced at SS and FF, SRAM branches repeated, leaf buffers moved to their registers. In the third pass `axi_clk` is within 4.6 ps of `clk` at every corner and clock-pin slew at TT fell from 57 pins at 134.6 ps to 19 at 98.3 ps. Open: those 19 pins, behind a leaf net whose sinks span about 95 um.
-- [Hold](runs/closure-hold.rst): setup, design-rule and hold repair on the global route, then the ECO stage on the extracted routes. The route stage left no hold miss in the third pass; the ECO's slew repair then sped up two `axi_clk` to `clk` paths, and 2 endpoints at FF miss by up to 9.9 ps. The ECO stage's first two attempts failed because extraction rewrites the wires of its session's database; the third routes only the touched nets and is clean.
-- Routing: the second pass's M2 spacing at an SRAM pin did not recur; the third pass routed with 0 violations, and the ECO's route too.
-- `runs/signoff.csv`, which the `record` check reads, is written once the run no longer fails.
+- [IR drop](runs/closure-ir.rst): the rail below each SRAM row lay in the SRAM grid's halo and had no via stack along the SRAMs, and row ends beside the SRAMs lay up to 10 um from a strap. Closed: VDD 2.20% to 1.24%, VSS 6.82% to 1.05% (third pass, and the same in the fourth).
+- [Electrical](runs/closure-electrical.rst): the `scan_en` tree by levels, a buffer at every scan port, design-rule repair on the global route with nets of more than 64 loads split, and slew repair on the extracted routes in the ECO stage. Closed: no slew or capacitance miss at any corner (third and fourth passes).
+- [Clock tree](runs/closure-tree.rst): LVT buffers and gates beside their registers, every leaf of both clocks balanced at SS and FF, SRAM branches repeated, leaf buffers moved to their registers. The second ECO round moves the four leaf buffers that a dummy load had kept at the tree builder's points, and sets the SRAM lead and the late port registers by the threshold flavour of their clock cells. Closed in the fourth pass: clock-pin slew at TT 59.1 ps (60), SRAM lead 85.5 to 104.3 ps at SS, port registers within 26.2 ps, `axi_clk` within 5.0 ps of `clk`.
+- [Hold](runs/closure-hold.rst): setup, design-rule and hold repair on the global route, then the ECO stage on the extracted routes. In the third pass the first ECO round's slew repair sped up two `axi_clk` to `clk` paths, and 2 endpoints at FF missed by up to 9.9 ps. The second ECO round judges hold on the first round's extracted routes and puts delay cells at those endpoints' own pins. Closed in the fourth pass: +3.0 ps at FF, the thinnest figure of the design; setup at SS is +10.3 ps.
+- Routing: the second pass's M2 spacing at an SRAM pin did not recur; the third and fourth passes routed with 0 violations, and both ECO rounds' routes too.
+- `runs/signoff.csv`, which the `record` check reads, was written by `signoff run --record` at 77b8902 on the fourth pass's database; `signoff/pending` is gone, since nothing is open.
 - CI: 28 minutes at 6a74bb9 (5 passed) in a clean clone with an empty HOME; the global placement step took 1,400 s.
 
 ## Release
 
-Release 1.0 is the commit tagged `v1.0`. It holds the RTL frozen at c08c66c, the bench, the constraints of both modes, the flow that builds the third pass's final database (stages as run at 7c6e231), the sign-off configuration and pending list, and the documents: the plan, the interface, the design review, the integration notes and the bus plan. The views of the hand-off (GDS, LEF, netlist, SPEF and Liberty per corner) are built by `make signoff` and then `make handoff` from these files and are not committed.
+Release 1.1 is the commit tagged `v1.1`, the one that brings these documents up to date after the runs at e827822; it changes no flow file, so its stage digests are those of that run. It holds the RTL frozen at c08c66c, the bench, the constraints of both modes, the flow that builds the fourth pass's final database (stages as listed above, the last at 703d059), the sign-off configuration and record (`runs/signoff.csv`), and the documents: the plan, the interface, the design review, the integration notes and the bus plan. The views of the hand-off (GDS, LEF, netlist, SPEF and Liberty per corner) are built by `make signoff` and then `make handoff` from these files and are not committed.
 
-**1.0 is not signed off.** Its database misses hold at FF on 2 endpoints (worst -9.9 ps) and clock-pin slew at TT on 19 pins (worst 98.3 ps), and the own clock report misses the SRAM lead at SS (72.8 ps against 80) and the port-register window at FF (30.5 ps against 30), as `signoff/pending` states with the causes. It is the best routed database of the closure work. Hold stood after three attempts (runs/closure-hold.rst); clock-pin slew and the two clock-report rows had fewer, and stay open. `signoff run signoff/tcam_stage.toml --release` was started on this database at c218532. When 1.0 landed it had failed `slack` (hold at FF) and `clocks` (clock-pin slew at TT), since the release bars fail an open item, and it had not yet finished routing, DRC and mutants, so it gave no verdict line.
+**1.1 is signed off.** On its database `make signoff` gave SIGNOFF PASS with every own check passing, and `signoff run signoff/tcam_stage.toml --release` gave SIGNOFF PASS (28 passed) at e827822.
+
+Release 1.0, tagged `v1.0` (dcddff8), was the third pass's database and was not signed off: it missed hold at FF on 2 endpoints (worst -9.9 ps) and clock-pin slew at TT on 19 pins (worst 98.3 ps), and the own clock report missed the SRAM lead at SS and the port-register window at FF. The second ECO round closed all four (runs/closure-hold.rst, runs/closure-tree.rst).
+
+Not done for 1.1: a `make signoff` from a fresh clone that builds every stage. The fourth pass ran in the third pass's clone, which took the second pass's placement by its content digest and built every later stage itself; the second pass's clean clone built synthesis to placement itself (placement at ef471ac).
 
 ## Building
 
@@ -71,7 +75,7 @@ The project needs the tools of this machine: OpenROAD and OpenROAD-flow-scripts 
 |---|---|
 | `make ci` | The test command: lock, design, bench, mutants and coverage, the four-state reset simulation, the flow through global placement, `signoff --early` on the placed database, and the floorplan check. It ends with a passed and failed count. |
 | `make signoff` | The flow to GDS, `signoff run signoff/tcam_stage.toml` in full, then the project's own checks: scan shift through every chain, the four-state reset simulation, the floorplan check on the final database, the SLVT share, the clock report at SS and FF, and the bus plan. It takes hours and fails unless every part passes. |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | The flow by stage in `build/flow`. A stage runs again when the content of its inputs changes. `eco` extracts the routed database in a session of its own (`flow/eco_extract.tcl`), mends hold and slew on those parasitics, routes the touched nets again (`flow/eco.tcl`), and extracts the result. |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `eco2`, `final` | The flow by stage in `build/flow`. A stage runs again when the content of its inputs changes. `eco` extracts the routed database in a session of its own (`flow/eco_extract.tcl`), mends hold and slew on those parasitics, routes the touched nets again (`flow/eco.tcl`), and extracts the result. `eco2` reads that result with its parasitics, moves clock leaf buffers that stand far from their registers, sets the SRAM lead and late port registers by the flavour of their clock cells, puts delay cells at the hold endpoints left, routes the touched nets again (`flow/eco2.tcl`, `flow/eco_route.tcl`), and extracts the result. |
 | `make handoff` | GDS, LEF abstract, netlist, SPEF and Liberty of each corner, and the constraints, in `build/handoff`. |
 | `make liberty-compare` | After `make handoff`: ten input and eight output arcs of the SS Liberty model against the flat layout (`scripts/liberty_compare.tcl`). |
 | `make ir-map` | Maps of the static drop of VDD and VSS from the voltages of the last `signoff run` (`scripts/ir_map.py`), in `build/signoff`. |
