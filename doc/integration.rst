@@ -97,8 +97,9 @@ read-data and write-data buses, with the worst routed setup slack per station
 at SS) is written into the documents by ``make bus-plan``.
 
 ``make handoff`` ran on the final database of the fourth pass (clean clone,
-flow at 703d059, views at 77b8902) in about 4 minutes: the LEF has 1,188
-pins, and the SPEF files are those of that database's ``make signoff`` run.
+flow at 703d059, views at 9f0ce93) in about 3 minutes: the LEF has 1,188
+pins, and the SPEF files are those of that database's ``make signoff`` run at
+e827822.
 Nothing else was run on the views: no chip was timed or placed with them, and
 the GDS was not read back apart from the sign-off run's own checks on the
 flow's GDS.
@@ -165,8 +166,9 @@ both            200 MHz in ``shift``      both clocks run at the shift rate
 - The port budgets count from the mean clock arrival at the block's port
   registers, which are held within 30 ps of that mean. The chip's clock tree
   must balance the block's clock insertion delay against the neighbours'
-  registers. In the fourth pass's sign-off run (clean clone, flow at 703d059,
-  extracted parasitics) the mean insertion delay at the registers is:
+  registers. In the fourth pass's ``make signoff`` at e827822 (clean clone,
+  flow at 703d059, extracted parasitics) the mean insertion delay at the
+  registers is:
 
   ===========  ========  ========  ========
   Clock        SS        TT        FF
@@ -281,7 +283,7 @@ Power
   grid's drop to those pins adds to it, so the chip must hold its share
   to keep the sum within its budget.
 - The power of one copy is 133.2 mW on the sustained workload at TT, about
-  6.4 W for 48 copies (fourth pass's sign-off run, flow at 703d059).
+  6.4 W for 48 copies (fourth pass's ``make signoff`` at e827822).
   The sixteen SRAMs count 4 mW each, as configured, since their Liberty has
   no power, so the figure is an estimate.
 - SLVT cells are held to 25% of the cells, for the leakage of 48 copies. The
@@ -290,9 +292,9 @@ Power
   and M8 and M9 straps of 1.6 um at a 21.6 um pitch. "Plan of tcam_stage",
   section Power and IR drop, gives the layers.
 
-The fourth pass's sign-off run measured a static drop of 1.24% on VDD and
-1.05% on VSS against 2% per rail, fed at the block's M9 pins with that power
-and ideal supplies there. A chip grid's drop to those pins adds to these
+The fourth pass's ``make signoff`` at e827822 measured a static drop of
+1.24% on VDD and 1.05% on VSS against 2% per rail, fed at the block's M9 pins
+with that power and ideal supplies there. A chip grid's drop to those pins adds to these
 figures one for one, so the chip's own share must stay within what its budget
 leaves above them.
 
@@ -310,7 +312,7 @@ Scan
 - Shift runs at 200 MHz on both clocks with ``scan_en`` at 1.
 - The shift simulation (``scripts/scan_shift.sh``) passed through all 16
   chains of the final netlist, 10,421 flops in 913 shift cycles, in the fourth
-  pass's ``make signoff`` run (flow at 703d059). The repairs put buffers into
+  pass's ``make signoff`` at e827822. The repairs put buffers into
   some chains, and the chains keep their lengths.
 
 
@@ -323,6 +325,6 @@ clock-pin slew at TT 59.1 ps against 60, slew and capacitance within limits
 at every corner, and routing, DRC, LVS and IR drop pass. ``signoff run`` left
 only ``record`` open, since runs/signoff.csv did not exist yet. With the record
 written (``signoff run --record``), ``make signoff`` at e827822 gave SIGNOFF
-PASS with every own check passing, and ``signoff run --release`` on the same
-database gave SIGNOFF PASS. These views are signed off as release 1.1. The
+PASS with the same figures and every own check passing, and ``signoff run
+--release`` on the same database gave SIGNOFF PASS. These views are signed off as release 1.1. The
 README's targets table lists the rest.
