@@ -307,3 +307,13 @@ ps. Hold, DRC and routing figures appear once the run reaches those stages.
      - routing, DRC, LVS pass
      - SIGNOFF PASS, 28 passed (2,347 s beside the make signoff run)
      - README
+   * - CI in a clean clone with empty HOME
+     - 9f0ce93
+     - flow through global placement and its checks
+     -
+     -
+     -
+     -
+     -
+     - 5 passed in 27 minutes (global placement step 1,353 s)
+     - README

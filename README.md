@@ -55,7 +55,7 @@ Closure by class, second to fourth passes (each record gives the diagnosis, the 
 - [Hold](runs/closure-hold.rst): setup, design-rule and hold repair on the global route, then the ECO stage on the extracted routes. In the third pass the first ECO round's slew repair sped up two `axi_clk` to `clk` paths, and 2 endpoints at FF missed by up to 9.9 ps. The second ECO round judges hold on the first round's extracted routes and puts delay cells at those endpoints' own pins. Closed in the fourth pass: +3.0 ps at FF, the thinnest figure of the design; setup at SS is +10.3 ps.
 - Routing: the second pass's M2 spacing at an SRAM pin did not recur; the third and fourth passes routed with 0 violations, and both ECO rounds' routes too.
 - `runs/signoff.csv`, which the `record` check reads, was written by `signoff run --record` at 77b8902 on the fourth pass's database; `signoff/pending` is gone, since nothing is open.
-- CI: 28 minutes at 6a74bb9 (5 passed) in a clean clone with an empty HOME; the global placement step took 1,400 s.
+- CI: 27 minutes at 9f0ce93 (5 passed) in a clean clone with an empty HOME; the global placement step took 1,353 s. The commits after it change documents only.
 
 ## Release
 
