@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 FLOW = $(ORFS) WORK_HOME=$(WORK) NUM_CORES=8 DONT_USE_CELLS='$(DONT_USE)'
 SYNTH = $(ORFS) WORK_HOME=$(WORK) NUM_CORES=8 DONT_USE_CELLS='$(SYNTH_DONT_USE)'
 
-.PHONY: synth floorplan place cts route eco eco2 final ci-place trial-synth early check-floorplan ci signoff check-final cells-final clock-report bus-plan ir-map handoff liberty-compare clean
+.PHONY: synth floorplan place cts route eco eco2 final ci-place trial-synth early check-floorplan ci hold-shift signoff check-final cells-final clock-report bus-plan ir-map handoff liberty-compare clean
 
 # STAGE DIGESTS
 # A stage runs again when the content of its inputs changes, whatever the file dates.
@@ -29,10 +29,10 @@ SYNTH_DIGEST := $(call digest,$(SYNTH_DONT_USE),$(RTL) constraints/tcam_stage.fu
 FLOORPLAN_DIGEST := $(call digest,$(SYNTH_DIGEST) $(DONT_USE),$(wildcard flow/floorplan/*.tcl) scripts/scan_swap.tcl scripts/scan_twin.tcl,FLOORPLAN)
 GLOBAL_PLACE_DIGEST := $(call digest,$(FLOORPLAN_DIGEST),flow/global_place.tcl flow/scan_enable_tree.tcl scripts/scan_stitch.tcl,PLACEMENT)
 PLACE_DIGEST := $(call digest,$(GLOBAL_PLACE_DIGEST),,DETAILED PLACEMENT)
-CTS_DIGEST := $(call digest,$(PLACE_DIGEST),flow/pre_cts.tcl flow/post_cts.tcl,CLOCK TREE)
+CTS_DIGEST := $(call digest,$(PLACE_DIGEST),flow/pre_cts.tcl flow/post_cts.tcl flow/timing.tcl flow/clock_fixes.tcl flow/port_registers.tcl,CLOCK TREE)
 ROUTE_DIGEST := $(call digest,$(CTS_DIGEST),flow/pre_global_route.tcl flow/global_route_repair.tcl,ROUTING)
 ECO_DIGEST := $(call digest,$(ROUTE_DIGEST),flow/eco.tcl flow/eco_extract.tcl flow/eco_timing.tcl,)
-ECO2_DIGEST := $(call digest,$(ECO_DIGEST),flow/eco2.tcl flow/eco_route.tcl flow/port_registers.tcl,)
+ECO2_DIGEST := $(call digest,$(ECO_DIGEST),,)
 FINAL_DIGEST := $(call digest,$(ECO2_DIGEST),flow/pre_final_report.tcl,FINISHING)
 
 # A stage that runs drops its own stamp and those of every later stage
@@ -77,18 +77,18 @@ $(STAMPS)/route.$(ROUTE_DIGEST): | $(STAMPS)/cts.$(CTS_DIGEST)
 	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_routed.odb
 	$(call restamp,route eco eco2 final)
 
-# The ECO on the routed database reads 5_route_routed.odb and writes 5_route.odb, kept as 5_4_eco1.odb.
+# The first ECO round reads 5_route_routed.odb and writes 5_route.odb, kept as 5_4_eco1.odb.
 # Extraction has sessions of its own before and after, since it rewrites the wires of the session's copy.
 $(STAMPS)/eco.$(ECO_DIGEST): | $(STAMPS)/route.$(ROUTE_DIGEST)
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_before TCAM_ECO_ODB=5_route_routed.odb TCAM_ECO_SPEF=5_4_eco_before
-	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco TCAM_ECO_ROUND=1
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_after TCAM_ECO_ODB=5_route.odb TCAM_ECO_SPEF=5_4_eco_after
 	cp $(RESULTS)/5_route.odb $(RESULTS)/5_4_eco1.odb
 	$(call restamp,eco eco2 final)
 
-# The second ECO round reads 5_4_eco1.odb with the first round's extracted parasitics and writes 5_route.odb
+# The second round, the same script, reads 5_4_eco1.odb with its extracted parasitics and writes 5_route.odb
 $(STAMPS)/eco2.$(ECO2_DIGEST): | $(STAMPS)/eco.$(ECO_DIGEST)
-	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco2.tcl RUN_LOG_NAME_STEM=5_5_eco2
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco2 TCAM_ECO_ROUND=2
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_eco2_extract_after TCAM_ECO_ODB=5_route.odb TCAM_ECO_SPEF=5_5_eco2_after
 	$(call restamp,eco2 final)
 
@@ -117,6 +117,12 @@ ci:
 report-%:
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/timing_report.tcl RUN_LOG_NAME_STEM=timing_$* ODB_FILE=$*.odb SDC_NAME=$*.sdc
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/cell_count.tcl RUN_LOG_NAME_STEM=cell_count_$* ODB_FILE=$*.odb
+
+# How far the detailed route and extraction move hold slack, SRAM lead and port registers from
+# the route stage's global-route estimate; run after make eco
+hold-shift:
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/hold_shift.tcl RUN_LOG_NAME_STEM=hold_shift_estimate HOLD_SHIFT_STEP=estimate
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/hold_shift.tcl RUN_LOG_NAME_STEM=hold_shift_extracted HOLD_SHIFT_STEP=extracted
 
 # SIGN-OFF
 # The flow to GDS, the sign-off command in full, then the project's own checks; it takes hours

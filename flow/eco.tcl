@@ -1,86 +1,96 @@
 # ECO ON THE ROUTED DATABASE
-# A session of its own between the route and the final stage. It reads the route stage's
-# database, 5_route_routed.odb, with the parasitics that the extraction session wrote for it
-# (5_4_eco_before.spef), and mends what the detailed route took past the limits: hold at both
-# corners, and slew. The edits are legalised with every other cell held in place, only the nets
-# of new, resized or moved cells lose their wires, and the detailed router routes them again.
-# The output replaces 5_route.odb for the final stage, and the extraction session then measures
-# it (5_4_eco_after.spef).
-set eco_database 5_route_routed.odb
-source [file join [file dirname [info script]] eco_timing.tcl]
+# A session of its own for each round, between the route and the final stage. Round 1 reads the
+# route stage's database, 5_route_routed.odb, with the parasitics that an extraction session wrote
+# for it (5_4_eco_before.spef). Round 2 reads round 1's result, kept as 5_4_eco1.odb, with its
+# extracted parasitics (5_4_eco_after.spef). Each round mends what is left past the limits on the
+# extracted routes, legalises the edits with every other cell held in place, routes again only the
+# nets of new, resized or moved cells, and writes 5_route.odb.
+set round $::env(TCAM_ECO_ROUND)
+switch -- $round {
+  1 {
+    set eco_database 5_route_routed.odb
+    set parasitics 5_4_eco_before.spef
+    set stem 5_4_eco
+  }
+  2 {
+    set eco_database 5_4_eco1.odb
+    set parasitics 5_4_eco_after.spef
+    set stem 5_5_eco2
+  }
+  default {
+    error "ECO: no round $round"
+  }
+}
+set flow_dir [file dirname [file normalize [info script]]]
+source [file join $flow_dir eco_timing.tcl]
+source [file join $flow_dir port_registers.tcl]
+source [file join $flow_dir clock_fixes.tcl]
 set block [ord::get_db_block]
-read_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
-timing_summary "Routed"
+read_spef $::env(RESULTS_DIR)/$parasitics
+timing_summary "Round $round, extracted"
 
-# The cells as routed: the ones that keep master and place stay fixed from here on
+# The cells as read: the ones that keep footprint and place stay fixed from here on
 foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# EDITS
+# A cell that changed only its threshold flavour keeps its footprint, pins and wires
+proc footprint {master} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $master {} base
+  return $base
+}
+
+proc unchanged {inst} {
+  global before
+  set name [$inst getName]
+  return [expr {[info exists before($name)] && [footprint [lindex $before($name) 0]] eq [footprint [[$inst getMaster] getName]]
+    && [lindex $before($name) 1] eq [$inst getLocation]}]
+}
+
 remove_fillers
 # The layer adjustments of the route stage are not kept in the database
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 
-# Slew, on the extracted wires of the nets that miss and on estimates of the new ones
+# PARASITICS OF CHANGED NETS
+# Every net keeps its extracted parasitics. A moved cell's nets keep those of the old place, and a
+# net that the resizer changes is timed without wire (EST-0027); the extraction after the round
+# measures both. Estimates don't serve here: est::estimate_parasitic_net left the timer's view of
+# a moved leaf unchanged, even after sta::delays_invalid, and with placement estimates set up the
+# resizer's insert_buffer stops on the mix (EST-0104). The edits are therefore chosen on margins
+# read from the extracted timing.
+
+# SLEW
 repair_design -slew_margin 10 -cap_margin 10
 
-# Hold, to a margin of 10 ps at both corners, without taking setup below 0
-set hold_margin 10
-repair_timing -hold -hold_margin $hold_margin -repair_tns 100 -max_buffer_percent 2
+# CLOCK
+# The tree stage sets the clock on the global route, and extraction moves it. A leaf whose
+# registers see more than 55 ps of clock-pin slew at SS (about 50 at TT, against the limit of
+# 60) and whose buffer lies more than 15 um from their centre gets its buffer moved there. An
+# SRAM lead under 85 ps at SS is raised by faster branch cells, and port registers more than
+# 27 ps after their clock's mean get faster clock cells above them, 3 ps inside the plan's limits.
+puts "Clock leaves: [move_leaf_buffers 15 55.0] moved"
+puts "SRAM clock lead: [raise_sram_leads 85.0 105.0] branch cells made faster"
+puts "Port registers: [speed_up_port_registers [port_register_groups] {P1 27.0 P7 27.0 AXI 27.0}] clock cells made faster"
+timing_summary "After the clock edits"
 
-# The endpoints the resizer leaves (RSZ-0064) get delay cells at their own D pins, while the
-# pin's setup slack at SS stays above three times the hold that they add at FF
-set delay_cell BUFx2_ASAP7_75t_R
-set endpoint_buffers 0
-for {set round 0} {$round < 4} {incr round} {
-  set added 0
-  foreach corner {fast slow} {
-    foreach end [hold_ends $corner $hold_margin] {
-      lassign $end name slack
-      if {[info exists touched($round,$name)]} {
-        continue
-      }
-      set touched($round,$name) 1
-      set pin [sta::find_pin $name]
-      if {$pin eq "NULL" || $pin eq "" || [get_property $pin direction] ne "input"} {
-        continue
-      }
-      set lack [expr {$hold_margin - $slack}]
-      set setup [worst_setup slow $pin]
-      if {$setup < 3 * $lack} {
-        puts [format "Endpoint hold: %s lacks %.1f ps with %.1f ps of setup, left" $name $lack $setup]
-        continue
-      }
-      set count [expr {max(1, int(ceil($lack / 12.0)))}]
-      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-      set dbu [$block getDbUnitsPerMicron]
-      set here [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-      for {set k 0} {$k < $count} {incr k} {
-        insert_buffer -buffer_cell $delay_cell -load_pins $pin -location $here -buffer_name eco_hold -net_name eco_hold_net
-        incr added
-      }
-    }
-  }
-  incr endpoint_buffers $added
-  puts "ECO endpoint hold round $round: $added delay cells"
-  if {$added == 0} {
-    break
-  }
-}
-puts "ECO: $endpoint_buffers endpoint delay cells"
+# HOLD
+# To a margin of 10 ps at both corners, without taking setup below 0. The endpoints the resizer
+# leaves (RSZ-0064) get hold cells at their own D pins.
+set hold_margin 10
+allow_hold_cell
+repair_timing -hold -hold_margin $hold_margin -repair_tns 100 -max_buffer_percent 2
+puts "ECO: [endpoint_hold_cells $hold_margin eco${round}_hold 6] endpoint hold cells"
+bar_hold_cell
 repair_design -slew_margin 10 -cap_margin 10
 timing_summary "After the edits"
 report_check_types -max_slew -max_capacitance -violators -digits 1
 
 # LEGALISE
-# Cells that kept master and place are locked, so that only new and resized cells move
+# Cells that kept footprint and place are locked, so that only new, resized and moved cells move
 set locked {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
+  if {[unchanged $inst] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -94,8 +104,7 @@ check_placement
 # Nets of cells that are new, resized or moved lose their wires and are routed again
 set rerouted 0
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[info exists before($name)] && $before($name) eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+  if {[unchanged $inst]} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -115,7 +124,6 @@ foreach inst [$block getInsts] {
   }
 }
 puts "ECO: $rerouted nets to route again"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # ROUTE, FILL
 # The session never extracts: extraction rewrites the wires it reads. In an earlier version that
@@ -125,40 +133,43 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # minimum-area and 27,011 V1 enclosure violations in sign-off.
 # The router can stop with DRT-1231, a pin without an access point, on a net that was not
 # touched. That net then loses its wires too, and the route runs once more.
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
-  -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1]
-if {[catch {detailed_route {*}$route_args} message]} {
-  if {![string match "*DRT-1231*" $message]} {
-    error $message
-  }
-  set stripped 0
-  foreach token [regexp -all -inline {\S+/\S+} $message] {
-    set token [string trimright $token .]
-    set slash [string last / $token]
-    set inst [$block findInst [string range $token 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-      continue
+if {$rerouted > 0} {
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_$stem.rpt
+  set route_args [list -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_$stem.log \
+    -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1]
+  if {[catch {detailed_route {*}$route_args} message]} {
+    if {![string match "*DRT-1231*" $message]} {
+      error $message
     }
-    set iterm [$inst findITerm [string range $token [expr {$slash + 1}] end]]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      continue
+    set stripped 0
+    foreach token [regexp -all -inline {\S+/\S+} $message] {
+      set token [string trimright $token .]
+      set slash [string last / $token]
+      set inst [$block findInst [string range $token 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set iterm [$inst findITerm [string range $token [expr {$slash + 1}] end]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set wire [[$iterm getNet] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr stripped
     }
-    set wire [[$iterm getNet] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+    if {$stripped == 0} {
+      error "ECO: the router stopped with DRT-1231 and no pin of it was found: $message"
     }
-    incr stripped
+    puts "ECO: DRT-1231 on $stripped pins, whose nets are routed again"
+    detailed_route {*}$route_args
   }
-  if {$stripped == 0} {
-    error "ECO: the router stopped with DRT-1231 and no pin of it was found: $message"
-  }
-  puts "ECO: DRT-1231 on $stripped pins, whose nets are routed again"
-  detailed_route {*}$route_args
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/${stem}_antennas.log
 if {![design_is_routed]} {
   error "ECO: the design has unrouted nets"
 }

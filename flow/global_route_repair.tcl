@@ -9,40 +9,16 @@ load_design 5_1_grt.odb 5_1_grt.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
+source [file join [file dirname [info script]] timing.tcl]
 
-# The route stage holds every endpoint to 15 ps at both corners. A margin of 25 ps gave 8,585
-# endpoints on the third pass's global route against 1,302 at 15 ps on the second pass's, and the
-# repair had not ended after about 17 minutes. What the detailed route and extraction take off
-# the margin is mended by the ECO stage on the routed database, with the sign-off parasitics.
-set hold_margin 15
-
-# Hold path ends below a slack at one corner, worst first, as {pin slack}. The path ends of one
-# search are gone after the next, so only their pins and slacks are kept.
-proc hold_ends {corner below} {
-  set ends {}
-  foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $below -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack] {
-    lappend ends [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
-  }
-  return $ends
-}
-
-proc worst_setup {corner {through ""}} {
-  if {$through eq ""} {
-    set paths [find_timing_paths -path_delay max -corner $corner -group_path_count 1 -sort_by_slack]
-  } else {
-    set paths [find_timing_paths -path_delay max -corner $corner -through $through -group_path_count 1 -sort_by_slack]
-  }
-  return [expr {[llength $paths] > 0 ? [get_property [lindex $paths 0] slack] : 1000.0}]
-}
-
-proc timing_summary {label} {
-  foreach corner {slow fast} {
-    set setup [worst_setup $corner]
-    set misses [hold_ends $corner 0]
-    set worst [expr {[llength $misses] > 0 ? [lindex $misses 0 1] : 0.0}]
-    puts [format "%s at %s: worst setup %.1f ps, %d hold misses, worst hold %.1f ps" $label $corner $setup [llength $misses] $worst]
-  }
-}
+# HOLD MARGIN
+# The detailed route and extraction move hold slack from this estimate. On the fourth pass, over
+# the 14,970 endpoints within 60 ps at FF (scripts/hold_shift.tcl), the move at FF had a median of
+# -2.2 ps, -6.3 at the 90th percentile, -16.9 at the 99th and -24.1 at worst. The tail is the
+# SRAM write data, whose clock lead at FF fell by 10.4 ps on average once extracted. A margin of
+# 17 ps keeps 99% of endpoints at or above 0 ps at FF after extraction, and the ECO rounds mend
+# the rest on the extracted routes. At SS the 99th percentile was -12.7 ps.
+set hold_margin 17
 
 timing_summary "Global route"
 
@@ -68,55 +44,12 @@ timing_summary "After setup repair"
 
 # HOLD
 # Both corners are loaded, and the repair holds each endpoint to the margin at both
+allow_hold_cell
 repair_timing -hold -hold_margin $hold_margin -repair_tns 100 -max_buffer_percent 10
 timing_summary "After hold repair"
-
-# HOLD AT THE ENDPOINT
-# The resizer judges a hold buffer by the setup slack at the driver of the failing net. Where
-# that driver also feeds a setup-critical path, it leaves the endpoint: on the first pass the
-# inverter before u_rule_engine.rule_index[5]/D also drove a path to rule_valid[211] with
-# 71.5 ps of setup slack at SS, while the endpoint itself had 516 ps. Delay buffers at the
-# endpoint's own pin delay no other path; they go in while the pin's setup slack at SS stays
-# above three times the hold that they add at FF, in rounds until no endpoint misses.
-set delay_cell BUFx2_ASAP7_75t_R
-set endpoint_buffers 0
-for {set round 0} {$round < 6} {incr round} {
-  set added 0
-  foreach corner {fast slow} {
-    foreach end [hold_ends $corner $hold_margin] {
-      lassign $end name slack
-      if {[info exists touched($round,$name)]} {
-        continue
-      }
-      set touched($round,$name) 1
-      set pin [sta::find_pin $name]
-      if {$pin eq "NULL" || $pin eq "" || [get_property $pin direction] ne "input"} {
-        continue
-      }
-      set lack [expr {$hold_margin - $slack}]
-      set setup [worst_setup slow $pin]
-      if {$setup < 3 * $lack} {
-        puts [format "Endpoint hold: %s lacks %.1f ps with %.1f ps of setup, left" $name $lack $setup]
-        continue
-      }
-      set count [expr {max(1, int(ceil($lack / 12.0)))}]
-      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-      set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-      set here [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-      for {set k 0} {$k < $count} {incr k} {
-        insert_buffer -buffer_cell $delay_cell -load_pins $pin -location $here -buffer_name hold_endpoint -net_name hold_endpoint_net
-        incr added
-      }
-    }
-  }
-  incr endpoint_buffers $added
-  puts "Endpoint hold round $round: $added delay buffers"
-  if {$added == 0} {
-    break
-  }
-  estimate_parasitics -global_routing
-}
-timing_summary "After endpoint hold buffers ($endpoint_buffers)"
+set endpoint_cells [endpoint_hold_cells $hold_margin hold_endpoint 6 {estimate_parasitics -global_routing}]
+bar_hold_cell
+timing_summary "After $endpoint_cells endpoint hold cells"
 repair_design -slew_margin 10 -cap_margin 10
 
 # LEGALISE AND ROUTE AGAIN

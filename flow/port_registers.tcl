@@ -1,9 +1,9 @@
 # PORT REGISTERS
-# Sourced by the clock report (scripts/clock_report.tcl) and the second ECO round (flow/eco2.tcl),
-# so that the round mends the registers that the report measures.
+# Sourced by the clock report (scripts/clock_report.tcl), the tree stage and the ECO rounds, so
+# that the flow sets the registers that the report measures.
 
 # The plan's port groups: name, clock and the port patterns whose registers belong to the group
-set port_groups {
+set ::port_groups {
   P1 clk {hdr_in_*}
   P7 clk {hdr_out_* res_*}
   AXI axi_clk {s_axi_*}

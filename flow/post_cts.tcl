@@ -3,20 +3,12 @@
 set ::clock_tree_built 1
 source $::env(TCAM_SDC)
 
-# CLOCK TREE QUERIES
-# Arrival of clk, or of the one clock that reaches the pin; empty where another clock alone does
-proc arrival {pin corner {clock clk}} {
-  sta::worst_slack_cmd max
-  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-  if {$clock eq "any" && [dict size $times] == 1} {
-    set clock [lindex [dict keys $times] 0]
-  }
-  if {![dict exists $times $clock $corner]} {
-    return ""
-  }
-  return [sta::time_sta_ui [dict get $times $clock $corner]]
-}
+set flow_dir [file dirname [file normalize [info script]]]
+source [file join $flow_dir timing.tcl]
+source [file join $flow_dir port_registers.tcl]
+source [file join $flow_dir clock_fixes.tcl]
 
+# CLOCK TREE QUERIES
 # A net is free-running when clock buffers alone lead to it from a clock pin
 proc free_running {net} {
   while {[llength [$net getBTerms]] == 0} {
@@ -37,51 +29,10 @@ proc is_clock_buffer {inst} {
 }
 
 # LEAF BUFFERS BESIDE THEIR REGISTERS
-# The tree builder leaves some leaf buffers at the points of its own tree, far from the cluster
-# that they drive: on the second pass clkbuf_4_0__f_clk_regs sat at (158.3, 65.7) um and drove
-# 18 registers at x = 73 to 83 um, and their clock pins had up to 134.6 ps of slew at TT
-# against 60 ps. Each buffer that drives only register clock pins moves to the centre of those
-# pins, when it lies more than 10 um from it, and the detailed placement legalises it there.
-set moved_leaves 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![regexp {^(BUF|CLKBUF)} [[$inst getMaster] getName]]} {
-    continue
-  }
-  set output [$inst findITerm Y]
-  if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
-    continue
-  }
-  set sum_x 0
-  set sum_y 0
-  set count 0
-  set registers_only 1
-  foreach iterm [[$output getNet] getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set master [[$iterm getInst] getMaster]
-    if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} {
-      set registers_only 0
-      break
-    }
-    lassign [$iterm getAvgXY] found x y
-    incr sum_x $x
-    incr sum_y $y
-    incr count
-  }
-  if {!$registers_only || $count == 0} {
-    continue
-  }
-  set box [$inst getBBox]
-  set x [expr {$sum_x / $count - [$box getDX] / 2}]
-  set y [expr {$sum_y / $count - [$box getDY] / 2}]
-  if {abs($x - [$box xMin]) + abs($y - [$box yMin]) > 10 * [[ord::get_db_block] getDbUnitsPerMicron]} {
-    $inst setLocation $x $y
-    incr moved_leaves
-  }
-}
+# Each leaf buffer more than 10 um from the centre of its registers moves there, with its dummy
+# loads, and the detailed placement legalises it
+puts "Leaf buffers: [move_leaf_buffers 10] moved to the centre of their registers"
 detailed_placement -max_displacement {40 40}
-puts "Leaf buffers: $moved_leaves moved to the centre of their registers"
 
 # NON-DEFAULT RULES
 # The tree builder gives its root nets a rule of double spacing. On the placement of ef471ac the
@@ -345,6 +296,43 @@ set target_slow [quantile $slow_means 0.98]
 set target_fast [quantile $fast_means 0.98]
 puts [format "Leaf balance: target %.1f ps at SS, %.1f ps at FF" $target_slow $target_fast]
 
+# PORT REGISTER OFFSETS
+# The leaves of a port group's registers aim at an offset from the target. The figures of the
+# fourth pass (bus plan at e827822) set them:
+# - P1 clocked early. Its input paths had 200.9 ps of setup slack at SS but needed 3,176 hold
+#   buffers for -min 0 at the input, while P1 to P2 kept 29.4 ps of hold slack at FF with none.
+#   12 ps earlier gives every input path 12 ps of hold and leaves P1 to P2 at 17.4 ps, above the
+#   route stage's margin.
+# - P7 clocked late. P7 to the outputs had 206.3 ps of setup slack at SS and 37.2 ps of hold at FF,
+#   while P6 to P7 took 120 hold buffers for 13.0 ps at FF. 15 ps later mends most of those, gives
+#   the outputs 15 ps more hold against a chip's -min 0 and leaves them 191 ps of setup.
+# Both stay inside the plan's window of 30 ps once the spread of the leaves is added.
+set port_offsets {P1 -12.0 P7 15.0}
+set groups [port_register_groups]
+set leaf_offsets {}
+foreach name $order {
+  lassign [dict get $::clock_nodes $name] input sinks children
+  if {[llength $sinks] == 0} {
+    continue
+  }
+  dict for {group offset} $port_offsets {
+    set members {}
+    foreach member [lindex [dict get $groups $group] 1] {
+      dict set members $member 1
+    }
+    set inside 0
+    foreach pin $sinks {
+      if {[dict exists $members [[[sta::sta_to_db_pin $pin] getInst] getName]]} {
+        incr inside
+      }
+    }
+    if {$inside == [llength $sinks]} {
+      dict set leaf_offsets $name $offset
+    }
+  }
+}
+puts "Leaf balance: [dict size $leaf_offsets] leaves of port registers take an offset"
+
 # A delay buffer's own delay at each corner, measured again after every round
 set step_slow 17.0
 set step_fast 10.5
@@ -363,7 +351,8 @@ for {set round 0} {$round < 8} {incr round} {
     set least ""
     if {[dict exists $means $name]} {
       lassign [dict get $means $name] slow fast
-      set least [expr {(($target_slow - $slow) + ($target_fast - $fast)) / ($step_slow + $step_fast)}]
+      set offset [expr {[dict exists $leaf_offsets $name] ? [dict get $leaf_offsets $name] : 0.0}]
+      set least [expr {(($target_slow + $offset - $slow) + ($target_fast + $offset - $fast)) / ($step_slow + $step_fast)}]
     }
     foreach child $children {
       if {[dict exists $lack $child] && ($least eq "" || [dict get $lack $child] < $least)} {
@@ -498,21 +487,21 @@ proc lead_rounds {branch_inputs coarse_cell fine_cell} {
 refresh_parasitics
 lead_rounds $branch_inputs $sram_delay_cell BUFx2_ASAP7_75t_L
 
-
 global_connect
 detailed_placement -max_displacement {40 40}
 refresh_parasitics
 
-# LEAD REPORT
-foreach corner {slow fast} {
-  set mean [mean_clock_arrival clk $corner]
-  set leads {}
-  foreach branch $branch_inputs {
-    lappend leads [expr {$mean - [arrival [lindex $branch 0] $corner]}]
-  }
-  set leads [lsort -real $leads]
-  puts [format "SRAM clock lead at %s: %.1f to %.1f ps ahead of the mean flop (%.1f ps)" $corner [lindex $leads 0] [lindex $leads end] $mean]
-}
+# LEAD AND PORT REGISTERS ON THE GLOBAL ROUTE
+# Extraction moves both. On the fourth pass, from the route stage's global route to the extracted
+# route (scripts/hold_shift.tcl), the SRAM leads at SS moved by -9.9 to +7.8 ps, the P1 registers
+# by -7.5 to +15.0 ps, P7 by -10.5 to +9.4 ps and AXI by -3.4 to +3.3 ps. The limits here keep the
+# extracted figures inside the plan's: an SRAM lead of 80 to 110 ps at SS, and port registers at
+# most 30 ps after their clock's mean. A P1 limit of +5 ps made 59 clock cells faster on a trial
+# of this stage, and SLVT cells, which gain more at SS, left 50 P1 registers up to 26.4 ps early
+# at SS, so the limit is +10. The ECO rounds mend what still falls outside on the late side.
+puts "SRAM clock lead: [raise_sram_leads 90.0 102.0] branch cells made faster"
+puts "Port registers: [speed_up_port_registers $groups {P1 10.0 P7 18.0 AXI 20.0}] clock cells made faster"
+refresh_parasitics
 
 # CONSTRAINTS AGAINST THE BALANCED TREE
 # The SDC is read again for the reference pins nearest the new mean. Timing repair waits for the
