@@ -18,7 +18,7 @@ Unless a row says otherwise, the figures come from `make signoff` at e827822 in 
 | No lookup sees a partly written rule | none | none | bench, and `gatesim` on the synthesized and final netlists |
 | Coverage of lines and branches | 90% | 100% and 100% | `coverage` |
 | Mutants caught (all, control) | 85%, 70% | 96.7% and 90% | `mutants` |
-| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack >= 0 | +10.3 ps, routed and extracted; +251.5 ps at TT, +317.7 ps at FF; met in shift mode | `slack` ([record](runs/closure-hold.rst)) |
+| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack >= 0 | +10.3 ps, routed and extracted; +251.5 ps at TT, +306.6 ps at FF; met in shift mode | `slack` ([record](runs/closure-hold.rst)) |
 | Hold at every corner, 10 ps uncertainty | slack >= 0 | +3.0 ps at FF, +8.0 ps at TT, +15.0 ps at SS, in both modes | `slack` ([record](runs/closure-hold.rst)) |
 | Port registers near the mean clock arrival | sign-off limit (50 ps for `clk`, 100 ps for `axi_clk`) | within 26.2 ps for `clk` and 17.1 ps for `axi_clk` at every corner | `clocks` |
 | Clock-pin slew at TT | 60 ps | 59.1 ps at worst, 0 of 10,421 pins over | `clocks` ([record](runs/closure-tree.rst)) |
@@ -59,11 +59,11 @@ Closure by class, second to fourth passes (each record gives the diagnosis, the 
 
 ## Release
 
-Release 1.1 is the commit tagged `v1.1`, the one that brings these documents up to date after the runs at e827822; it changes no flow file, so its stage digests are those of that run. It holds the RTL frozen at c08c66c, the bench, the constraints of both modes, the flow that builds the fourth pass's final database (stages as listed above, the last at 703d059), the sign-off configuration and record (`runs/signoff.csv`), and the documents: the plan, the interface, the design review, the integration notes and the bus plan. The views of the hand-off (GDS, LEF, netlist, SPEF and Liberty per corner) are built by `make signoff` and then `make handoff` from these files and are not committed.
+Release 1.1 is commit 2af12df, the one that brings these documents up to date after the runs at e827822; it changes no flow file, so its stage digests are those of that run. It holds the RTL frozen at c08c66c, the bench, the constraints of both modes, the flow that builds the fourth pass's final database (stages as listed above, the last at 703d059), the sign-off configuration and record (`runs/signoff.csv`), and the documents: the plan, the interface, the design review, the integration notes and the bus plan. The views of the hand-off (GDS, LEF, netlist, SPEF and Liberty per corner) are built by `make signoff` and then `make handoff` from these files and are not committed.
 
 **1.1 is signed off.** On its database `make signoff` gave SIGNOFF PASS with every own check passing, and `signoff run signoff/tcam_stage.toml --release` gave SIGNOFF PASS (28 passed) at e827822.
 
-Release 1.0, tagged `v1.0` (dcddff8), was the third pass's database and was not signed off: it missed hold at FF on 2 endpoints (worst -9.9 ps) and clock-pin slew at TT on 19 pins (worst 98.3 ps), and the own clock report missed the SRAM lead at SS and the port-register window at FF. The second ECO round closed all four (runs/closure-hold.rst, runs/closure-tree.rst).
+Release 1.0, commit dcddff8, was the third pass's database and was not signed off: it missed hold at FF on 2 endpoints (worst -9.9 ps) and clock-pin slew at TT on 19 pins (worst 98.3 ps), and the own clock report missed the SRAM lead at SS and the port-register window at FF. The second ECO round closed all four (runs/closure-hold.rst, runs/closure-tree.rst).
 
 Not done for 1.1: a `make signoff` from a fresh clone that builds every stage. The fourth pass ran in the third pass's clone, which took the second pass's placement by its content digest and built every later stage itself; the second pass's clean clone built synthesis to placement itself (placement at ef471ac).
 
