@@ -165,21 +165,47 @@ HANDOFF_ODB ?= $(RESULTS)/6_final.odb
 HANDOFF_GDS ?= $(RESULTS)/6_final.gds
 HANDOFF_PARASITICS ?= build/signoff/tcam_stage/parasitics
 HANDOFF_VIEWS := tcam_stage.gds tcam_stage.lef tcam_stage.v tcam_stage_slow.spef tcam_stage_fast.spef \
-  tcam_stage_slow.lib tcam_stage_fast.lib tcam_stage.func.sdc tcam_stage.shift.sdc
+  tcam_stage_slow.lib tcam_stage_fast.lib tcam_stage_slow.func.sdc tcam_stage_fast.func.sdc \
+  tcam_stage_slow.shift.sdc tcam_stage_fast.shift.sdc
 handoff_session = env FLOW_HOME=$(FLOW_HOME) TCAM_HANDOFF_VIEW=$(1) TCAM_ODB=$(HANDOFF_ODB) TCAM_PARASITICS=$(HANDOFF_PARASITICS) \
   TCAM_MODEL_SDC=constraints/tcam_stage.model.sdc TCAM_HANDOFF_DIR=$(HANDOFF) \
   openroad -threads 4 -no_init -log $(HANDOFF)/logs/$(1).log -exit scripts/handoff.tcl
 
+# Mode, corner, and whether the session reads the project SDC and resolves it or reads the resolved one
+handoff_sdc_session = env FLOW_HOME=$(FLOW_HOME) TCAM_MODE=$(1) TCAM_CORNER=$(2) TCAM_SDC_ROLE=$(3) TCAM_SDC=$(4) \
+  TCAM_ODB=$(HANDOFF_ODB) TCAM_HANDOFF_DIR=$(HANDOFF) \
+  openroad -threads 4 -no_init -log $(HANDOFF)/logs/sdc_$(1)_$(2)_$(3).log -exit scripts/handoff_sdc.tcl
+
+# The project SDC takes the layout's clock arrivals for its port delays from a procedure of the
+# sign-off installation, which the chip can't load. Each mode and corner gets them as numbers,
+# and the port slacks of both SDCs on the flat layout must agree.
+HANDOFF_SDC_RUNS := func_slow func_fast shift_slow shift_fast
+handoff_sdc_compare = tclsh scripts/handoff_sdc_compare.tcl $(HANDOFF)/sdc_check $(HANDOFF_SDC_RUNS) > $(HANDOFF)/sdc_check/compare.txt; \
+  status=$$?; cat $(HANDOFF)/sdc_check/compare.txt; exit $$status
+
 handoff:
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/logs
+	mkdir -p $(HANDOFF)/logs $(HANDOFF)/sdc_check
 	cp $(HANDOFF_GDS) $(HANDOFF)/tcam_stage.gds
-	cp constraints/tcam_stage.func.sdc constraints/tcam_stage.shift.sdc $(HANDOFF)
 	$(call handoff_session,abstract)
 	$(call handoff_session,slow)
 	$(call handoff_session,fast)
+	$(call handoff_sdc_session,func,slow,project,constraints/tcam_stage.func.sdc)
+	$(call handoff_sdc_session,func,slow,resolved,$(HANDOFF)/tcam_stage_slow.func.sdc)
+	$(call handoff_sdc_session,func,fast,project,constraints/tcam_stage.func.sdc)
+	$(call handoff_sdc_session,func,fast,resolved,$(HANDOFF)/tcam_stage_fast.func.sdc)
+	$(call handoff_sdc_session,shift,slow,project,constraints/tcam_stage.shift.sdc)
+	$(call handoff_sdc_session,shift,slow,resolved,$(HANDOFF)/tcam_stage_slow.shift.sdc)
+	$(call handoff_sdc_session,shift,fast,project,constraints/tcam_stage.shift.sdc)
+	$(call handoff_sdc_session,shift,fast,resolved,$(HANDOFF)/tcam_stage_fast.shift.sdc)
 	@for view in $(HANDOFF_VIEWS); do test -s $(HANDOFF)/$$view || { echo "$(HANDOFF)/$$view is missing or empty"; exit 1; }; done
 	@ls -l $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
+	$(handoff_sdc_compare)
+
+# The same comparison on the port slacks that make handoff left
+.PHONY: handoff-sdc-check
+handoff-sdc-check:
+	$(handoff_sdc_compare)
 
 # The hand-off Liberty model at SS against the flat layout, for a few port paths; run after make handoff
 liberty-compare:

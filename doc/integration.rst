@@ -36,27 +36,30 @@ Hand-off views
 
 ``make handoff`` writes the views into ``build/handoff/`` from the flow's
 final database and GDS. It fails when a view is missing or empty, or when a
-tool stops on an error. The timing views and the netlist describe the
-``func`` mode.
+tool stops on an error. The Liberty views and the netlist describe the
+``func`` mode, and the constraints cover both modes.
 
-====================  ==============================================================
-File                  Made from
-====================  ==============================================================
-tcam_stage.gds        a copy of the final GDS, SRAMs included
-tcam_stage.lef        ``write_abstract_lef -bloat_occupied_layers`` on the final
-                      database, with each pin on its own layer, ``VDD`` and ``VSS``
-                      on M9 and obstructions on M1 to M9
-tcam_stage.v          ``write_verilog`` of the final database, without taps, fill
-                      and decap cells
-tcam_stage_slow.spef  parasitics of the final layout for SS
-tcam_stage_fast.spef  parasitics of the final layout for FF
-tcam_stage_slow.lib   ``write_timing_model`` at SS (0.63 V, 100 C) with the SS
-                      libraries and ``tcam_stage_slow.spef``
-tcam_stage_fast.lib   ``write_timing_model`` at FF (0.77 V, 25 C) with the FF
-                      libraries and ``tcam_stage_fast.spef``
-tcam_stage.func.sdc   a copy of the functional constraints
-tcam_stage.shift.sdc  a copy of the scan shift constraints
-====================  ==============================================================
+=========================  =========================================================
+File                       Made from
+=========================  =========================================================
+tcam_stage.gds             a copy of the final GDS, SRAMs included
+tcam_stage.lef             ``write_abstract_lef -bloat_occupied_layers`` on the final
+                           database, with each pin on its own layer, ``VDD`` and
+                           ``VSS`` on M9 and obstructions on M1 to M9
+tcam_stage.v               ``write_verilog`` of the final database, without taps,
+                           fill and decap cells
+tcam_stage_slow.spef       parasitics of the final layout for SS
+tcam_stage_fast.spef       parasitics of the final layout for FF
+tcam_stage_slow.lib        ``write_timing_model`` at SS (0.63 V, 100 C) with the SS
+                           libraries and ``tcam_stage_slow.spef``
+tcam_stage_fast.lib        ``write_timing_model`` at FF (0.77 V, 25 C) with the FF
+                           libraries and ``tcam_stage_fast.spef``
+tcam_stage_slow.func.sdc   the functional constraints, with the port delays resolved
+                           for the final layout at SS
+tcam_stage_fast.func.sdc   the functional constraints resolved at FF
+tcam_stage_slow.shift.sdc  the scan shift constraints resolved at SS
+tcam_stage_fast.shift.sdc  the scan shift constraints resolved at FF
+=========================  =========================================================
 
 - The SPEF files are those of the sign-off run when they are newer than the
   database. Otherwise the layout is extracted with the platform's OpenRCX
@@ -89,8 +92,6 @@ tcam_stage.shift.sdc  a copy of the scan shift constraints
   block flat in it. Each signal pin meets one buffer inside the block, which
   ``signoff``'s port-buffer check confirms on the final database, so an input
   pin sees one buffer's gate and an output pin one buffer's diffusion.
-- Both SDC files source the sign-off helper ``/opt/signoff/sdc.tcl`` for the
-  mean clock arrival, which the chip's timing session must also load.
 
 The bus plan (stations, layers and repeaters of the header, key, SRAM
 read-data and write-data buses, with the worst routed setup slack per station
@@ -99,10 +100,12 @@ at SS) is written into the documents by ``make bus-plan``.
 ``make handoff`` ran on the final database of the fourth pass (clean clone,
 flow at 703d059, views at 9f0ce93) in about 3 minutes: the LEF has 1,188
 pins, and the SPEF files are those of that database's ``make signoff`` run at
-e827822.
-Nothing else was run on the views: no chip was timed or placed with them, and
-the GDS was not read back apart from the sign-off run's own checks on the
-flow's GDS.
+e827822. With the resolved constraints it ran again on the same database and
+SPEF files in about 13 minutes, most of it in the eight sessions that write
+and check the constraints.
+Nothing else was run on the views apart from the constraints check below: no
+chip was timed or placed with them, and the GDS was not read back apart from
+the sign-off run's own checks on the flow's GDS.
 
 Liberty model against the flat layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -143,6 +146,94 @@ estimates for one slew and one load):
   one. A chip's hold check on paths from the block's outputs reads that much
   better with the model than flat, so such paths need 27 ps more hold margin
   at the chip, or a flat check.
+
+Constraints
+~~~~~~~~~~~
+
+Our constraints in ``constraints/`` count each port delay from the clock's
+mean arrival at the block's registers. They take that arrival from a Tcl
+procedure of the sign-off installation while they are read. It picks the
+register nearest the mean and passes its clock pin to ``set_input_delay`` and
+``set_output_delay`` as ``-reference_pin``. The chip can't load that procedure,
+and the arrival belongs to one layout at one corner. ``make handoff`` therefore
+writes one SDC file for each mode and corner, with the port delays as plain
+numbers.
+
+- Each file is written in an OpenROAD session that loads one corner alone, the
+  final database and that corner's SPEF from the table above. With both
+  corners loaded the arrivals would mix. The session reads the project SDC as
+  sign-off reads it, with every clock propagated, and takes the early and late
+  arrival at the chosen register.
+- OpenSTA counts every setup check from the late arrival at a reference pin
+  and every hold check from the early one, on outputs too. A ``-max`` delay
+  therefore moves by the late arrival and a ``-min`` delay by the early one,
+  added on inputs and subtracted on outputs.
+- Everything else is kept line for line: clocks, uncertainty, case analysis,
+  derates, driving cells, loads and comments. Each file sets its clocks
+  propagated, because the numbers hold only with the block's own tree timed.
+  A comment above each clock's first port delay names the register and its
+  two arrivals.
+- The files source nothing and name no path.
+- ASAP7's clock gates have a condition on their falling arc from ``CLK`` to
+  ``GCLK``. With ``scan_en`` at 1 OpenSTA then disables the gate's arc
+  altogether, so the gated registers lose their clock in ``shift``. The
+  sessions read a copy of the sequential libraries without that condition, as
+  sign-off does, and both modes therefore see the same registers.
+
+The registers and arrivals in the files of the fourth pass's views are the
+same in both modes:
+
+===========  ======  ========================================================  ========  ========
+Clock        Corner  Register nearest the mean                                 Early     Late
+===========  ======  ========================================================  ========  ========
+``clk``      SS      ``columns[2].u_column.match_group[0].match_part[1]``      451.2 ps  527.9 ps
+``axi_clk``  SS      ``u_axi_regs.tenant_context[13].base[7]``                 457.5 ps  531.6 ps
+``clk``      FF      ``stations[2].u_station.data_group[4].data[1]``           267.5 ps  308.4 ps
+``axi_clk``  FF      ``u_axi_regs.staging[3].care[6]``                         267.3 ps  307.6 ps
+===========  ======  ========================================================  ========  ========
+
+``make handoff`` then checks each file against the project SDC. At each mode
+and corner it times the flat database twice, once with each SDC, and compares
+the worst setup and hold slack of the paths from the inputs (``hdr_in_*``,
+``s_axi_*``, ``rst_n``, ``axi_rst_n``, ``scan_in*``) and to the outputs
+(``hdr_out_*``, ``res_*``, ``s_axi_*``, ``scan_out*``), group by group. The
+target fails when two slacks differ by more than 0.1 ps, when a report is
+missing or ends early, or when a report line can't be read. The table is
+written to ``sdc_check/compare.txt`` in the hand-off folder, and
+``make handoff-sdc-check`` compares the reports again.
+
+On the fourth pass's final database and SPEF files every port group had paths
+in both modes, and the two SDCs agreed as follows:
+
+=====  ======  ===============  ==================
+Mode   Corner  Slacks compared  Largest difference
+=====  ======  ===============  ==================
+func   SS      18               0.001 ps
+func   FF      18               0.001 ps
+shift  SS      18               0.001 ps
+shift  FF      18               0.001 ps
+=====  ======  ===============  ==================
+
+We also ran the check on a copy of ``tcam_stage_slow.func.sdc`` in which the
+``-max`` delay of ``hdr_in_*`` was 20 ps larger. It failed on the setup slack
+of ``hdr_in``, 20.000 ps apart, and the other 17 slacks agreed.
+
+The chip must still apply its own view of the clocks and the neighbours:
+
+- The port delays count from the clock's edge at the block's ``clk`` and
+  ``axi_clk`` pins, with the block's tree behind them. The chip brings its own
+  clock sources to those pins, with its source latency and tree skew, and its
+  own uncertainty. Our ``create_clock`` lines, the 30 ps and 10 ps of
+  uncertainty and the 40 ps allowed between the two clock pins are the
+  block's assumptions, which the chip replaces with its own.
+- The driving cell and the loads stand for the neighbours, and a chip timed
+  flat replaces them with its own nets.
+- Each file is for its corner alone. The insertion delay at FF is about 200 ps
+  shorter than at SS, so a file used at the other corner moves every port
+  delay by that much.
+- The numbers hold for this layout only. When the block is placed, routed or
+  extracted again, or an ECO touches its clock tree, ``make handoff`` must
+  write the files again from the new database and parasitics.
 
 
 Clocks

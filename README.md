@@ -75,8 +75,9 @@ The project needs the tools of this machine: OpenROAD and OpenROAD-flow-scripts 
 |---|---|
 | `make ci` | The test command: lock, design, bench, mutants and coverage, the four-state reset simulation, the flow through global placement, `signoff --early` on the placed database, and the floorplan check. It ends with a passed and failed count. |
 | `make signoff` | The flow to GDS, `signoff run signoff/tcam_stage.toml` in full, then the project's own checks: scan shift through every chain, the four-state reset simulation, the floorplan check on the final database, the SLVT share, the clock report at SS and FF, and the bus plan. It takes hours and fails unless every part passes. |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `eco2`, `final` | The flow by stage in `build/flow`. A stage runs again when the content of its inputs changes. `eco` extracts the routed database in a session of its own (`flow/eco_extract.tcl`), mends hold and slew on those parasitics, routes the touched nets again (`flow/eco.tcl`), and extracts the result. `eco2` reads that result with its parasitics, moves clock leaf buffers that stand far from their registers, sets the SRAM lead and late port registers by the flavour of their clock cells, puts delay cells at the hold endpoints left, routes the touched nets again (`flow/eco2.tcl`, `flow/eco_route.tcl`), and extracts the result. |
-| `make handoff` | GDS, LEF abstract, netlist, SPEF and Liberty of each corner, and the constraints, in `build/handoff`. |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `eco2`, `final` | The flow by stage in `build/flow`. A stage runs again when the content of its inputs changes. `cts` builds and balances the tree and sets the SRAM lead and the port registers' clock on a global route. `route` repairs design rules, setup and hold on the global route, with `HB4xp67` delay cells for hold, and routes. `eco` and `eco2` are two rounds of `flow/eco.tcl`: each extracts the database in a session of its own (`flow/eco_extract.tcl`), mends slew, the clock and hold on those parasitics, routes again only the nets of changed cells, and extracts the result. |
+| `make hold-shift` | After `make eco`: how far the detailed route and extraction moved hold slack, the SRAM lead and the port registers from the route stage's estimate (`scripts/hold_shift.tcl`), the figures behind the route stage's hold margin. |
+| `make handoff` | GDS, LEF abstract, netlist, SPEF and Liberty of each corner, and stand-alone constraints for each mode and corner with the port delays resolved for the layout, in `build/handoff`. It checks that each resolved SDC gives the port slacks of the project SDC within 0.1 ps (`scripts/handoff_sdc.tcl`, `scripts/handoff_sdc_compare.tcl`). |
 | `make liberty-compare` | After `make handoff`: ten input and eight output arcs of the SS Liberty model against the flat layout (`scripts/liberty_compare.tcl`). |
 | `make ir-map` | Maps of the static drop of VDD and VSS from the voltages of the last `signoff run` (`scripts/ir_map.py`), in `build/signoff`. |
 | `make report-STAGE` | Timing by path group at both corners and the cell counts of one database, for example `make report-3_place`. |
@@ -84,7 +85,7 @@ The project needs the tools of this machine: OpenROAD and OpenROAD-flow-scripts 
 | `bash tb/run_reset_x.sh` | Four-state reset simulation in Icarus. |
 | `bash scripts/scan_shift.sh NETLIST.v` | Scan shift simulation through every chain of a netlist. |
 
-`build/` is a link to a folder under `/var/cache`, made by hand and never committed; a clean checkout creates it as a plain folder.
+`build/` may be a link to a cache folder outside the checkout, made by hand and never committed; a clean checkout creates it as a plain folder.
 
 ## Layout of the repository
 
