@@ -642,6 +642,38 @@ port registers must sit within 30 ps of the mean arrival of their clock. P1
 and P7 sit at opposite ends of the 354 um core, so the tree is balanced
 across the full width.
 
+Port register offsets
+~~~~~~~~~~~~~~~~~~~~~
+
+Inside that window the tree clocks P1 early and P7 late. Each trades setup
+slack that a port path does not need for hold slack, which otherwise costs
+delay cells. The offsets come from the 1.1 database (``make signoff`` at
+e827822, bus plan), with setup at SS and hold at FF in ps.
+
+=================  ============  ==========  ============  ===========================
+Paths              Setup at SS   Hold at FF  Hold buffers  With P1 at -12, P7 at +15
+=================  ============  ==========  ============  ===========================
+pins to P1         200.9         10.7        3,176         setup -12, hold +12
+P1 to P2           319.7         29.4        0             setup +12, hold -12
+P6 to P7           505.9         9.7         120           setup +15, hold +15
+P7 to pins         206.3         37.2        0             setup -15, hold +15
+=================  ============  ==========  ============  ===========================
+
+- P1 can move early by as much as the P1 to P2 hold slack allows above the
+  route stage's hold margin of 17 ps, which is 12 ps. The input paths gain
+  that much hold at both corners, against 200.9 ps of setup slack.
+- P7 moving late loses output setup slack, of which 206.3 ps is left, and
+  gains hold on both sides. It also makes the block's earliest
+  clock-to-output later, which the chip's hold check on the outputs reads
+  from the Liberty model. 15 ps keeps P7, which spread from -21.2 to +4.7 ps
+  at SS in 1.1, inside the window once the extraction moves it by up to
+  10.5 ps either way.
+- The tree stage gives these offsets to the leaves whose registers all
+  belong to the group, and then makes the clock cells above any port
+  register faster that are still late on the global route (P1 past +10 ps,
+  P7 past +18 ps, AXI past +20 ps). The ECO rounds mend the extracted
+  figures past +27 ps, and ``make clock-report`` checks the window.
+
 
 Power and IR drop
 -----------------

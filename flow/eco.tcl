@@ -60,8 +60,11 @@ global_route -start_incremental
 # resizer's insert_buffer stops on the mix (EST-0104). The edits are therefore chosen on margins
 # read from the extracted timing.
 
-# SLEW
+# SLEW AND SETUP
 repair_design -slew_margin 10 -cap_margin 10
+if {[worst_setup slow] < 5.0} {
+  repair_timing -setup -setup_margin 10 -repair_tns 100
+}
 
 # CLOCK
 # The tree stage sets the clock on the global route, and extraction moves it. A leaf whose
@@ -75,9 +78,11 @@ puts "Port registers: [speed_up_port_registers [port_register_groups] {P1 27.0 P
 timing_summary "After the clock edits"
 
 # HOLD
-# To a margin of 10 ps at both corners, without taking setup below 0. The endpoints the resizer
-# leaves (RSZ-0064) get hold cells at their own D pins.
-set hold_margin 10
+# To a margin of 5 ps at both corners, without taking setup below 0. The extracted figures of the
+# ECO session matched sign-off's on the fourth pass, and a new cell's wire, which the session
+# times as none, only adds to a hold path. The endpoints the resizer leaves (RSZ-0064) get hold
+# cells at their own D pins.
+set hold_margin 5
 allow_hold_cell
 repair_timing -hold -hold_margin $hold_margin -repair_tns 100 -max_buffer_percent 2
 puts "ECO: [endpoint_hold_cells $hold_margin eco${round}_hold 6] endpoint hold cells"

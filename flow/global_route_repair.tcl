@@ -13,12 +13,15 @@ source [file join [file dirname [info script]] timing.tcl]
 
 # HOLD MARGIN
 # The detailed route and extraction move hold slack from this estimate. On the fourth pass, over
-# the 14,970 endpoints within 60 ps at FF (scripts/hold_shift.tcl), the move at FF had a median of
-# -2.2 ps, -6.3 at the 90th percentile, -16.9 at the 99th and -24.1 at worst. The tail is the
-# SRAM write data, whose clock lead at FF fell by 10.4 ps on average once extracted. A margin of
-# 17 ps keeps 99% of endpoints at or above 0 ps at FF after extraction, and the ECO rounds mend
-# the rest on the extracted routes. At SS the 99th percentile was -12.7 ps.
-set hold_margin 17
+# the endpoints within 60 ps at FF (scripts/hold_shift.tcl), the move at FF had a median of
+# -2.1 ps, -5.4 at the 90th percentile, -13.3 at the 99th and -24.1 at worst, and at SS -6.8 at
+# the 90th percentile. The SRAM input pins moved further, by -12.6 ps at the median and -22.5 at
+# worst, as their clock lead at FF fell once extracted; but on this estimate none of them has
+# less than 25 ps of hold slack. A margin of 6 ps covers the 90th percentile, and the ECO
+# rounds mend the rest on the extracted routes. A larger margin costs cells: on a trial of this
+# stage at 071e8c7, 1,052 endpoints were below 10 ps at SS or FF and 1,611 below 17 ps, and
+# the repair placed 2,330 hold cells at 17 ps.
+set hold_margin 6
 
 timing_summary "Global route"
 
@@ -61,6 +64,18 @@ source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_after_repair.rpt
 estimate_parasitics -global_routing
 timing_summary "Global route after repair"
+
+# SETUP ON THE NEW ROUTE
+# Legalising the hold cells moves their neighbours, and the fresh route follows. On a trial of
+# this stage with the hold cells of 071e8c7, setup at SS went from +10.3 ps to -13.6 ps on the
+# way, on the write data of an SRAM whose fanout buffers had 200 ps of slew. A second setup
+# repair on the new route takes it back to the margin, and the edits are legalised and routed.
+repair_timing -setup -setup_margin 10 -repair_tns 100
+detailed_placement -max_displacement {40 40}
+check_placement
+global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_after_repair.rpt
+estimate_parasitics -global_routing
+timing_summary "Global route after setup repair"
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
 
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
