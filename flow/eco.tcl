@@ -60,11 +60,8 @@ global_route -start_incremental
 # resizer's insert_buffer stops on the mix (EST-0104). The edits are therefore chosen on margins
 # read from the extracted timing.
 
-# SLEW AND SETUP
+# SLEW
 repair_design -slew_margin 10 -cap_margin 10
-if {[worst_setup slow] < 5.0} {
-  repair_timing -setup -setup_margin 10 -repair_tns 100
-}
 
 # CLOCK
 # The tree stage sets the clock on the global route, and extraction moves it. A leaf whose
@@ -78,13 +75,17 @@ puts "Port registers: [speed_up_port_registers [port_register_groups] {P1 27.0 P
 timing_summary "After the clock edits"
 
 # HOLD
-# To a margin of 5 ps at both corners, without taking setup below 0. The extracted figures of the
-# ECO session matched sign-off's on the fourth pass, and a new cell's wire, which the session
-# times as none, only adds to a hold path. The endpoints the resizer leaves (RSZ-0064) get hold
-# cells at their own D pins.
+# To a margin of 5 ps at both corners. The extracted figures of the ECO session matched
+# sign-off's on the fourth pass, and a new cell's wire, which the session times as none, only
+# adds to a hold path. It adds to a setup path too: on the first run of this script, the hold
+# cells of round 1 left setup at SS at +16.8 ps in the session and +0.7 ps once routed and
+# extracted, where three HB4xp67 on one path took 105 to 116 ps each at SS. The repair therefore
+# keeps 20 ps of setup slack. Setup repair does not serve here: on the routed database it stopped
+# with RSZ-0074, a net whose global route reached 1 of its 62 pins. The endpoints the resizer
+# leaves (RSZ-0064) get hold cells at their own D pins.
 set hold_margin 5
 allow_hold_cell
-repair_timing -hold -hold_margin $hold_margin -repair_tns 100 -max_buffer_percent 2
+repair_timing -hold -hold_margin $hold_margin -setup_margin 20 -repair_tns 100 -max_buffer_percent 2
 puts "ECO: [endpoint_hold_cells $hold_margin eco${round}_hold 6] endpoint hold cells"
 bar_hold_cell
 repair_design -slew_margin 10 -cap_margin 10
