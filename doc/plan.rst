@@ -659,9 +659,10 @@ P6 to P7           505.9         9.7         120           setup +15, hold +15
 P7 to pins         206.3         37.2        0             setup -15, hold +15
 =================  ============  ==========  ============  ===========================
 
-- P1 can move early by as much as the P1 to P2 hold slack allows above the
-  route stage's hold margin of 17 ps, which is 12 ps. The input paths gain
-  that much hold at both corners, against 200.9 ps of setup slack.
+- P1 can move early by as much as the P1 to P2 hold slack allows above a
+  margin of 17 ps, which covers the 99th percentile of the extraction's move
+  at FF. That is 12 ps. The input paths gain that much hold at both corners,
+  against 200.9 ps of setup slack.
 - P7 moving late loses output setup slack, of which 206.3 ps is left, and
   gains hold on both sides. It also makes the block's earliest
   clock-to-output later, which the chip's hold check on the outputs reads

@@ -154,7 +154,8 @@ foreach inst [$block getInsts] {
   if {![dict get $kinds $master]} {
     continue
   }
-  if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+  # The resizer's hold buffers, the endpoint loops' cells and any delay cell
+  if {[regexp {^(hold|hold_endpoint|eco[0-9]*_hold)[_0-9]*$} [$inst getName]] || [string match HB* $master]} {
     incr hold_buffers
   }
   set output [$inst getFirstOutput]
@@ -258,7 +259,7 @@ lappend lines [format "%-6d %8.1f %8.1f %13s  %s" [llength $leads] [lindex $lead
 
 lappend lines ""
 lappend lines "CELLS"
-lappend lines [format "%-22s %8d" "hold buffers" $hold_buffers]
+lappend lines [format "%-22s %8d" "hold cells" $hold_buffers]
 lappend lines [format "%-22s %8d" "clock buffers" $clock_buffers]
 lappend lines [format "%-22s %8d" "clock dummy loads" $dummy_loads]
 
