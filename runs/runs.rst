@@ -317,3 +317,53 @@ ps. Hold, DRC and routing figures appear once the run reaches those stages.
      -
      - 5 passed in 27 minutes (global placement step 1,353 s)
      - README
+   * - hold repair with the four HB delay cells freed, on the fourth pass's global route
+     - 071e8c7 (trial script)
+     - route-stage repair
+     - +10.7
+     -
+     - 1,988 hold cells, margin 15 ps
+     -
+     -
+     - 5,073 buffers in 1.1 at the same point
+     - area-recovery.rst
+   * - tree and route stages at 071e8c7 in a copy of the checkout
+     - 071e8c7
+     - global route after repair, then 60% of the first detailed-route iteration
+     - -13.6
+     -
+     - 2,330 hold cells, margin 17 ps
+     - 0
+     - 6,832 router violations at 60% of iteration 0 (1.1: 6,735)
+     - setup loss found, margin derived from the endpoint counts
+     - area-recovery.rst
+   * - 1.2 candidate, clean clone, make final (three ECO attempts)
+     - synthesis to placement at 2af12df, tree and route at 9cdea1b, ECO at 336d15f
+     - final database
+     - +17.7
+     -
+     - 0 misses at SS and FF (ECO extraction)
+     - 0
+     - 0 router violations in every route
+     - 62,847 cells, 1,554 hold cells
+     - area-recovery.rst
+   * - signoff run --record on the 1.2 candidate
+     - ef50d84 (flow at 336d15f)
+     - sign-off
+     - +17.7
+     -
+     - +2.0 at FF
+     - 0
+     - routing, DRC, LVS pass
+     - SIGNOFF PASS, 27 passed; wrote runs/signoff.csv; own clock report fails axi_clk - clk (-19.2 SS, -13.3 FF)
+     - area-recovery.rst
+   * - CI in a clean clone with empty HOME
+     - ef50d84
+     - flow through global placement and its checks
+     -
+     -
+     -
+     -
+     -
+     - 5 passed (steps 1,546 s)
+     - README

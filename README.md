@@ -4,11 +4,11 @@
 
 ![Final routed database of the fourth pass (clean clone, flow at commit 703d059): cells in blue, the sixteen SRAMs in grey, M7 straps and wires in orange](runs/final-layout.png)
 
-The design is **signed off**. `make signoff` in the fourth pass's clean clone at commit e827822 gave **SIGNOFF PASS** (28 passed, `record` included) and passed every own check. The flow stages ran at these commits: the second pass's placement, reused by its content digest (ef471ac); the clock tree at c6d14f1; the route stage at 9a0fb1b; the first ECO round at 7c6e231; the second ECO round at 703d059. `signoff run signoff/tcam_stage.toml --release` on the same database also gave SIGNOFF PASS. The thinnest margins are hold at FF (+3.0 ps), setup at SS (+10.3 ps) and clock-pin slew at TT (59.1 ps against 60). Release 1.1 is this database; release 1.0 was the third pass's, which was not signed off (see Release). The earlier passes are recorded in [runs/first-full-pass.rst](runs/first-full-pass.rst) and the closure records.
+Release 1.1 (commit 2af12df) is **signed off**: `make signoff` in the fourth pass's clean clone at commit e827822 gave **SIGNOFF PASS** (28 passed, `record` included) and passed every own check, and `signoff run signoff/tcam_stage.toml --release` on the same database also gave SIGNOFF PASS. The flow stages of that database ran at these commits: the second pass's placement, reused by its content digest (ef471ac); the clock tree at c6d14f1; the route stage at 9a0fb1b; the first ECO round at 7c6e231; the second ECO round at 703d059. Its thinnest margins are hold at FF (+3.0 ps), setup at SS (+10.3 ps) and clock-pin slew at TT (59.1 ps against 60). The flow on main is that of release 1.2, the area recovery of the hold cells, which is **not signed off**: its first full build misses the own clock report's `axi_clk` balance (see Release 1.2). The earlier passes are recorded in [runs/first-full-pass.rst](runs/first-full-pass.rst) and the closure records.
 
 ## Targets and results
 
-Unless a row says otherwise, the figures come from `make signoff` at e827822 in the fourth pass's clean clone (flow at 703d059), on the final database after the second ECO round.
+The figures are those of release 1.1. Unless a row says otherwise, they come from `make signoff` at e827822 in the fourth pass's clean clone (flow at 703d059), on the final database after the second ECO round. Release 1.2 below gives the figures of the flow on main.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -54,10 +54,38 @@ Closure by class, second to fourth passes (each record gives the diagnosis, the 
 - [Clock tree](runs/closure-tree.rst): LVT buffers and gates beside their registers, every leaf of both clocks balanced at SS and FF, SRAM branches repeated, leaf buffers moved to their registers. The second ECO round moves the four leaf buffers that a dummy load had kept at the tree builder's points, and sets the SRAM lead and the late port registers by the threshold flavour of their clock cells. Closed in the fourth pass: clock-pin slew at TT 59.1 ps (60), SRAM lead 85.5 to 104.3 ps at SS, port registers within 26.2 ps, `axi_clk` within 5.0 ps of `clk`.
 - [Hold](runs/closure-hold.rst): setup, design-rule and hold repair on the global route, then the ECO stage on the extracted routes. In the third pass the first ECO round's slew repair sped up two `axi_clk` to `clk` paths, and 2 endpoints at FF missed by up to 9.9 ps. The second ECO round judges hold on the first round's extracted routes and puts delay cells at those endpoints' own pins. Closed in the fourth pass: +3.0 ps at FF, the thinnest figure of the design; setup at SS is +10.3 ps.
 - Routing: the second pass's M2 spacing at an SRAM pin did not recur; the third and fourth passes routed with 0 violations, and both ECO rounds' routes too.
-- `runs/signoff.csv`, which the `record` check reads, was written by `signoff run --record` at 77b8902 on the fourth pass's database; `signoff/pending` is gone, since nothing is open.
-- CI: 27 minutes at 9f0ce93 (5 passed) in a clean clone with an empty HOME; the global placement step took 1,353 s. The commits after it change documents only.
+- `runs/signoff.csv`, which the `record` check reads, was written by `signoff run --record` at ef50d84 on the 1.2 candidate's database (SIGNOFF PASS, 27 passed). Release 1.1's record is the file at 2af12df. `signoff/pending` is gone.
+- CI: 5 passed at ef50d84 in a clean clone with an empty HOME (its steps took 1,546 s, beside the sign-off run). The commits after it change documents and the record only.
 
 ## Release
+
+### Release 1.2 (in progress)
+
+Release 1.2 recovers the area of the hold cells while keeping every target and every locked limit. The flow on main frees the kit's `HB4xp67` delay cell for hold repair only, clocks P1 12 ps early and P7 15 ps late inside the port-register window, repairs hold at the route stage to a margin of 6 ps derived from the extraction's measured move ([record](runs/area-recovery.rst)), and sets the clock leaves, the SRAM lead and the port registers in the tree stage. The two ECO rounds run one script and mend only what is left.
+
+A clean clone built every stage once, synthesis to placement at 2af12df and the rest at 336d15f (the placement's digest is the same at both). `signoff run signoff/tcam_stage.toml --record` on its final database at ef50d84 gave SIGNOFF PASS (27 passed), and the own checks scan shift and floorplan passed. The own clock report failed at both corners, so 1.2 is **not signed off** and is not released:
+
+- `axi_clk` arrives -19.2 ps from `clk` at SS and -13.3 ps at FF, against 10 ps. The tree stage balanced both clocks to within 2.3 ps on its global route, and only then made 63 clock cells above late port registers faster, with limits for P1, P7 and `AXI`, whose 567 registers are nearly all of `axi_clk`'s 569. No step balanced the two clocks again after that. Which swaps moved `axi_clk` was not traced. The next attempt balances the roots again after the swaps, or leaves `AXI` to the ECO rounds.
+- The hold cells are 1,554 in the clock report's count against the target of 1,500. The repairs' logs give 1,319 at the route stage, 229 in ECO round 1 and 3 in round 2, and the other 3 were not traced. Every header input still takes two cells, since its hold miss at FF had a median of 35.1 ps before repair and one `HB4xp67` gives about 38 ps.
+
+| Figure | 1.1 (e827822) | 1.2 candidate (ef50d84) |
+|---|---|---|
+| Cells in the final database | 66,505 | 62,847 |
+| Hold cells | 5,229 | 1,554 |
+| Cell area | 9,081.6 um2 | 8,864.2 um2 |
+| Power at TT, bench workload | 133.2 mW | 132.4 mW |
+| Setup at SS / TT / FF | +10.3 / +251.5 / +306.6 ps | +17.7 / +223.0 / +296.3 ps |
+| Hold at SS / TT / FF | +15.0 / +8.0 / +3.0 ps | +17.9 / +11.6 / +2.0 ps |
+| `clk` mean insertion, SS / FF | 489.5 / 288.0 ps | 494.3 / 291.4 ps |
+| `axi_clk` minus `clk`, SS / FF (limit 10) | +5.0 / -0.5 ps | -19.2 / -13.3 ps, fail |
+| Port registers P1, SS / FF | -17.2 to +18.9 / -9.5 to +26.2 ps | -24.0 to +4.2 / -13.1 to +13.5 ps |
+| Port registers P7, SS / FF | -21.2 to +4.7 / -14.4 to +4.9 ps | -18.1 to +22.3 / -17.4 to +16.2 ps |
+| SRAM lead, SS / FF | 85.5 to 104.3 / 68.7 to 98.0 ps | 85.1 to 108.8 / 65.5 to 102.3 ps |
+| SLVT share | 0.6% | 0.7% |
+
+The 1.2 figures come from that clean clone's sign-off run and `make clock-report`, `make cells-final`, `make check-final` and `scripts/scan_shift.sh` on its database. `make signoff` itself, `signoff run --release`, the hand-off views, the Liberty comparison, the bus plan and the layout picture were not run for 1.2; the committed bus plan, integration figures and picture are still those of 1.1.
+
+### Release 1.1
 
 Release 1.1 is commit 2af12df, the one that brings these documents up to date after the runs at e827822; it changes no flow file, so its stage digests are those of that run. It holds the RTL frozen at c08c66c, the bench, the constraints of both modes, the flow that builds the fourth pass's final database (stages as listed above, the last at 703d059), the sign-off configuration and record (`runs/signoff.csv`), and the documents: the plan, the interface, the design review, the integration notes and the bus plan. The views of the hand-off (GDS, LEF, netlist, SPEF and Liberty per corner) are built by `make signoff` and then `make handoff` from these files and are not committed.
 
@@ -65,7 +93,7 @@ Release 1.1 is commit 2af12df, the one that brings these documents up to date af
 
 Release 1.0, commit dcddff8, was the third pass's database and was not signed off: it missed hold at FF on 2 endpoints (worst -9.9 ps) and clock-pin slew at TT on 19 pins (worst 98.3 ps), and the own clock report missed the SRAM lead at SS and the port-register window at FF. The second ECO round closed all four (runs/closure-hold.rst, runs/closure-tree.rst).
 
-Not done for 1.1: a `make signoff` from a fresh clone that builds every stage. The fourth pass ran in the third pass's clone, which took the second pass's placement by its content digest and built every later stage itself; the second pass's clean clone built synthesis to placement itself (placement at ef471ac).
+Not done for 1.1 in this repository's runs: a `make signoff` from a fresh clone that builds every stage. The fourth pass ran in the third pass's clone, which took the second pass's placement by its content digest and built every later stage itself.
 
 ## Building
 
