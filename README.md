@@ -63,7 +63,7 @@ Closure by class, second to fourth passes (each record gives the diagnosis, the 
 
 Release 1.2 recovers the area of the hold cells while keeping every target and every locked limit. The flow on main frees the kit's `HB4xp67` delay cell for hold repair only, clocks P1 12 ps early and P7 15 ps late inside the port-register window, repairs hold at the route stage to a margin of 6 ps derived from the extraction's measured move ([record](runs/area-recovery.rst)), and sets the clock leaves, the SRAM lead and the port registers in the tree stage. The two ECO rounds run one script and mend only what is left.
 
-A clean clone built every stage once, synthesis to placement at 2af12df and the rest at 336d15f (the placement's digest is the same at both). `signoff run signoff/tcam_stage.toml --record` on its final database at ef50d84 gave SIGNOFF PASS (27 passed), and the own checks scan shift and floorplan passed. The own clock report failed at both corners, so 1.2 is **not signed off** and is not released:
+A clean clone built every stage once: synthesis to placement at 2af12df, the tree stage at 071e8c7, the route stage at 9cdea1b and the ECO rounds at 336d15f (the placement's digest is the same at every one of them). `signoff run signoff/tcam_stage.toml --record` on its final database at ef50d84 gave SIGNOFF PASS (27 passed), and the own checks scan shift and floorplan passed. The own clock report failed at both corners, so 1.2 is **not signed off** and is not released:
 
 - `axi_clk` arrives -19.2 ps from `clk` at SS and -13.3 ps at FF, against 10 ps. The tree stage balanced both clocks to within 2.3 ps on its global route, and only then made 63 clock cells above late port registers faster, with limits for P1, P7 and `AXI`, whose 567 registers are nearly all of `axi_clk`'s 569. No step balanced the two clocks again after that. Which swaps moved `axi_clk` was not traced. The next attempt balances the roots again after the swaps, or leaves `AXI` to the ECO rounds.
 - The hold cells are 1,554 in the clock report's count against the target of 1,500. The repairs' logs give 1,319 at the route stage, 229 in ECO round 1 and 3 in round 2, and the other 3 were not traced. Every header input still takes two cells, since its hold miss at FF had a median of 35.1 ps before repair and one `HB4xp67` gives about 38 ps.
