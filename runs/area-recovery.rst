@@ -169,6 +169,22 @@ hold +17.9, +11.6 and +2.0 ps, cell area 8,864.2 um2 (1.1: 9,081.6), power
 132.4 mW at TT (1.1: 133.2) and clock-pin slew 46.8 ps at TT. Scan shift
 (16 chains, 10,421 flops) and ``make check-final`` passed.
 
+Excerpts, from the sign-off run at ef50d84 and ``make clock-report`` on its
+parasitics (``clock_slow.txt``, ``clock_fast.txt``):
+
+.. code-block:: text
+
+   SIGNOFF PASS tcam_stage: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   figures: ... cell_area_um2=8864.2 ... power_mw=132.37 period_ns=1 setup_slack_ns=0.017721 hold_slack_ns=0.001952 ...
+
+   axi_clk - clk             -19.2              10  FAIL      (SS)
+   axi_clk - clk             -13.3              10  FAIL      (FF)
+   hold cells                 1554
+
+The final layout of this database, drawn by ``scripts/layout_picture.py``
+from the DEF that ``signoff`` exported, is ``runs/candidate-1.2-layout.png``
+(cells in blue, SRAMs in grey, M7 in orange).
+
 Not run for this database: ``make signoff`` as one command,
 ``signoff run --release``, the bus plan, the hand-off and the Liberty
 comparison.

@@ -83,7 +83,7 @@ A clean clone built every stage once: synthesis to placement at 2af12df, the tre
 | SRAM lead, SS / FF | 85.5 to 104.3 / 68.7 to 98.0 ps | 85.1 to 108.8 / 65.5 to 102.3 ps |
 | SLVT share | 0.6% | 0.7% |
 
-The 1.2 figures come from that clean clone's sign-off run and `make clock-report`, `make cells-final`, `make check-final` and `scripts/scan_shift.sh` on its database. `make signoff` itself, `signoff run --release`, the hand-off views, the Liberty comparison, the bus plan and the layout picture were not run for 1.2; the committed bus plan, integration figures and picture are still those of 1.1.
+The 1.2 figures come from that clean clone's sign-off run and `make clock-report`, `make cells-final`, `make check-final` and `scripts/scan_shift.sh` on its database. `make signoff` itself, `signoff run --release`, the hand-off views, the Liberty comparison and the bus plan were not run for 1.2; the committed bus plan and integration figures are still those of 1.1. The picture above is 1.1's; the 1.2 candidate's layout is [runs/candidate-1.2-layout.png](runs/candidate-1.2-layout.png).
 
 ### Release 1.1
 
