@@ -29,10 +29,10 @@ SYNTH_DIGEST := $(call digest,$(SYNTH_DONT_USE),$(RTL) constraints/tcam_stage.fu
 FLOORPLAN_DIGEST := $(call digest,$(SYNTH_DIGEST) $(DONT_USE),$(wildcard flow/floorplan/*.tcl) scripts/scan_swap.tcl scripts/scan_twin.tcl,FLOORPLAN)
 GLOBAL_PLACE_DIGEST := $(call digest,$(FLOORPLAN_DIGEST),flow/global_place.tcl flow/scan_enable_tree.tcl scripts/scan_stitch.tcl,PLACEMENT)
 PLACE_DIGEST := $(call digest,$(GLOBAL_PLACE_DIGEST),,DETAILED PLACEMENT)
-CTS_DIGEST := $(call digest,$(PLACE_DIGEST),flow/pre_cts.tcl flow/post_cts.tcl flow/timing.tcl flow/clock_fixes.tcl flow/port_registers.tcl,CLOCK TREE)
+CTS_DIGEST := $(call digest,$(PLACE_DIGEST),flow/pre_cts.tcl flow/post_cts.tcl flow/pre_global_route.tcl flow/timing.tcl flow/clock_fixes.tcl flow/port_registers.tcl,CLOCK TREE)
 ROUTE_DIGEST := $(call digest,$(CTS_DIGEST),flow/pre_global_route.tcl flow/global_route_repair.tcl,ROUTING)
 ECO_DIGEST := $(call digest,$(ROUTE_DIGEST),flow/eco.tcl flow/eco_extract.tcl flow/eco_timing.tcl,)
-ECO2_DIGEST := $(call digest,$(ECO_DIGEST),flow/eco_round2.tcl,)
+ECO2_DIGEST := $(call digest,$(ECO_DIGEST) round 2,,)
 FINAL_DIGEST := $(call digest,$(ECO2_DIGEST),flow/pre_final_report.tcl,FINISHING)
 
 # A stage that runs drops its own stamp and those of every later stage
@@ -86,10 +86,9 @@ $(STAMPS)/eco.$(ECO_DIGEST): | $(STAMPS)/route.$(ROUTE_DIGEST)
 	cp $(RESULTS)/5_route.odb $(RESULTS)/5_4_eco1.odb
 	$(call restamp,eco eco2 final)
 
-# The second round reads 5_4_eco1.odb with its extracted parasitics and writes 5_route.odb. It runs
-# flow/eco.tcl through flow/eco_round2.tcl, which keeps design repair to nets that need it.
+# The second round reads 5_4_eco1.odb with its extracted parasitics and writes 5_route.odb.
 $(STAMPS)/eco2.$(ECO2_DIGEST): | $(STAMPS)/eco.$(ECO_DIGEST)
-	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_round2.tcl RUN_LOG_NAME_STEM=5_5_eco2 TCAM_ECO_ROUND=2
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco2 TCAM_ECO_ROUND=2
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_eco2_extract_after TCAM_ECO_ODB=5_route.odb TCAM_ECO_SPEF=5_5_eco2_after
 	$(call restamp,eco2 final)
 

@@ -26,6 +26,20 @@ proc swap_faster {inst} {
   return 1
 }
 
+# The next slower threshold flavour of a master, or empty
+proc slower {master} {
+  foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+    if {[string match *$from $master]} {
+      return [string range $master 0 end-[string length $from]]$to
+    }
+  }
+  return ""
+}
+
+proc swap_master {inst master} {
+  replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$master] 0]
+}
+
 # LEAF BUFFERS BESIDE THEIR REGISTERS
 # The tree builder leaves some leaf buffers at the points of its own tree, far from the cluster
 # that they drive: on the second pass clkbuf_4_0__f_clk_regs sat at (158.3, 65.7) um and drove
@@ -285,6 +299,114 @@ proc speed_up_port_registers {groups limits} {
       set offsets [port_offsets $groups $group $corner]
       puts [format "Port registers %s at %s: %+.1f to %+.1f ps" $group $corner [lindex $offsets 0] [lindex $offsets end]]
     }
+  }
+  return $swaps
+}
+
+# CLOCK ROOTS
+# The tree stage balances the two clocks on its global route, which the extraction then moves
+# unevenly. On the 1.2 candidate (flow at 336d15f) axi_clk minus clk read +3.2 ps at SS on the
+# route stage's global route (scripts/clock_report.tcl on 5_1_grt.odb) but -19.2 ps at SS and
+# -13.3 ps at FF on the sign-off parasitics: the extraction took 45.5 ps off the axi_clk mean and
+# 23.0 ps off that of clk. axi_clk, the shorter tree, begins with chains of stacked delay
+# buffers, whose short nets the global route overestimates.
+
+# The chains of buffers from a clock port, each down to the first buffer that drives more than
+# one load
+proc root_chains {clock} {
+  set chains {}
+  foreach iterm [[[[ord::get_db_block] findBTerm $clock] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set chain {}
+    set inst [$iterm getInst]
+    while {[regexp {^BUF} [[$inst getMaster] getName]]} {
+      lappend chain $inst
+      set net [[$inst findITerm Y] getNet]
+      set loads {}
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          lappend loads [$load getInst]
+        }
+      }
+      if {[llength $loads] != 1} {
+        break
+      }
+      set inst [lindex $loads 0]
+    }
+    lappend chains $chain
+  }
+  return $chains
+}
+
+# axi_clk mean minus clk mean at SS and FF, averaged: the two corners count in ps alike
+proc root_gap {} {
+  set gap 0.0
+  foreach corner {slow fast} {
+    set gap [expr {$gap + ([mean_clock_arrival axi_clk $corner] - [mean_clock_arrival clk $corner]) / 2.0}]
+  }
+  return $gap
+}
+
+# While the two means lie more than the limit (ps) apart, one buffer in every root chain of the
+# earlier clock takes the next slower flavour, or, once none is left, one in every chain of the
+# later clock the next faster. A step that leaves the gap no smaller is undone and ends the
+# balance. Footprints stay, so no wire changes. Returns the number of swaps.
+proc balance_clock_roots {limit} {
+  set swaps 0
+  for {set step 0} {$step < 12} {incr step} {
+    set gap [root_gap]
+    if {abs($gap) <= $limit} {
+      break
+    }
+    set early [expr {$gap < 0 ? "axi_clk" : "clk"}]
+    set late [expr {$gap < 0 ? "clk" : "axi_clk"}]
+    set changes {}
+    foreach {clock rule} [list $early slower $late faster] {
+      set changes {}
+      foreach chain [root_chains $clock] {
+        set change ""
+        foreach inst $chain {
+          set master [[$inst getMaster] getName]
+          set to [$rule $master]
+          if {$to ne ""} {
+            set change [list $inst $master $to]
+            break
+          }
+        }
+        if {$change eq ""} {
+          set changes {}
+          break
+        }
+        lappend changes $change
+      }
+      if {[llength $changes] > 0} {
+        break
+      }
+    }
+    if {[llength $changes] == 0} {
+      puts [format "Clock roots: no chain buffer left to change, gap %+.1f ps" $gap]
+      break
+    }
+    foreach change $changes {
+      lassign $change inst from to
+      swap_master $inst $to
+    }
+    set after [root_gap]
+    if {abs($after) >= abs($gap)} {
+      foreach change $changes {
+        lassign $change inst from to
+        swap_master $inst $from
+      }
+      break
+    }
+    incr swaps [llength $changes]
+  }
+  foreach corner {slow fast} {
+    puts [format "Clock roots at %s: clk %.1f ps, axi_clk %.1f ps, axi_clk - clk %+.1f ps" $corner \
+      [mean_clock_arrival clk $corner] [mean_clock_arrival axi_clk $corner] \
+      [expr {[mean_clock_arrival axi_clk $corner] - [mean_clock_arrival clk $corner]}]]
   }
   return $swaps
 }

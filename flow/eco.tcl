@@ -61,7 +61,18 @@ global_route -start_incremental
 # read from the extracted timing.
 
 # SLEW
-repair_design -slew_margin 10 -cap_margin 10
+# Design repair runs only where a pin misses its slew or capacitance limit. On round 1's database
+# the resizer's estimate of a net that round 1 routed again can stop the session: at b8dbd7d
+# design repair in round 2, after its hold cells, ended with RSZ-0074 (the global route of
+# net7457 reached 1 of its 9 pins) with no slew or capacitance miss to mend.
+proc repair_design_where_needed {} {
+  if {[sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
+    puts "ECO: no slew or capacitance miss, design repair left out"
+    return
+  }
+  repair_design -slew_margin 10 -cap_margin 10
+}
+repair_design_where_needed
 
 # CLOCK
 # The tree stage sets the clock on the global route, and extraction moves it. A leaf whose
@@ -72,6 +83,13 @@ repair_design -slew_margin 10 -cap_margin 10
 puts "Clock leaves: [move_leaf_buffers 15 55.0] moved"
 puts "SRAM clock lead: [raise_sram_leads 85.0 105.0] branch cells made faster"
 puts "Port registers: [speed_up_port_registers [port_register_groups] {P1 27.0 P7 27.0 AXI 27.0}] clock cells made faster"
+# The two clocks' means are brought within 3 ps of each other on the extracted routes, averaged
+# over SS and FF. On the 1.2 candidate's route-stage database (flow at 336d15f) axi_clk lay
+# 19.3 ps ahead of clk at SS and 13.5 ps at FF; a slower flavour on two levels of its root
+# chains took the gap to +2.6 and -6.4 ps, the endpoints below 5 ps of hold slack at SS or FF
+# from 211 to 158, and setup at SS from +18.9 to +10.3 ps, on the paths from the axi_clk
+# crossbar registers to the clk key registers.
+puts "Clock roots: [balance_clock_roots 3.0] cells made slower or faster"
 timing_summary "After the clock edits"
 
 # HOLD
@@ -88,7 +106,7 @@ allow_hold_cell
 repair_timing -hold -hold_margin $hold_margin -setup_margin 20 -repair_tns 100 -max_buffer_percent 2
 puts "ECO: [endpoint_hold_cells $hold_margin eco${round}_hold 6] endpoint hold cells"
 bar_hold_cell
-repair_design -slew_margin 10 -cap_margin 10
+repair_design_where_needed
 timing_summary "After the edits"
 report_check_types -max_slew -max_capacitance -violators -digits 1
 

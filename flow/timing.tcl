@@ -73,8 +73,9 @@ proc bar_hold_cell {} {
 # leaves an endpoint whose driver also feeds a setup-critical path (RSZ-0064): on the first pass
 # the inverter before u_rule_engine.rule_index[5]/D also drove a path with 71.5 ps of setup slack
 # at SS, while the endpoint itself had 516 ps. Hold cells at the endpoint's own pin delay no
-# other path. They go in while the pin's setup slack at SS stays above three times the hold
-# that they add, in rounds until no endpoint misses. The command refresh, if given, runs after
+# other path. They go in while the pin's setup slack at SS stays above the delay that they add
+# there, in rounds until no endpoint misses. That delay is counted at the cell's SS figure: an
+# HB4xp67 adds about twice at SS what it adds at FF. The command refresh, if given, runs after
 # each round. Returns the number of cells.
 proc endpoint_hold_cells {margin prefix rounds {refresh ""}} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -94,12 +95,12 @@ proc endpoint_hold_cells {margin prefix rounds {refresh ""}} {
           continue
         }
         set lack [expr {$margin - $slack}]
+        set count [expr {max(1, int(ceil($lack / [dict get $::hold_cell_delay $corner])))}]
         set setup [worst_setup slow $pin]
-        if {$setup < 3 * $lack} {
+        if {$setup < $count * [dict get $::hold_cell_delay slow]} {
           puts [format "Endpoint hold: %s lacks %.1f ps with %.1f ps of setup, left" $name $lack $setup]
           continue
         }
-        set count [expr {max(1, int(ceil($lack / [dict get $::hold_cell_delay $corner])))}]
         lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
         set here [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
         for {set k 0} {$k < $count} {incr k} {
