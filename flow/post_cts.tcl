@@ -161,14 +161,6 @@ foreach branch $branches {
 # Placement estimates of the clock wires came out 10 to 140 ps short of a global route's, mostly
 # on the nets to the clock gates. The tree is balanced and repaired on a global route instead,
 # which follows each edit incrementally.
-# That route takes the route stage's layer adjustments. Without them, on the 1.2 candidate
-# (flow at 336d15f), this stage's route put the P1 registers of data groups 4 to 6 of station 1
-# 0.3 to 1.7 ps ahead of the mean clk arrival at FF, while the route stage's fresh global route
-# of the same tree, before any repair, put them 13.6 to 15.7 ps after it, and the sign-off
-# parasitics 11.9 to 12.6 ps after it (scripts/clock_report.tcl's loading, medians of 64
-# registers each). Those 192 header inputs then took two hold cells each where the other
-# groups, 8 to 10 ps ahead, took one.
-source [file join $flow_dir pre_global_route.tcl]
 global_route -congestion_iterations 30
 estimate_parasitics -global_routing
 global_route -start_incremental
