@@ -611,6 +611,11 @@ The step after the tree therefore works on a global route:
   within 8 ps of the latest branch of its clock.
 - Buffers at the ``axi_clk`` root bring its mean arrival within 10 ps of
   that of ``clk``.
+- Extraction moves the two trees unevenly. On the 1.2 candidate the means
+  were 3.2 ps apart on the route stage's global route and 19.2 ps apart at
+  SS on the sign-off parasitics. Each ECO round therefore gives the buffer
+  chains at the earlier clock's root a slower threshold flavour, one level at
+  a time, until the means at SS and FF average within 3 ps.
 - Delay buffers on each SRAM branch then set the lead.
 
 Timing repair follows in the route stage, on a fresh global route. The

@@ -367,3 +367,53 @@ ps. Hold, DRC and routing figures appear once the run reaches those stages.
      -
      - 5 passed (steps 1,546 s)
      - README
+   * - tree stage on the route stage's layer adjustments, clean clone
+     - b4819ab
+     - route stage's repair on the global route, then stopped
+     - +10.8
+     -
+     - 1,438 hold cells at 1,003 endpoints (candidate: 1,319 at 883)
+     - 0
+     -
+     - change taken back in b0c6083
+     - release-1.2.rst
+   * - ECO round 1 of b0c6083 on the candidate's route, stopped before its detailed route
+     - b0c6083
+     - ECO edits
+     - +10.3
+     -
+     - 163 hold cells at 158 endpoints (candidate: 229 at 211)
+     -
+     -
+     - axi_clk - clk +2.6 SS, -6.4 FF after 4 root swaps
+     - release-1.2.rst
+   * - 1.2, make signoff in a fresh clone
+     - placement at 7c94d5c, every later stage at b0c6083
+     - sign-off and own checks
+     - +9.9
+     -
+     - +2.4 at FF
+     - 0
+     - routing, DRC, LVS pass
+     - SIGNOFF PASS, 28 passed; 62,778 cells, 1,485 hold cells, 8,857.2 um2; own checks pass
+     - release-1.2.rst
+   * - signoff run --record on the 1.2 database
+     - b0c6083
+     - sign-off
+     - +9.9
+     -
+     - +2.4 at FF
+     - 0
+     -
+     - SIGNOFF PASS, 28 passed with lock; wrote runs/signoff.csv
+     - release-1.2.rst
+   * - CI in a clean clone with empty HOME
+     - b0c6083
+     - flow through global placement and its checks
+     -
+     -
+     -
+     -
+     -
+     - 5 passed (36 minutes beside the tree stage)
+     - README

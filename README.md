@@ -2,9 +2,9 @@
 
 `tcam_stage` is the ternary match stage of a 3.2 Tb/s switch pipeline, built flat in ASAP7 at 1.0 GHz. Each cycle it samples a 512-bit header vector with a valid and a 4-bit tenant, builds a 96-bit key from 12 header bytes through a byte crossbar, reads one 256-bit word from each of 16 `fakeram7_64x256` SRAMs, and ANDs the words into a match vector with one bit per rule. The vector is masked by the tenant's rule window and the rule-valid vector, and a priority encoder returns hit and the lowest matching rule index seven cycles after the header, on the east edge beside the same header. A host rewrites rules over AXI4-Lite in the cycles that carry no header. The switch has 48 copies.
 
-![Final routed database of the fourth pass (clean clone, flow at commit 703d059): cells in blue, the sixteen SRAMs in grey, M7 straps and wires in orange](runs/final-layout.png)
+![Final routed database of release 1.2 (fresh clone, flow at commit b0c6083): cells in blue, the sixteen SRAMs in grey, M7 straps and wires in orange](runs/release-1.2-layout.png)
 
-Release 1.1 (commit 2af12df) is **signed off**: `make signoff` in the fourth pass's clean clone at commit e827822 gave **SIGNOFF PASS** (28 passed, `record` included) and passed every own check, and `signoff run signoff/tcam_stage.toml --release` on the same database also gave SIGNOFF PASS. The flow stages of that database ran at these commits: the second pass's placement, reused by its content digest (ef471ac); the clock tree at c6d14f1; the route stage at 9a0fb1b; the first ECO round at 7c6e231; the second ECO round at 703d059. Its thinnest margins are hold at FF (+3.0 ps), setup at SS (+10.3 ps) and clock-pin slew at TT (59.1 ps against 60). The flow on main is that of release 1.2, the area recovery of the hold cells, which is **not signed off**: its first full build misses the own clock report's `axi_clk` balance (see Release 1.2). The earlier passes are recorded in [runs/first-full-pass.rst](runs/first-full-pass.rst) and the closure records.
+Release 1.1 (commit 2af12df) is the signed-off release: `make signoff` in the fourth pass's clean clone at commit e827822 gave **SIGNOFF PASS** (28 passed, `record` included) and passed every own check, and `signoff run signoff/tcam_stage.toml --release` on the same database also gave SIGNOFF PASS. The flow stages of that database ran at these commits: the second pass's placement, reused by its content digest (ef471ac); the clock tree at c6d14f1; the route stage at 9a0fb1b; the first ECO round at 7c6e231; the second ECO round at 703d059. Its thinnest margins are hold at FF (+3.0 ps), setup at SS (+10.3 ps) and clock-pin slew at TT (59.1 ps against 60). The flow on main is that of release 1.2, the area recovery of the hold cells. Its full build in a fresh clone (flow at b0c6083) gave **SIGNOFF PASS** (28 passed) in `make signoff`, with 62,778 cells, 1,485 hold cells and every target of the area recovery met; `signoff run --release` and the hand-off views have not been run on it yet, so 1.2 is not released (see Release 1.2). The earlier passes are recorded in [runs/first-full-pass.rst](runs/first-full-pass.rst) and the closure records.
 
 ## Targets and results
 
@@ -54,36 +54,35 @@ Closure by class, second to fourth passes (each record gives the diagnosis, the 
 - [Clock tree](runs/closure-tree.rst): LVT buffers and gates beside their registers, every leaf of both clocks balanced at SS and FF, SRAM branches repeated, leaf buffers moved to their registers. The second ECO round moves the four leaf buffers that a dummy load had kept at the tree builder's points, and sets the SRAM lead and the late port registers by the threshold flavour of their clock cells. Closed in the fourth pass: clock-pin slew at TT 59.1 ps (60), SRAM lead 85.5 to 104.3 ps at SS, port registers within 26.2 ps, `axi_clk` within 5.0 ps of `clk`.
 - [Hold](runs/closure-hold.rst): setup, design-rule and hold repair on the global route, then the ECO stage on the extracted routes. In the third pass the first ECO round's slew repair sped up two `axi_clk` to `clk` paths, and 2 endpoints at FF missed by up to 9.9 ps. The second ECO round judges hold on the first round's extracted routes and puts delay cells at those endpoints' own pins. Closed in the fourth pass: +3.0 ps at FF, the thinnest figure of the design; setup at SS is +10.3 ps.
 - Routing: the second pass's M2 spacing at an SRAM pin did not recur; the third and fourth passes routed with 0 violations, and both ECO rounds' routes too.
-- `runs/signoff.csv`, which the `record` check reads, was written by `signoff run --record` at ef50d84 on the 1.2 candidate's database (SIGNOFF PASS, 27 passed). Release 1.1's record is the file at 2af12df. `signoff/pending` is gone.
-- CI: 5 passed at ef50d84 in a clean clone with an empty HOME (its steps took 1,546 s, beside the sign-off run). The commits after it change documents and the record only.
+- `runs/signoff.csv`, which the `record` check reads, was written by `signoff run --record` on the 1.2 database of the fresh clone (flow at b0c6083). Release 1.1's record is the file at 2af12df. `signoff/pending` is gone.
+- CI: 5 passed at b0c6083 in a clean clone with an empty HOME (36 minutes, beside the tree stage of the full build). The commits after it change documents and the record only.
 
 ## Release
 
-### Release 1.2 (in progress)
+### Release 1.2
 
-Release 1.2 recovers the area of the hold cells while keeping every target and every locked limit. The flow on main frees the kit's `HB4xp67` delay cell for hold repair only, clocks P1 12 ps early and P7 15 ps late inside the port-register window, repairs hold at the route stage to a margin of 6 ps derived from the extraction's measured move ([record](runs/area-recovery.rst)), and sets the clock leaves, the SRAM lead and the port registers in the tree stage. The two ECO rounds run one script and mend only what is left.
+Release 1.2 recovers the area of the hold cells while keeping every target and every locked limit. The flow frees the kit's `HB4xp67` delay cell for hold repair only, clocks P1 12 ps early and P7 15 ps late inside the port-register window, repairs hold at the route stage to a margin of 6 ps derived from the extraction's measured move, and sets the clock leaves, the SRAM lead and the port registers in the tree stage ([record](runs/area-recovery.rst)). The two ECO rounds run one script, `flow/eco.tcl`, and mend what is left on the extracted routes. They also balance the two clock roots again, since the extraction moves the `axi_clk` tree about 20 ps more than that of `clk` ([record](runs/release-1.2.rst)).
 
-A clean clone built every stage once: synthesis to placement at 2af12df, the tree stage at 071e8c7, the route stage at 9cdea1b and the ECO rounds at 336d15f (the placement's digest is the same at every one of them). `signoff run signoff/tcam_stage.toml --record` on its final database at ef50d84 gave SIGNOFF PASS (27 passed), and the own checks scan shift and floorplan passed. The own clock report failed at both corners, so 1.2 is **not signed off** and is not released:
+A fresh clone of 7c94d5c built synthesis to placement with `make place`. Fast-forwarded to b0c6083 (after a stopped trial at b4819ab), which has the same placement digest, it built the tree, route, ECO and final stages afresh with `make signoff`, which gave **SIGNOFF PASS** (28 passed, `record` compared with the candidate's file) and then ran the own checks (scan shift through all 16 chains, the four-state reset simulation, the floorplan check, the SLVT share, the clock report at SS and FF and the bus plan). `signoff run signoff/tcam_stage.toml --record` on the same database wrote `runs/signoff.csv` (SIGNOFF PASS, 28 passed with `lock`, `record` written). The hold cells are 1,485 against the target of 1,500: 1,319 at the route stage, 163 in ECO round 1 and 1 in round 2, and 2 were not traced to a log.
 
-- `axi_clk` arrives -19.2 ps from `clk` at SS and -13.3 ps at FF, against 10 ps. The tree stage balanced both clocks to within 2.3 ps on its global route, and only then made 63 clock cells above late port registers faster, with limits for P1, P7 and `AXI`, whose 567 registers are nearly all of `axi_clk`'s 569. No step balanced the two clocks again after that. Which swaps moved `axi_clk` was not traced. The next attempt balances the roots again after the swaps, or leaves `AXI` to the ECO rounds.
-- The hold cells are 1,554 in the clock report's count against the target of 1,500. The repairs' logs give 1,319 at the route stage, 229 in ECO round 1 and 3 in round 2, and the other 3 were not traced. Every header input still takes two cells, since its hold miss at FF had a median of 35.1 ps before repair and one `HB4xp67` gives about 38 ps.
+| Figure | 1.1 (e827822) | 1.2 candidate (ef50d84) | 1.2 (b0c6083) |
+|---|---|---|---|
+| Cells in the final database | 66,505 | 62,847 | 62,778 |
+| Hold cells | 5,229 | 1,554 | 1,485 |
+| Cell area | 9,081.6 um2 | 8,864.2 um2 | 8,857.2 um2 |
+| Power at TT, bench workload | 133.2 mW | 132.4 mW | 132.4 mW |
+| Setup at SS / TT / FF | +10.3 / +251.5 / +306.6 ps | +17.7 / +223.0 / +296.3 ps | +9.9 / +223.0 / +296.8 ps |
+| Hold at SS / TT / FF | +15.0 / +8.0 / +3.0 ps | +17.9 / +11.6 / +2.0 ps | +18.5 / +11.8 / +2.4 ps |
+| `clk` mean insertion, SS / FF | 489.5 / 288.0 ps | 494.3 / 291.4 ps | 494.2 / 291.3 ps |
+| `axi_clk` minus `clk`, SS / FF (limit 10) | +5.0 / -0.5 ps | -19.2 / -13.3 ps, fail | +2.7 / -6.2 ps |
+| Port registers P1, SS / FF | -17.2 to +18.9 / -9.5 to +26.2 ps | -24.0 to +4.2 / -13.1 to +13.5 ps | -24.0 to +4.2 / -13.0 to +13.5 ps |
+| Port registers P7, SS / FF | -21.2 to +4.7 / -14.4 to +4.9 ps | -18.1 to +22.3 / -17.4 to +16.2 ps | -18.1 to +22.7 / -17.4 to +16.4 ps |
+| Port registers AXI, SS / FF | within 17.1 ps (sign-off `clocks`) | -14.9 to +8.1 / -9.8 to +7.2 ps | -14.9 to +8.1 / -9.8 to +7.0 ps |
+| SRAM lead, SS / FF | 85.5 to 104.3 / 68.7 to 98.0 ps | 85.1 to 108.8 / 65.5 to 102.3 ps | 85.0 to 108.7 / 65.5 to 102.3 ps |
+| Clock-pin slew at TT (limit 60) | 59.1 ps | 46.8 ps | 46.8 ps |
+| SLVT share | 0.6% | 0.7% | 0.7% |
 
-| Figure | 1.1 (e827822) | 1.2 candidate (ef50d84) |
-|---|---|---|
-| Cells in the final database | 66,505 | 62,847 |
-| Hold cells | 5,229 | 1,554 |
-| Cell area | 9,081.6 um2 | 8,864.2 um2 |
-| Power at TT, bench workload | 133.2 mW | 132.4 mW |
-| Setup at SS / TT / FF | +10.3 / +251.5 / +306.6 ps | +17.7 / +223.0 / +296.3 ps |
-| Hold at SS / TT / FF | +15.0 / +8.0 / +3.0 ps | +17.9 / +11.6 / +2.0 ps |
-| `clk` mean insertion, SS / FF | 489.5 / 288.0 ps | 494.3 / 291.4 ps |
-| `axi_clk` minus `clk`, SS / FF (limit 10) | +5.0 / -0.5 ps | -19.2 / -13.3 ps, fail |
-| Port registers P1, SS / FF | -17.2 to +18.9 / -9.5 to +26.2 ps | -24.0 to +4.2 / -13.1 to +13.5 ps |
-| Port registers P7, SS / FF | -21.2 to +4.7 / -14.4 to +4.9 ps | -18.1 to +22.3 / -17.4 to +16.2 ps |
-| SRAM lead, SS / FF | 85.5 to 104.3 / 68.7 to 98.0 ps | 85.1 to 108.8 / 65.5 to 102.3 ps |
-| SLVT share | 0.6% | 0.7% |
-
-The 1.2 figures come from that clean clone's sign-off run and `make clock-report`, `make cells-final`, `make check-final` and `scripts/scan_shift.sh` on its database. `make signoff` itself, `signoff run --release`, the hand-off views, the Liberty comparison and the bus plan were not run for 1.2; the committed bus plan and integration figures are still those of 1.1. The picture above is 1.1's; the 1.2 candidate's layout is [runs/candidate-1.2-layout.png](runs/candidate-1.2-layout.png).
+The 1.2 column comes from `make signoff` in the fresh clone (sign-off run, `make clock-report` at SS and FF, `make cells-final`). Not run for 1.2 in this session: `signoff run --release`, `make handoff` and `make liberty-compare`. The bus plan in `doc/bus_plan.rst` is regenerated from the 1.2 database; the integration notes still give 1.1's figures and views.
 
 ### Release 1.1
 
