@@ -97,12 +97,10 @@ The bus plan (stations, layers and repeaters of the header, key, SRAM
 read-data and write-data buses, with the worst routed setup slack per station
 at SS) is written into the documents by ``make bus-plan``.
 
-``make handoff`` ran on the final database of the fourth pass (clean clone,
-flow at 703d059, views at 9f0ce93) in about 3 minutes: the LEF has 1,188
-pins, and the SPEF files are those of that database's ``make signoff`` run at
-e827822. With the resolved constraints it ran again on the same database and
-SPEF files in about 13 minutes, most of it in the eight sessions that write
-and check the constraints.
+``make handoff`` ran on release 1.2's final database (fresh clone, flow at
+b0c6083) in about 20 minutes, beside a sign-off run, most of it in the eight
+sessions that write and check the constraints. The LEF has 1,188 pins, and the
+SPEF files are those of that database's ``make signoff`` run.
 Nothing else was run on the views apart from the constraints check below: no
 chip was timed or placed with them, and the GDS was not read back apart from
 the sign-off run's own checks on the flow's GDS.
@@ -113,39 +111,40 @@ Liberty model against the flat layout
 ``make liberty-compare`` times ten input and eight output arcs at SS twice,
 through ``tcam_stage_slow.lib`` and through the flat layout with its SPEF,
 with the clocks at the pins, no uncertainty or derate, 20 ps of input slew
-and the functional loads. On the fourth pass's views (the figures are
-estimates for one slew and one load):
+and the functional loads. On release 1.2's views (the figures are estimates
+for one slew and one load):
 
 .. code-block:: text
 
     port             clock    arc (ps at SS)           model      flat model-flat
-    hdr_in_data[0]   clk      setup                   -199.1    -195.0      -4.1
-    hdr_in_data[0]   clk      hold                     254.8     250.2       4.6
-    hdr_in_data[511] clk      setup                   -155.1    -151.0      -4.1
-    hdr_in_data[511] clk      hold                     223.8     219.2       4.6
-    hdr_in_valid     clk      setup                    -67.2     -67.1      -0.1
-    hdr_in_valid     clk      hold                     262.1     263.5      -1.4
-    s_axi_wdata[0]   axi_clk  setup                   -133.3    -128.7      -4.6
-    s_axi_wdata[0]   axi_clk  hold                     282.0     279.5       2.5
-    s_axi_awaddr[5]  axi_clk  setup                     64.8      67.3      -2.5
-    s_axi_awaddr[5]  axi_clk  hold                     173.3     169.0       4.3
-    res_index[0]     clk      clock_to_output_max      608.9     612.3      -3.4
-    res_index[0]     clk      clock_to_output_min      601.2     574.2      27.0
-    res_hit          clk      clock_to_output_max      580.5     583.8      -3.3
-    res_hit          clk      clock_to_output_min      573.9     550.8      23.1
-    hdr_out_data[0]  clk      clock_to_output_max      684.8     687.8      -3.0
-    hdr_out_data[0]  clk      clock_to_output_min      681.6     656.9      24.7
-    s_axi_rdata[0]   axi_clk  clock_to_output_max      775.9     779.0      -3.1
-    s_axi_rdata[0]   axi_clk  clock_to_output_min      769.4     746.9      22.5
+    hdr_in_data[0]   clk      setup                   -241.6    -239.4      -2.2
+    hdr_in_data[0]   clk      hold                     301.7     297.6       4.1
+    hdr_in_data[511] clk      setup                   -147.7    -145.5      -2.2
+    hdr_in_data[511] clk      hold                     240.8     236.7       4.1
+    hdr_in_valid     clk      setup                    -63.1     -63.0      -0.1
+    hdr_in_valid     clk      hold                     250.6     252.1      -1.5
+    s_axi_wdata[0]   axi_clk  setup                   -115.3    -112.8      -2.5
+    s_axi_wdata[0]   axi_clk  hold                     270.1     269.8       0.3
+    s_axi_awaddr[5]  axi_clk  setup                     15.1      17.3      -2.2
+    s_axi_awaddr[5]  axi_clk  hold                     187.4     187.0       0.4
+    res_index[0]     clk      clock_to_output_max      636.4     639.8      -3.4
+    res_index[0]     clk      clock_to_output_min      628.7     602.1      26.6
+    res_hit          clk      clock_to_output_max      608.2     611.5      -3.3
+    res_hit          clk      clock_to_output_min      601.6     578.9      22.7
+    hdr_out_data[0]  clk      clock_to_output_max      690.2     693.2      -3.0
+    hdr_out_data[0]  clk      clock_to_output_min      687.0     664.8      22.2
+    s_axi_rdata[0]   axi_clk  clock_to_output_max      831.8     837.0      -5.2
+    s_axi_rdata[0]   axi_clk  clock_to_output_min      810.1     788.7      21.4
 
 - Setup, hold and the latest clock-to-output agree with the flat timing
-  within 4.6 ps. The model's setup is up to 4.6 ps smaller and its latest
-  clock-to-output up to 3.4 ps earlier, so a chip timed with it should keep
-  5 ps of setup margin at the block's pins.
-- The model's earliest clock-to-output is 22.5 to 27.0 ps later than the flat
+  within 5.2 ps. The model's setup is up to 2.5 ps smaller and its latest
+  clock-to-output up to 5.2 ps earlier, so a chip timed with it should keep
+  6 ps of setup margin at the block's pins.
+- The model's earliest clock-to-output is 21.4 to 26.6 ps later than the flat
   one. A chip's hold check on paths from the block's outputs reads that much
   better with the model than flat, so such paths need 27 ps more hold margin
   at the chip, or a flat check.
+
 
 Constraints
 ~~~~~~~~~~~
@@ -180,16 +179,17 @@ numbers.
   sessions read a copy of the sequential libraries without that condition, as
   sign-off does, and both modes therefore see the same registers.
 
-The registers and arrivals in the files of the fourth pass's views are the
-same in both modes:
+The registers and arrivals in the files of release 1.2's views are the same
+in both modes:
 
 ===========  ======  ========================================================  ========  ========
 Clock        Corner  Register nearest the mean                                 Early     Late
 ===========  ======  ========================================================  ========  ========
-``clk``      SS      ``columns[2].u_column.match_group[0].match_part[1]``      451.2 ps  527.9 ps
-``axi_clk``  SS      ``u_axi_regs.tenant_context[13].base[7]``                 457.5 ps  531.6 ps
-``clk``      FF      ``stations[2].u_station.data_group[4].data[1]``           267.5 ps  308.4 ps
-``axi_clk``  FF      ``u_axi_regs.staging[3].care[6]``                         267.3 ps  307.6 ps
+``clk``      SS      ``columns[2].u_column.slices[4].u_slice.hold_group[0]``   456.3 ps  532.1 ps
+                     ``.hold_part[39]``
+``axi_clk``  SS      ``u_axi_regs.staging[3].care[3]``                         458.6 ps  535.3 ps
+``clk``      FF      ``stations[5].u_station.data_group[2].data[37]``          270.4 ps  312.3 ps
+``axi_clk``  FF      ``u_axi_regs.s_axi_rdata[3]``                             265.1 ps  305.2 ps
 ===========  ======  ========================================================  ========  ========
 
 ``make handoff`` then checks each file against the project SDC. At each mode
@@ -202,8 +202,8 @@ missing or ends early, or when a report line can't be read. The table is
 written to ``sdc_check/compare.txt`` in the hand-off folder, and
 ``make handoff-sdc-check`` compares the reports again.
 
-On the fourth pass's final database and SPEF files every port group had paths
-in both modes, and the two SDCs agreed as follows:
+On release 1.2's final database and SPEF files every port group had paths in
+both modes, and the two SDCs agreed as follows:
 
 =====  ======  ===============  ==================
 Mode   Corner  Slacks compared  Largest difference
@@ -257,20 +257,20 @@ both            200 MHz in ``shift``      both clocks run at the shift rate
 - The port budgets count from the mean clock arrival at the block's port
   registers, which are held within 30 ps of that mean. The chip's clock tree
   must balance the block's clock insertion delay against the neighbours'
-  registers. In the fourth pass's ``make signoff`` at e827822 (clean clone,
-  flow at 703d059, extracted parasitics) the mean insertion delay at the
-  registers is:
+  registers. In release 1.2's ``make signoff`` (fresh clone, flow at
+  b0c6083, extracted parasitics) the mean insertion delay at the registers
+  is:
 
   ===========  ========  ========  ========
   Clock        SS        TT        FF
   ===========  ========  ========  ========
-  ``clk``      489.5 ps  358.2 ps  288.0 ps
-  ``axi_clk``  494.5 ps  360.6 ps  287.5 ps
+  ``clk``      494.2 ps  361.9 ps  291.3 ps
+  ``axi_clk``  496.9 ps  360.5 ps  285.2 ps
   ===========  ========  ========  ========
 
-  Port registers lie within 26.2 ps of their clock's mean at every corner
-  (sign-off's ``clocks`` check at SS, TT and FF, and the project's clock
-  report at SS and FF).
+  Port registers lie within 26.0 ps of their clock's mean at every corner
+  (sign-off's ``clocks`` check at SS, TT and FF), and within 24.0 ps in the
+  project's clock report at SS and FF.
 
 
 Resets
@@ -373,18 +373,18 @@ Power
   measured from the block's M9 pins. This is the block's share alone. The chip
   grid's drop to those pins adds to it, so the chip must hold its share
   to keep the sum within its budget.
-- The power of one copy is 133.2 mW on the sustained workload at TT, about
-  6.4 W for 48 copies (fourth pass's ``make signoff`` at e827822).
+- The power of one copy is 132.4 mW on the sustained workload at TT, about
+  6.4 W for 48 copies (release 1.2's ``make signoff``, flow at b0c6083).
   The sixteen SRAMs count 4 mW each, as configured, since their Liberty has
   no power, so the figure is an estimate.
 - SLVT cells are held to 25% of the cells, for the leakage of 48 copies. The
-  share is 0.6% of 66,505 cells in the final database of the fourth pass.
+  share is 0.7% of 62,778 cells in release 1.2's final database.
 - The block's grid uses M5 to M7 straps over the whole core, SRAMs included,
   and M8 and M9 straps of 1.6 um at a 21.6 um pitch. "Plan of tcam_stage",
   section Power and IR drop, gives the layers.
 
-The fourth pass's ``make signoff`` at e827822 measured a static drop of
-1.24% on VDD and 1.05% on VSS against 2% per rail, fed at the block's M9 pins
+Release 1.2's ``make signoff`` (flow at b0c6083) measured a static drop of
+1.24% on VDD and 1.04% on VSS against 2% per rail, fed at the block's M9 pins
 with that power and ideal supplies there. A chip grid's drop to those pins adds to these
 figures one for one, so the chip's own share must stay within what its budget
 leaves above them.
@@ -402,20 +402,19 @@ Scan
   of the clock gates, so a 1 opens all gates.
 - Shift runs at 200 MHz on both clocks with ``scan_en`` at 1.
 - The shift simulation (``scripts/scan_shift.sh``) passed through all 16
-  chains of the final netlist, 10,421 flops in 913 shift cycles, in the fourth
-  pass's ``make signoff`` at e827822. The repairs put buffers into
+  chains of the final netlist, 10,421 flops in 913 shift cycles, in release
+  1.2's ``make signoff`` (flow at b0c6083). The repairs put buffers into
   some chains, and the chains keep their lengths.
 
 
-Figures of the fourth pass
---------------------------
+Figures of release 1.2
+----------------------
 
-``make signoff`` in a clean clone (flow at 703d059) measured the routed
-design: setup at SS +10.3 ps, hold at FF +3.0 ps (+8.0 at TT, +15.0 at SS),
-clock-pin slew at TT 59.1 ps against 60, slew and capacitance within limits
-at every corner, and routing, DRC, LVS and IR drop pass. ``signoff run`` left
-only ``record`` open, since runs/signoff.csv did not exist yet. With the record
-written (``signoff run --record``), ``make signoff`` at e827822 gave SIGNOFF
-PASS with the same figures and every own check passing, and ``signoff run
---release`` on the same database gave SIGNOFF PASS. These views are signed off as release 1.1. The
-README's targets table lists the rest.
+``make signoff`` in a fresh clone (flow at b0c6083) measured the routed
+design: setup at SS +9.9 ps, hold at FF +2.4 ps (+11.8 at TT, +18.5 at SS),
+clock-pin slew at TT 46.8 ps against 60, slew and capacitance within limits
+at every corner, and routing, DRC, LVS and IR drop pass. It gave SIGNOFF PASS
+(28 passed) with every own check passing. ``signoff run --record`` on the same
+database wrote ``runs/signoff.csv``, and ``signoff run --release`` then
+gave SIGNOFF PASS (29 passed, ``lock`` and ``record`` included). These views
+are signed off as release 1.2. The README's release table lists the rest.

@@ -142,7 +142,20 @@ checkout on the same database, beside the sign-off run of ``make signoff``.
 It gave SIGNOFF PASS (28 passed, ``lock`` included) and wrote
 ``runs/signoff.csv``.
 
-Not run on this database in this session: ``signoff run --release``,
-``make handoff`` and ``make liberty-compare``, because the full build ended
-too late for them. The integration notes therefore still give 1.1's views
-and figures.
+With that record committed, ``signoff run signoff/tcam_stage.toml
+--release`` on the same database gave SIGNOFF PASS (29 passed, ``lock`` and
+``record`` included), beside ``make handoff`` and ``make liberty-compare``:
+
+- ``make handoff`` wrote every view, and the resolved constraints gave the
+  project SDC's 72 port slacks (4 mode and corner pairs) within 0.001 ps.
+- ``make liberty-compare``: the model's setup, hold and latest
+  clock-to-output lie within 5.2 ps of the flat layout, and its earliest
+  clock-to-output is 21.4 to 26.6 ps later (1.1: 22.5 to 27.0 ps).
+
+``make bus-plan`` in ``make signoff`` regenerated ``doc/bus_plan.rst``: 750
+hold cells on the west pins to P1 segment, against 3,176 buffers in 1.1.
+
+The tree stage's disagreement with the route stage's fresh global route on
+the west-edge P1 groups stays, and so do the two hold cells on each of their
+header inputs. Setup at SS is thinner than the candidate's, on the crossing
+paths that the root balance delays.

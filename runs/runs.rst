@@ -417,3 +417,13 @@ ps. Hold, DRC and routing figures appear once the run reaches those stages.
      -
      - 5 passed (36 minutes beside the tree stage)
      - README
+   * - signoff run --release, make handoff and make liberty-compare on the 1.2 database
+     - b0c6083, record at 189cc6c
+     - release bars, views
+     - +9.9
+     -
+     - +2.4 at FF
+     - 0
+     - routing, DRC, LVS pass
+     - SIGNOFF PASS, 29 passed; 72 port slacks within 0.001 ps; Liberty within 5.2 ps (earliest clock-to-output 21.4 to 26.6 ps later)
+     - release-1.2.rst

@@ -4,11 +4,11 @@
 
 ![Final routed database of release 1.2 (fresh clone, flow at commit b0c6083): cells in blue, the sixteen SRAMs in grey, M7 straps and wires in orange](runs/release-1.2-layout.png)
 
-Release 1.1 (commit 2af12df) is the signed-off release: `make signoff` in the fourth pass's clean clone at commit e827822 gave **SIGNOFF PASS** (28 passed, `record` included) and passed every own check, and `signoff run signoff/tcam_stage.toml --release` on the same database also gave SIGNOFF PASS. The flow stages of that database ran at these commits: the second pass's placement, reused by its content digest (ef471ac); the clock tree at c6d14f1; the route stage at 9a0fb1b; the first ECO round at 7c6e231; the second ECO round at 703d059. Its thinnest margins are hold at FF (+3.0 ps), setup at SS (+10.3 ps) and clock-pin slew at TT (59.1 ps against 60). The flow on main is that of release 1.2, the area recovery of the hold cells. Its full build in a fresh clone (flow at b0c6083) gave **SIGNOFF PASS** (28 passed) in `make signoff`, with 62,778 cells, 1,485 hold cells and every target of the area recovery met; `signoff run --release` and the hand-off views have not been run on it yet, so 1.2 is not released (see Release 1.2). The earlier passes are recorded in [runs/first-full-pass.rst](runs/first-full-pass.rst) and the closure records.
+**Release 1.2 is signed off.** In a fresh clone (flow at b0c6083), `make signoff` built the flow and gave **SIGNOFF PASS** (28 passed) with every own check passing, `signoff run signoff/tcam_stage.toml --record` wrote `runs/signoff.csv`, and `signoff run signoff/tcam_stage.toml --release` on the same database gave **SIGNOFF PASS** (29 passed, `lock` and `record` included). It holds 62,778 cells and 1,485 hold cells, against 66,505 and 5,229 in 1.1. Its thinnest margins are hold at FF (+2.4 ps) and setup at SS (+9.9 ps); clock-pin slew at TT is 46.8 ps against 60. Release 1.1 (commit 2af12df) was signed off the same way at e827822, and its figures fill the targets table below. The earlier passes are recorded in [runs/first-full-pass.rst](runs/first-full-pass.rst) and the closure records.
 
 ## Targets and results
 
-The figures are those of release 1.1. Unless a row says otherwise, they come from `make signoff` at e827822 in the fourth pass's clean clone (flow at 703d059), on the final database after the second ECO round. Release 1.2 below gives the figures of the flow on main.
+The figures are those of release 1.1. Unless a row says otherwise, they come from `make signoff` at e827822 in the fourth pass's clean clone (flow at 703d059), on the final database after the second ECO round. The release 1.2 table below gives the signed-off figures of the flow on main, which meet every target here too.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -61,7 +61,7 @@ Closure by class, second to fourth passes (each record gives the diagnosis, the 
 
 ### Release 1.2
 
-Release 1.2 recovers the area of the hold cells while keeping every target and every locked limit. The flow frees the kit's `HB4xp67` delay cell for hold repair only, clocks P1 12 ps early and P7 15 ps late inside the port-register window, repairs hold at the route stage to a margin of 6 ps derived from the extraction's measured move, and sets the clock leaves, the SRAM lead and the port registers in the tree stage ([record](runs/area-recovery.rst)). The two ECO rounds run one script, `flow/eco.tcl`, and mend what is left on the extracted routes. They also balance the two clock roots again, since the extraction moves the `axi_clk` tree about 20 ps more than that of `clk` ([record](runs/release-1.2.rst)).
+**1.2 is signed off.** Release 1.2 recovers the area of the hold cells while keeping every target and every locked limit. The flow frees the kit's `HB4xp67` delay cell for hold repair only, clocks P1 12 ps early and P7 15 ps late inside the port-register window, repairs hold at the route stage to a margin of 6 ps derived from the extraction's measured move, and sets the clock leaves, the SRAM lead and the port registers in the tree stage ([record](runs/area-recovery.rst)). The two ECO rounds run one script, `flow/eco.tcl`, and mend what is left on the extracted routes. They also balance the two clock roots again, since the extraction moves the `axi_clk` tree about 20 ps more than that of `clk` ([record](runs/release-1.2.rst)).
 
 A fresh clone of 7c94d5c built synthesis to placement with `make place`. Fast-forwarded to b0c6083 (after a stopped trial at b4819ab), which has the same placement digest, it built the tree, route, ECO and final stages afresh with `make signoff`, which gave **SIGNOFF PASS** (28 passed, `record` compared with the candidate's file) and then ran the own checks (scan shift through all 16 chains, the four-state reset simulation, the floorplan check, the SLVT share, the clock report at SS and FF and the bus plan). `signoff run signoff/tcam_stage.toml --record` on the same database wrote `runs/signoff.csv` (SIGNOFF PASS, 28 passed with `lock`, `record` written). The hold cells are 1,485 against the target of 1,500: 1,319 at the route stage, 163 in ECO round 1 and 1 in round 2, and 2 were not traced to a log.
 
@@ -82,11 +82,11 @@ A fresh clone of 7c94d5c built synthesis to placement with `make place`. Fast-fo
 | Clock-pin slew at TT (limit 60) | 59.1 ps | 46.8 ps | 46.8 ps |
 | SLVT share | 0.6% | 0.7% | 0.7% |
 
-The 1.2 column comes from `make signoff` in the fresh clone (sign-off run, `make clock-report` at SS and FF, `make cells-final`). Not run for 1.2 in this session: `signoff run --release`, `make handoff` and `make liberty-compare`. The bus plan in `doc/bus_plan.rst` is regenerated from the 1.2 database; the integration notes still give 1.1's figures and views.
+The 1.2 column comes from `make signoff` in the fresh clone (sign-off run, `make clock-report` at SS and FF, `make cells-final`). `signoff run --release` on the same database gave SIGNOFF PASS (29 passed). `make handoff` wrote the views and its 72 resolved port slacks agreed with the project SDC within 0.001 ps, and `make liberty-compare` put the model's setup, hold and latest clock-to-output within 5.2 ps of the flat layout; the integration notes and `doc/bus_plan.rst` give the 1.2 figures.
 
 ### Release 1.1
 
-Release 1.1 is commit 2af12df, the one that brings these documents up to date after the runs at e827822; it changes no flow file, so its stage digests are those of that run. It holds the RTL frozen at c08c66c, the bench, the constraints of both modes, the flow that builds the fourth pass's final database (stages as listed above, the last at 703d059), the sign-off configuration and record (`runs/signoff.csv`), and the documents: the plan, the interface, the design review, the integration notes and the bus plan. The views of the hand-off (GDS, LEF, netlist, SPEF and Liberty per corner) are built by `make signoff` and then `make handoff` from these files and are not committed.
+Release 1.1 is commit 2af12df, the one that brings these documents up to date after the runs at e827822; it changes no flow file, so its stage digests are those of that run. It holds the RTL frozen at c08c66c, the bench, the constraints of both modes, the flow that builds the fourth pass's final database (the second pass's placement, reused by its content digest, at ef471ac; the clock tree at c6d14f1; the route stage at 9a0fb1b; the first ECO round at 7c6e231; the second ECO round at 703d059), the sign-off configuration and record (`runs/signoff.csv`), and the documents: the plan, the interface, the design review, the integration notes and the bus plan. The views of the hand-off (GDS, LEF, netlist, SPEF and Liberty per corner) are built by `make signoff` and then `make handoff` from these files and are not committed.
 
 **1.1 is signed off.** On its database `make signoff` gave SIGNOFF PASS with every own check passing, and `signoff run signoff/tcam_stage.toml --release` gave SIGNOFF PASS (28 passed) at e827822.
 
