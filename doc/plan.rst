@@ -615,7 +615,8 @@ The step after the tree therefore works on a global route:
   were 3.2 ps apart on the route stage's global route and 19.2 ps apart at
   SS on the sign-off parasitics. Each ECO round therefore gives the buffer
   chains at the earlier clock's root a slower threshold flavour, one level at
-  a time, until the means at SS and FF average within 3 ps.
+  a time, until the means at SS and FF average within 3 ps. Once those chains
+  have no slower flavour left, the later clock's chains take a faster one.
 - Delay buffers on each SRAM branch then set the lead.
 
 Timing repair follows in the route stage, on a fresh global route. The

@@ -16,13 +16,13 @@ Cause of the clock miss
 global-route estimate that each holds, and on the final database with the
 sign-off parasitics:
 
-=====================================  ===========  ==========  ===========
+=====================================  ===========  ===========  ===========
 Database and parasitics                ``clk``      ``axi_clk``  difference
-=====================================  ===========  ==========  ===========
-tree stage, its own global route       513.0 ps     515.9 ps    +2.9 ps
-route stage, fresh global route        517.3 ps     520.6 ps    +3.2 ps
-final, sign-off parasitics (SS)        494.3 ps     475.1 ps    -19.2 ps
-=====================================  ===========  ==========  ===========
+=====================================  ===========  ===========  ===========
+tree stage, its own global route       513.0 ps     515.9 ps     +2.9 ps
+route stage, fresh global route        517.3 ps     520.6 ps     +3.2 ps
+final, sign-off parasitics (SS)        494.3 ps     475.1 ps     -19.2 ps
+=====================================  ===========  ===========  ===========
 
 The port-register swaps of the tree stage did not move the balance. The
 extraction did, by taking 45.5 ps off the ``axi_clk`` mean and 23.0 ps off
@@ -39,14 +39,14 @@ level at a time, until the means at SS and FF average within 3 ps. The
 footprints stay, so no wire changes. On the candidate's route-stage database
 it swapped four buffers to RVT:
 
-============================================  ==========  ==========
-Figure (ECO session, extracted)               before      after
-============================================  ==========  ==========
+============================================  ================  ================
+Figure (ECO session, extracted)               before            after
+============================================  ================  ================
 ``axi_clk`` minus ``clk`` at SS / FF          -19.3 / -13.5 ps  +2.6 / -6.4 ps
-Hold endpoints below 5 ps at SS or FF         211         158
-Hold misses at FF                             69          38
-Setup at SS                                   +18.9 ps    +10.3 ps
-============================================  ==========  ==========
+Hold endpoints below 5 ps at SS or FF         211               158
+Hold misses at FF                             69                38
+Setup at SS                                   +18.9 ps          +10.3 ps
+============================================  ================  ================
 
 The setup loss is on the paths from the ``axi_clk`` crossbar selects to the
 ``clk`` key registers, which now launch later.
@@ -64,9 +64,9 @@ stage routes with the router's default layer adjustments and the route stage
 with those of ``flow/pre_global_route.tcl``.
 
 The fresh clone of the full build below ran the tree stage with the route
-stage's adjustments (b4819ab). The tree's own route then put groups 4 to 6 at -8.6 to -7.2 ps at
-FF, and the fresh global route at +3.8 to +5.9 ps, which still needs two cells
-for each of those header inputs. The route stage found 1,003 hold endpoints
+stage's adjustments (b4819ab). The tree's own route then put groups 4 to 6
+at -8.6 to -7.2 ps at FF, and the fresh global route at +3.8 to +5.9 ps, which
+still needs two cells for each of those header inputs. The route stage found 1,003 hold endpoints
 against 883 and placed 1,438 hold cells against 1,319, so the run was stopped
 as its detailed route began and the change was taken back (b0c6083). Why the
 endpoints rose was not traced.
@@ -145,6 +145,12 @@ It gave SIGNOFF PASS (28 passed, ``lock`` included) and wrote
 With that record committed, ``signoff run signoff/tcam_stage.toml
 --release`` on the same database gave SIGNOFF PASS (29 passed, ``lock`` and
 ``record`` included), beside ``make handoff`` and ``make liberty-compare``:
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS tcam_stage: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS: 72 port slacks in 4 mode and corner pairs agree within 0.1 ps      (make handoff)
 
 - ``make handoff`` wrote every view, and the resolved constraints gave the
   project SDC's 72 port slacks (4 mode and corner pairs) within 0.001 ps.
