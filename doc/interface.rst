@@ -213,6 +213,8 @@ Address      Name            Access  Reset              Fields
 0x000        STATUS          RO      see fields         bit 0 BUSY, bit 1 CORE_RESET
 0x004        RULE_COMMAND    WO                         bit 0 ENABLE
 0x008        RULE_INDEX      RW      0                  bits 7:0 rule number
+0x010        LOOKUP_COUNT    RW      0 (core reset)     results that left with ``hdr_out_valid``, modulo 2^32
+0x014        HIT_COUNT       RW      0 (core reset)     those of them with ``res_hit`` at 1, modulo 2^32
 0x020 + 4i   RULE_VALUE i    RW      0                  value bits 32i+31:32i, i < KEY_WORDS
 0x040 + 4i   RULE_CARE i     RW      0                  care bits 32i+31:32i, i < KEY_WORDS
 0x060 + 4i   XBAR i          RW      0                  select 4i+j in bits 8j+5:8j, j = 0..3, 4i+j < KEY_BYTES
@@ -232,6 +234,48 @@ core is in reset. ``RULE_VALID`` shows the rule-valid vector of the core.
 
 The reset of ``TENANT`` gives every tenant an empty window, so no lookup hits
 until the host sets the windows.
+
+``LOOKUP_COUNT`` and ``HIT_COUNT`` come with release 1.3, which adds them to
+the 1.2 layout as an ECO. In release 1.2 both addresses are unmapped.
+
+
+Statistics counters
+-------------------
+
+The two counters tell the switch software how much the stage is used. They
+count in the ``clk`` domain and are read and written over AXI4-Lite like any
+other register.
+
+A result is counted at the ``clk`` edge at which the next stage samples it,
+that is edge *n* + 7 for a header sampled at edge *n*. At that edge
+``LOOKUP_COUNT`` adds 1, and ``HIT_COUNT`` adds 1 if ``res_hit`` is 1. Both
+wrap from 2^32 - 1 to 0. A read handshaked at ``axi_clk`` edge *r* returns the
+counter as it stood just before edge *r*: every result sampled at an edge
+before *r* is in it, and the result sampled at *r* is not. All 32 bits come
+from the same edge. The two counters are not read together, so a read of one
+and a later read of the other can see different sets of results.
+
+A write sets a counter to the written data, byte lane by byte lane. For a
+write handshaked at ``axi_clk`` edge *w*, the counter takes its new value at
+the next ``clk`` edge, *w* + 1 (one ``clk`` period after *w*):
+
+- bytes with ``WSTRB`` at 1 take ``WDATA``,
+- bytes with ``WSTRB`` at 0 keep the value that the counter had before edge
+  *w* + 1,
+- the result sampled at edge *w* + 1 is not counted, in either byte kind,
+- results sampled at edge *w* + 2 and later are counted on top of the new
+  value.
+
+A read handshaked at edge *w* returns the value from before the write. One
+handshaked at an ``axi_clk`` edge after *w* returns the written value plus the
+results counted since. A write with ``WSTRB`` = 0 changes nothing and loses no
+count. Every write to a counter responds OKAY. A write handshaked while the
+core is in reset is accepted and has no effect, and one handshaked while the
+AXI domain is in reset is not performed, as for every register.
+
+A core reset clears both counters at the edges at which the core is in reset.
+An AXI reset alone leaves them counting, and a read after it returns their
+count. The counters take no part in lookups or rule writes.
 
 
 Resets
@@ -273,6 +317,8 @@ Core reset (``rst_n``)
   it reads 1.
 - The AXI registers keep their contents. The SRAM contents are kept too, but
   every rule must be rewritten before it is enabled again.
+- ``LOOKUP_COUNT`` and ``HIT_COUNT`` are 0 from edge *k* + 2 and count again
+  from the first accepted header's result.
 
 Host reset (``axi_rst_n``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -286,6 +332,8 @@ Host reset (``axi_rst_n``)
 - The core keeps running. A rewrite in progress completes from the core's own
   copy of the rule, and the rule is enabled as if no reset had come. A command
   whose write handshake came before the reset acted is always taken.
+- ``LOOKUP_COUNT`` and ``HIT_COUNT`` keep counting. A counter write
+  handshaked before edge *k* + 2 is performed.
 - The slave accepts a transfer that is presented from edge *j* onwards.
   ``AWREADY`` and ``ARREADY`` can first be 1 after edge *j* + 2.
 
