@@ -171,3 +171,81 @@ What the reviewers checked and found sound:
 - the pin counts per edge,
 - the key and read cycle budgets,
 - the power density of about 1.9 W/mm2 and the scan plan.
+
+
+ECO plan: lookup and hit counters (release 1.3)
+-----------------------------------------------
+
+One reviewer who had no part in the plan read the requirements, the plan's
+ECO section and the 1.2 RTL, constraints and sign-off configuration, and
+reported five faults. The plan's ECO section was fixed as shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 34 8 30 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run that covers it
+   * - E1
+     - The counter write ran from the AXI pins straight into ``clk`` flops.
+       A write launched at ``axi_clk`` edge *H* - 2 arrives 900 ps later and
+       must be sampled at the middle ``clk`` edge *H* - 1, which leaves about
+       30 ps for setup and the route from the north pins. A write landing at
+       *H* - 1 would also return the new value to a read on the same edge,
+       and would be performed when handshaked during an AXI reset.
+     - serious
+     - The strobe, the lane enables and the data are registered in
+       ``axi_clk`` at the handshake, the strobe reset by the AXI reset, and
+       the counter is written one ``clk`` period after the registered strobe.
+     - Bench tests ``counter_same_edge`` (write and read on one edge return
+       the old value) and ``counter_reset_writes`` (a write handshaked at the
+       AXI reset's first edge is not performed). Setup at SS of the
+       ``axi_clk`` to counter paths in the ECO's ``slack`` check.
+   * - E2
+     - The nearest leaf of a new flop is usually a gated leaf: station data
+       and tenant, P6, P7 and the crossbar are clocked through gates. A valid
+       copy on the P7 leaf keeps its 1 after an isolated result, because the
+       gate stays shut, and ``LOOKUP_COUNT`` then counts every cycle.
+     - serious
+     - New flops take only leaves that drive ungated, free-running flops
+       (no SRAM, clock gate or port register), or a new leaf buffer hung on
+       the branch above a free-running leaf. The clock report is run again.
+     - Bench test ``counter_idle`` (one lookup, then idle cycles, both counts
+       read several times). ``equiv`` against the patched synthesis, which
+       proves clocks and gates as enables. The clock report at SS and FF on
+       the ECO's database, with the port-register window.
+   * - E3
+     - Synthesis merges the valid copy with the P7 valid flop, since both
+       have the same D, clock and reset. The ECO then finds no new copy to
+       place, or the port register's name changes.
+     - moderate
+     - Both copies carry ``(* keep *)``. Their reset is an AND of the data,
+       so that neither shares the reset multiplexer of a P7 flop, whose name
+       would then change.
+     - The ECO's register comparison (``eco/compare.py``) lists both copies
+       as new registers and every 1.2 register under its own name. The
+       ``frozen`` check keeps the P7 registers.
+   * - E4
+     - "The chain nearest the flop" can be chain 15 for a ``clk`` flop of
+       the write path, which sits in the north-west AXI block, and the chain
+       then mixes clocks.
+     - serious when it happens
+     - New ``clk`` flops join the nearest of chains 0 to 14, new ``axi_clk``
+       flops chain 15.
+     - The floorplan check and the scan shift simulation on the ECO's
+       database.
+   * - E5
+     - Every read data register gets new next-state logic, so copying its
+       cone brings in the whole register map, about 786 bits, and puts the
+       goal of 1,500 added cells at risk. A repair that resizes a locked
+       start cell overlaps its neighbours or moves it.
+     - moderate
+     - The counter words go in front of the old multiplexer's output, which
+       is kept. ``equiv`` proves the patch. Repair inserts cells or swaps a
+       start cell's threshold flavour in place, and the ECO's repair stage
+       stops if a start cell changes its footprint.
+     - The ``frozen`` check's ``cells_added``, ``cells_moved`` and
+       ``cells_resized`` figures, against the goals.
