@@ -246,7 +246,7 @@ COUNTERS_PATCH_DIGEST := $(call digest,$(COUNTERS_SYNTH_DIGEST) $(FINAL_DIGEST),
 COUNTERS_PLACE_DIGEST := $(call digest,$(COUNTERS_PATCH_DIGEST),eco/place.tcl,DETAILED PLACEMENT)
 COUNTERS_SCAN_DIGEST := $(call digest,$(COUNTERS_PLACE_DIGEST),eco/scan.tcl,)
 COUNTERS_CLOCK_DIGEST := $(call digest,$(COUNTERS_SCAN_DIGEST),eco/clock.tcl flow/port_registers.tcl flow/clock_fixes.tcl,)
-COUNTERS_ROUTE_DIGEST := $(call digest,$(COUNTERS_CLOCK_DIGEST),eco/route.tcl flow/pre_global_route.tcl flow/eco_extract.tcl,ROUTING)
+COUNTERS_ROUTE_DIGEST := $(call digest,$(COUNTERS_CLOCK_DIGEST),eco/route.tcl eco/routing.tcl flow/pre_global_route.tcl flow/eco_extract.tcl,ROUTING)
 COUNTERS_REPAIR_DIGEST := $(call digest,$(COUNTERS_ROUTE_DIGEST),eco/repair.tcl,)
 COUNTERS_FINAL_DIGEST := $(call digest,$(COUNTERS_REPAIR_DIGEST),flow/pre_final_report.tcl,FINISHING)
 COUNTERS_STAGES := counters_patch counters_place counters_scan counters_clock counters_route counters_repair counters_final
@@ -332,6 +332,15 @@ counters-equiv-fault: counters-sources
 	signoff run signoff/tcam_stage_counters.toml -j 8 --only equiv -D synth=$(COUNTERS_FAULT)/synth/results/asap7/tcam_stage/base/1_2_yosys.v \
 	  -D odb=$(COUNTERS_FAULT_ODB) --out $(COUNTERS_FAULT)/signoff > $(COUNTERS_FAULT)/signoff.log 2>&1; \
 	  cat $(COUNTERS_FAULT)/signoff.log; grep -q '^FAIL  equiv' $(COUNTERS_FAULT)/signoff.log
+
+# The worst paths through the counters at one corner, from the sign-off parasitics
+COUNTERS_SPEF ?= build/signoff/tcam_stage_counters/parasitics/$(if $(filter fast,$(CORNER)),FF,SS).spef
+.PHONY: counters-paths
+counters-paths:
+	mkdir -p build/signoff
+	env FLOW_HOME=$(FLOW_HOME) TCAM_CORNER=$(CORNER) TCAM_ODB=$(ECO_RESULTS)/6_final.odb TCAM_SDC=constraints/tcam_stage.func.sdc \
+	  TCAM_SPEF=$(COUNTERS_SPEF) TCAM_PATHS_REPORT=build/signoff/counters_paths_$(CORNER).txt \
+	  openroad -threads 4 -exit eco/paths.tcl
 
 counters-check-final:
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_final_counters FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb PLACED_ODB=$(ECO_RESULTS)/6_final.odb

@@ -331,77 +331,3 @@ proc eco_chain_insert {chains allowed flop} {
   dict set chains $index [linsert $order [expr {$position + 1}] $flop]
   return $chains
 }
-
-# ROUTING
-# Each net whose pins differ from the same net in a reference database loses its wires, so that
-# the router takes it again. New nets have none. Returns the number of nets.
-proc eco_pin_set {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  foreach port [$net getBTerms] {
-    lappend pins [$port getName]
-  }
-  return [lsort $pins]
-}
-
-proc eco_strip_changed_nets {block reference_block} {
-  set stripped 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {SIGNAL CLOCK}} {
-      continue
-    }
-    set old [$reference_block findNet [$net getName]]
-    if {$old ne "NULL" && [eco_pin_set $old] eq [eco_pin_set $net]} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    incr stripped
-  }
-  return $stripped
-}
-
-# Global and detailed route of the nets without wires. The router can stop with DRT-1231, a pin
-# without an access point, on a net that was not touched: that net loses its wires too, and the
-# route runs once more.
-proc eco_route {block stem} {
-  source $::env(PRE_GLOBAL_ROUTE_TCL)
-  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_$stem.rpt
-  set route_args [list -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_$stem.log \
-    -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1]
-  if {[catch {detailed_route {*}$route_args} message]} {
-    if {![string match "*DRT-1231*" $message]} {
-      error $message
-    }
-    set stripped 0
-    foreach token [regexp -all -inline {\S+/\S+} $message] {
-      set token [string trimright $token .]
-      set slash [string last / $token]
-      set inst [$block findInst [string range $token 0 [expr {$slash - 1}]]]
-      if {$inst eq "NULL"} {
-        continue
-      }
-      set iterm [$inst findITerm [string range $token [expr {$slash + 1}] end]]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        continue
-      }
-      set wire [[$iterm getNet] getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      incr stripped
-    }
-    if {$stripped == 0} {
-      error "ECO: the router stopped with DRT-1231 and no pin of it was found: $message"
-    }
-    puts "ECO: DRT-1231 on $stripped pins, whose nets are routed again"
-    detailed_route {*}$route_args
-  }
-  if {![design_is_routed]} {
-    error "ECO: the design has unrouted nets"
-  }
-}

@@ -2,9 +2,14 @@ import os
 import pya
 
 # INPUTS
-# klayout -zz -r scripts/layout_picture.py -rd def_file=X.def -rd out=X.png [-rd width=900]
+# klayout -zz -r scripts/layout_picture.py -rd def_file=X.def -rd out=X.png [-rd width=900] [-rd marked=NAMES.txt]
+# NAMES.txt lists instances, one a line, that are drawn in red, such as the cells of an ECO.
 platform = os.environ.get("FLOW_HOME", "/opt/orfs/flow") + "/platforms/asap7/lef/"
 width = int(globals().get("width", "900"))
+marked_names = set()
+if globals().get("marked"):
+    with open(marked) as handle:
+        marked_names = {line.strip().replace("\\", "") for line in handle if line.strip()}
 
 # READ THE LAYOUT
 options = pya.LoadLayoutOptions()
@@ -22,6 +27,7 @@ config.cell_outline_layer = "OUTLINE : 236/0"
 config.produce_obstructions = False
 config.produce_labels = False
 config.produce_via_geometry = False
+config.instance_property_name = 1
 config.layer_map = pya.LayerMap.from_string("\n".join(
     ["M%d : %d/0" % (number, 10 * number) for number in range(1, 10)] + ["OUTLINE : 236/0"]))
 
@@ -34,13 +40,21 @@ top = layout.top_cell()
 # so the picture shows where the logic sits without each cell's metal.
 macro_layer = layout.layer(240, 0)
 cell_layer = layout.layer(241, 0)
+marked_layer = layout.layer(242, 0)
 die_layer = layout.layer(239, 0)
+found = 0
 for instance in top.each_inst():
     name = instance.cell.name
-    if name.startswith("fakeram"):
+    instance_name = str(instance.property(1) or "").replace("\\", "")
+    if instance_name in marked_names:
+        top.shapes(marked_layer).insert(instance.dbbox().enlarged(0.6, 0.6))
+        found += 1
+    elif name.startswith("fakeram"):
         top.shapes(macro_layer).insert(instance.dbbox())
     elif not name.startswith(("TAPCELL", "FILLER", "DECAP")):
         top.shapes(cell_layer).insert(instance.dbbox())
+if len(marked_names) != found:
+    raise RuntimeError(f"{len(marked_names) - found} of the {len(marked_names)} marked instances are not in the layout")
 top.shapes(die_layer).insert(top.dbbox())
 for instance in list(top.each_inst()):
     instance.delete()
@@ -57,6 +71,7 @@ styles = [
     ("241/0", 0x3a7bd5, 0x3a7bd5, 0),
     ("240/0", 0xa0a0a0, 0x404040, 0),
     ("70/0", 0xe08020, 0xe08020, 0),
+    ("242/0", 0xe02020, 0xe02020, 0),
     ("239/0", 0x000000, 0x000000, 1),
 ]
 for source, fill, frame, pattern in styles:
