@@ -187,7 +187,9 @@ proc eco_sweep {block candidates} {
 # PLACEMENT
 # New cells start at the mean of the placed cells that they connect to, a few passes over the
 # list so that chains of new cells spread between their ends. The detailed placer then puts them
-# on free sites, with every other cell locked.
+# on free sites, with every other cell locked. Each new cell keeps 4 free sites on either side:
+# without them the counters' 600 cells filled every gap around one point of the AXI block, and
+# the router was left with 258 violations there after 9 passes, falling by a few a pass.
 proc eco_center {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -256,7 +258,9 @@ proc eco_legalise {block new_insts displacement} {
       lappend locked $inst
     }
   }
+  set_placement_padding -instances [get_cells [lmap inst $new_insts {$inst getName}]] -left 4 -right 4
   detailed_placement -max_displacement $displacement
+  set_placement_padding -instances [get_cells [lmap inst $new_insts {$inst getName}]] -left 0 -right 0
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
