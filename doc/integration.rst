@@ -31,6 +31,30 @@ The ports and registers are specified in "Interface of tcam_stage". The
 implementation, floorplan and budgets are in "Plan of tcam_stage".
 
 
+Release 1.3: statistics counters
+--------------------------------
+
+Release 1.3 adds two registers to the AXI4-Lite map, and nothing else that
+the chip sees changes: no port is added, removed or renamed, and the pins,
+their order and the outline are those of release 1.2, which the ECO's
+``frozen`` check holds.
+
+===========  ==============  ======  =================  ===============================================
+Address      Name            Access  Reset              Counts
+===========  ==============  ======  =================  ===============================================
+0x010        LOOKUP_COUNT    RW      0 (core reset)     results that left with ``hdr_out_valid``, modulo 2^32
+0x014        HIT_COUNT       RW      0 (core reset)     those of them with ``res_hit`` at 1, modulo 2^32
+===========  ==============  ======  =================  ===============================================
+
+In release 1.2 both addresses read 0 and ignore writes. "Interface of
+tcam_stage", section Statistics counters, gives the edge of each count and
+of each write. The counters add 105 scan flops to the chains (chains 1 to 5
+and 15), so the chain lengths of the Scan section below change with 1.3.
+
+The views and figures below are release 1.2's. Release 1.3's layout is not
+finished, so its views, timing, power and scan figures are not given yet.
+
+
 Hand-off views
 --------------
 

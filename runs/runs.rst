@@ -427,3 +427,63 @@ ps. Hold, DRC and routing figures appear once the run reaches those stages.
      - routing, DRC, LVS pass
      - SIGNOFF PASS, 29 passed; 72 port slacks within 0.001 ps; Liberty within 5.2 ps (earliest clock-to-output 21.4 to 26.6 ps later)
      - release-1.2.rst
+   * - counters ECO: patched bench, coverage and mutants (signoff --only lock,design,bench,mutants,coverage)
+     - fc58522
+     - RTL simulation
+     -
+     -
+     -
+     -
+     -
+     - PASS on every group; the three survivors of 1.2, none in the new logic
+     - counters-eco.rst
+   * - counters ECO: patch, place, scan and clock stages; equiv against the patched and a wrong synthesis; frozen
+     - 67b15f0
+     - clocked patch (4_clock.odb)
+     -
+     -
+     -
+     -
+     -
+     - 105 registers and 584 gates added, 8 leaf buffers; equiv PASS, and FAIL on the 32 LOOKUP_COUNT registers against the wrong patch; frozen PASS, 697 cells added
+     - counters-eco.rst
+   * - counters ECO: first route of 885 nets
+     - 67b15f0
+     - detailed route, stopped
+     -
+     -
+     -
+     -
+     - 1,018 when it stopped
+     - DRT-1231 on an untouched pin, whose name the handler could not read
+     - counters-eco.rst
+   * - counters ECO: hold repair before the route, second route of 1,291 nets
+     - dbf1d65
+     - detailed route, stopped
+     - +9.9
+     -
+     - 300 hold cells
+     -
+     - 258 after 9 passes, all at (80 to 100, 130 to 150) um
+     - the router stalled where the counters' cells filled every gap
+     - counters-eco.rst
+   * - CI in a clean clone with empty HOME
+     - dbf1d65
+     - flow through global placement and its checks
+     -
+     -
+     -
+     -
+     -
+     - 8 passed (about 47 minutes), the counters ECO's function checks included
+     - README
+   * - counters ECO: placement with 4 free sites beside each new cell, third route of 1,292 nets
+     - c02f0c5
+     - detailed route, running at the end of the session
+     - +9.9
+     -
+     - 300 hold cells
+     -
+     - 3,985 after the first pass
+     - placement moved its cells 3,018 um in all against 1,575
+     - counters-eco.rst

@@ -1,0 +1,143 @@
+Release 1.3: the counters ECO
+=============================
+
+Release 1.3 adds ``LOOKUP_COUNT`` and ``HIT_COUNT`` to the signed-off 1.2
+layout as an ECO (plan, section "Functional ECO: lookup and hit counters").
+The 1.2 sources, flow and stage digests are unchanged, and every ECO stage
+ran on the 1.2 final database of the fresh clone (flow at b0c6083).
+
+Patch and bench
+---------------
+
+The RTL patch adds ``tcam_counters`` and the registered write in the AXI
+block, and the bench patch adds the counters to the reference model with ten
+new tests (``eco/counters/bench-changes.txt`` lists every changed check). On
+the patched copy:
+
+- ``signoff run signoff/tcam_stage_counters.toml --only
+  lock,design,bench,mutants,coverage``: PASS on every group. The bench ran its
+  12 runs, and the mutants left the three survivors of release 1.2 in
+  ``tcam_rule_engine`` (runs record "Bench, mutants and coverage") and none in
+  the new logic.
+- Sign-off takes at most 12 bench runs, and 1.2 used all 12. The second random
+  run (seed 11) gives way to ``+test=counters``, which runs the ten new tests
+  one after another.
+- Each new test was seen to fail on at least one of 16 broken copies of the
+  patched RTL, for example a counter written at *w* + 2, a count that wins
+  over the write, or a write performed during the AXI reset.
+
+Register comparison
+-------------------
+
+The first version of the patch stage compared the registers of both
+syntheses by the structure of their cones. It found 9,668 of 10,421
+registers changed, because ABC maps the flat design in one piece and a small
+change reshapes gates everywhere, and it was stopped. ``eco/compare.py`` now
+simulates both netlists on 65,536 random patterns, with register outputs,
+ports and SRAM outputs seeded by their names, and compares next states:
+
+.. code-block:: text
+
+    compare: 105 new, 32 changed, 10389 unchanged registers on 65536 patterns
+
+The 32 changed registers are the read data registers. The 105 new ones are
+the 38 ``axi_clk`` write registers, the 64 counter bits, the two count-enable
+copies and ``strobe_seen``. Both copies are listed by name (design review E3).
+
+The proof can fail
+------------------
+
+``make counters-equiv-fault`` synthesises the patched RTL with
+``eco/counters/faults/wrong_enable.patch`` on top, in which
+``LOOKUP_COUNT`` counts from the hit copy, and runs ``equiv`` of the clocked
+patch database (``4_clock.odb``) against it:
+
+.. code-block:: text
+
+    FAIL  equiv        5 of 6 items passed, 106 s
+            fail registers: 32 of 10526 registers' next states differ from the
+            synthesised netlist: u_counters.lookup_count[0], ...
+
+Against the right synthesis the same database passed ``equiv`` (6 of 6
+items). A first run on ``1_patch.odb``, before the clock stage, failed on the
+clocks of the 105 unclocked registers as well, so it showed nothing about the
+enable and was repeated on ``4_clock.odb``. A second first attempt stopped in
+Yosys, since the clock stage had named each new leaf net after its buffer;
+the nets are now named ``..._net``.
+
+Placement, scan and clock
+-------------------------
+
+The patch stage added the 105 registers and 584 gates; no gate was swept,
+since the read data registers keep their old cones. Placement put the 689
+cells on free sites with every start cell locked, and the scan stage put the
+new flops on the chains:
+
+=====  ==========  ==========
+Chain  Before      After
+=====  ==========  ==========
+0      656         656
+1      657         663
+2      657         689
+3      657         672
+4      657         664
+5      656         663
+6-14   656 or 657  unchanged
+15     569         607
+=====  ==========  ==========
+
+The 67 new ``clk`` flops join chains 1 to 5 and the 38 ``axi_clk`` flops
+chain 15. No ``clk`` leaf near the counters drives only free-running flops:
+of the 16 free-running leaves of ``clk``, 7 qualify, all in the SRAM
+columns, and neither free-running ``axi_clk`` leaf qualifies, since both
+drive port registers. Every new flop therefore takes one of 8 new leaf
+buffers (``BUFx12f_ASAP7_75t_L``, as the tree's own leaves), hung on the
+branch above the nearest free-running leaf: four on ``clk`` (15 or 16 flops
+each) and four on ``axi_clk`` (9 or 10 each). The ``frozen`` check on the
+clocked database passed all 7 items, with 113 changes allowed by ``except``
+(the 105 flops and 8 leaf buffers) and ``cells_added`` 697,
+``cells_removed``, ``cells_resized`` and ``cells_moved`` 0. The fill that
+the patch stage removed does not count as removed cells.
+
+Route
+-----
+
+The first route took the 885 changed nets of the clocked database. Its
+router stopped in the third pass with DRT-1231 on a pin that it had not
+touched (``u_crossbar.key_group[0].key_part[31]`` SE), and the stage's
+handler found no pin in the returned error, which names none. The handler
+now reads the pins from the session's log.
+
+Each detailed route of this design sweeps the whole die in its first pass,
+about 25 minutes, however few the nets. Hold is therefore repaired before
+the route, on the release's own extracted parasitics, where the new nets
+have none (a net without wire only shortens a hold path). The repair stage
+then judges the routed result on its own extraction.
+
+.. code-block:: text
+
+    ECO, before the route at slow: worst setup 9.9 ps, 106 hold misses, worst hold -62.9 ps
+    ECO, before the route at fast: worst setup 302.7 ps, 182 hold misses, worst hold -51.6 ps
+    ECO, after the hold repair at fast: worst setup 294.4 ps, 0 hold misses
+    ECO route: 300 hold cells
+    ECO route: 1292 nets to route
+
+The worst miss is at ``u_axi_regs.counter_write_data[26]``, whose D comes
+straight from its pin. The resizer reported 188 hold buffers and the stage
+counted 300 new cells, as with release 1.2's second ECO round, whose log
+reported 1 for 3.
+
+The second route stalled. Its violations fell from 4,985 after the first
+pass to 273 after the sixth and then to 268, 266 and 258, all of them
+within (80 to 100, 130 to 150) um, where the counters' cells had filled
+every gap of the AXI block:
+
+.. code-block:: text
+
+    133 at (80, 140)   83 at (90, 140)   44 at (80, 130)   13 at (90, 130)
+    97 Short, 110 Lef58EolKeepOut, 24 Metal, 22 Lef58SpacingEndOfLine, ...
+
+The route was stopped, and the placement now keeps 4 free sites on either
+side of every new cell. With that, the place stage moved its cells 3,018 um
+in all against 1,575, at most 21.9 um, and the third route started with
+3,985 violations after its first pass against 4,985.

@@ -4,40 +4,42 @@
 
 ![Final routed database of release 1.2 (fresh clone, flow at commit b0c6083): cells in blue, the sixteen SRAMs in grey, M7 straps and wires in orange](runs/release-1.2-layout.png)
 
-**Release 1.2 is signed off.** In a fresh clone (flow at b0c6083), `make signoff` built the flow and gave **SIGNOFF PASS** (28 passed) with every own check passing, `signoff run signoff/tcam_stage.toml --record` wrote `runs/signoff.csv`, and `signoff run signoff/tcam_stage.toml --release` on the same database gave **SIGNOFF PASS** (29 passed, `lock` and `record` included). It holds 62,778 cells and 1,485 hold cells, against 66,505 and 5,229 in 1.1. Its thinnest margins are hold at FF (+2.4 ps) and setup at SS (+9.9 ps); clock-pin slew at TT is 46.8 ps against 60. Release 1.1 (commit 2af12df) was signed off the same way at e827822, and its figures fill the targets table below. The earlier passes are recorded in [runs/first-full-pass.rst](runs/first-full-pass.rst) and the closure records.
+**Release 1.2 is signed off.** In a fresh clone (flow at b0c6083), `make signoff` built the flow and gave **SIGNOFF PASS** (28 passed) with every own check passing, `signoff run signoff/tcam_stage.toml --record` wrote `runs/signoff.csv`, and `signoff run signoff/tcam_stage.toml --release` on the same database gave **SIGNOFF PASS** (29 passed, `lock` and `record` included). Its figures fill the targets table below. Release 1.1 (commit 2af12df) was signed off the same way at e827822. The earlier passes are recorded in [runs/first-full-pass.rst](runs/first-full-pass.rst) and the closure records.
+
+**Release 1.3 is in progress and not signed off.** It adds two statistics counters, `LOOKUP_COUNT` and `HIT_COUNT`, to the 1.2 layout as an ECO (section Release 1.3 below).
 
 ## Targets and results
 
-The figures are those of release 1.1. Unless a row says otherwise, they come from `make signoff` at e827822 in the fourth pass's clean clone (flow at 703d059), on the final database after the second ECO round. The release 1.2 table below gives the signed-off figures of the flow on main, which meet every target here too.
+The figures are those of release 1.2, the signed-off release. Unless a row says otherwise they come from `make signoff` in a fresh clone with the flow at b0c6083 (SIGNOFF PASS, 28 passed, every own check passing), on its final database; `signoff run --release` on the same database gave SIGNOFF PASS (29 passed). Release 1.1's figures are in its section below, and the counters ECO of release 1.3 is in progress.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured (1.2) | Run |
 |---|---|---|---|
-| Throughput | 1.0 lookup/ns | 1.0 lookup/ns | bench workload, and `goals` of `make signoff` |
+| Throughput | 1.0 lookup/ns | 1.0 lookup/ns | bench workload, `goals` |
 | Header-to-result latency | at most 7 cycles | 7 cycles in every run | bench, `goals` |
 | Rule write | at most 160 free cycles | 132 in the workload, at most 138 in any run | `goals` |
 | No lookup sees a partly written rule | none | none | bench, and `gatesim` on the synthesized and final netlists |
 | Coverage of lines and branches | 90% | 100% and 100% | `coverage` |
 | Mutants caught (all, control) | 85%, 70% | 96.7% and 90% | `mutants` |
-| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack >= 0 | +10.3 ps, routed and extracted; +251.5 ps at TT, +306.6 ps at FF; met in shift mode | `slack` ([record](runs/closure-hold.rst)) |
-| Hold at every corner, 10 ps uncertainty | slack >= 0 | +3.0 ps at FF, +8.0 ps at TT, +15.0 ps at SS, in both modes | `slack` ([record](runs/closure-hold.rst)) |
-| Port registers near the mean clock arrival | sign-off limit (50 ps for `clk`, 100 ps for `axi_clk`) | within 26.2 ps for `clk` and 17.1 ps for `axi_clk` at every corner | `clocks` |
-| Clock-pin slew at TT | 60 ps | 59.1 ps at worst, 0 of 10,421 pins over | `clocks` ([record](runs/closure-tree.rst)) |
-| Slew and capacitance | Liberty and SDC | pass at every corner and mode: worst slew 287.9 ps at SS against 320 | `electrical` ([record](runs/closure-electrical.rst)) |
+| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack >= 0 | +9.9 ps, routed and extracted; +223.0 ps at TT, +296.8 ps at FF; +2,031 ps or more in shift mode | `slack` ([record](runs/release-1.2.rst)) |
+| Hold at every corner, 10 ps uncertainty | slack >= 0 | +2.4 ps at FF, +11.8 ps at TT, +18.5 ps at SS, in both modes | `slack` |
+| Port registers near the mean clock arrival | sign-off limit (50 ps for `clk`, 100 ps for `axi_clk`) | within 26.0 ps | `clocks` (`port_skew`) |
+| Clock-pin slew at TT | 60 ps | 46.8 ps at worst | `clocks` |
+| Slew and capacitance | Liberty and SDC | pass at every corner and mode | `electrical` |
 | A buffer at every port | every port | pass | `electrical` |
-| Mean clock insertion delay | reported | `clk` 489.5 ps at SS, 358.2 ps at TT, 288.0 ps at FF; `axi_clk` 494.5, 360.6 and 287.5 ps | `clocks` figures |
-| Static IR drop, 4 mW per SRAM | 2% per rail | VDD 1.24%, VSS 1.05%, pass | `ir` ([record](runs/closure-ir.rst)) |
-| Power of one copy | reported | 133.2 mW on the workload at TT (SRAMs 4 mW each, as configured), about 6.4 W for 48 copies | `power` |
-| DRC, LVS | kit deck, no class beyond a stock block's | pass; the DRC deck ran on a sample of 130 of the die's 648 windows, as `signoff` draws them | `drc`, `lvs` |
+| Mean clock insertion delay | reported | `clk` 494.2 ps at SS, 361.9 ps at TT, 291.3 ps at FF; `axi_clk` 496.9, 360.5 and 285.2 ps | `clocks` figures |
+| Static IR drop, 4 mW per SRAM | 2% per rail | VDD 1.24%, VSS 1.04%, pass | `ir` |
+| Power of one copy | reported | 132.4 mW on the workload at TT (SRAMs 4 mW each, as configured), about 6.4 W for 48 copies | `power` |
+| DRC, LVS | kit deck, no class beyond a stock block's | pass | `drc`, `lvs` |
 | Routing | no open, short or rule violation | pass: 0 router violations, no open or short | `routing` |
-| Signal layers | M1 to M7 | M2 to M7; 0 overflow at the global route | flow |
+| Signal layers | M1 to M7 | M2 to M7 | flow, `routing` |
 | Outline | 2:1 at 52% starting utilization, die at most 64,671 um2 | 359.64 x 179.82 um die (64,670 um2), 357.48 x 177.66 um core, fixed at RTL freeze | `goals` ([record](runs/rtl-freeze.rst)) |
-| Cells | about 50,000 (ceiling 100,000) | 57,010 synthesized, 66,505 placed in the final database | `size`, `routing` |
-| Insertion delay and skew at the registers | `axi_clk` mean within 10 ps of `clk`; port registers within 30 ps of the mean | `axi_clk` +5.0 ps (SS) and -0.5 ps (FF) from `clk`; `clk` skew 52.2 ps at SS; port registers -21.2 to +18.9 ps at SS, -14.4 to +26.2 ps at FF, pass | `make clock-report` ([record](runs/closure-tree.rst)) |
-| SRAM clock lead | 80 to 110 ps at SS, at least 50 ps at FF | 85.5 to 104.3 ps at SS, 68.7 to 98.0 ps at FF, pass | `make clock-report` ([record](runs/closure-tree.rst)) |
+| Cells | about 50,000 (ceiling 100,000) | 57,010 synthesized, 62,778 in the final database, 1,485 of them hold cells | `size`, `placement` |
+| Insertion delay and skew at the registers | `axi_clk` mean within 10 ps of `clk`; port registers within 30 ps of the mean | `axi_clk` +2.7 ps (SS) and -6.2 ps (FF) from `clk`; port registers -24.0 to +22.7 ps at SS and -17.4 to +16.4 ps at FF, pass | `make clock-report` ([record](runs/release-1.2.rst)) |
+| SRAM clock lead | 80 to 110 ps at SS, at least 50 ps at FF | 85.0 to 108.7 ps at SS, 65.5 to 102.3 ps at FF, pass | `make clock-report` |
 | Pin sides and order, macros, chains | plan | pass on the final database | `make check-final` |
-| Scan shift through every chain | every chain | 16 chains, 10,421 flops, 913 shift cycles, pass on the final netlist | `scripts/scan_shift.sh` |
+| Scan shift through every chain | every chain | 16 chains, 10,421 flops, pass on the final netlist | `scripts/scan_shift.sh` |
 | Four-state reset simulation | no X after reset | pass | `tb/run_reset_x.sh` |
-| SLVT share | at most 25% of cells | 0.6% of 66,505 cells, pass | `make cells-final` |
+| SLVT share | at most 25% of cells | 0.7% of 62,778 cells, pass | `make cells-final` |
 
 ## Status
 
@@ -55,15 +57,30 @@ Closure by class, second to fourth passes (each record gives the diagnosis, the 
 - [Hold](runs/closure-hold.rst): setup, design-rule and hold repair on the global route, then the ECO stage on the extracted routes. In the third pass the first ECO round's slew repair sped up two `axi_clk` to `clk` paths, and 2 endpoints at FF missed by up to 9.9 ps. The second ECO round judges hold on the first round's extracted routes and puts delay cells at those endpoints' own pins. Closed in the fourth pass: +3.0 ps at FF, the thinnest figure of the design; setup at SS is +10.3 ps.
 - Routing: the second pass's M2 spacing at an SRAM pin did not recur; the third and fourth passes routed with 0 violations, and both ECO rounds' routes too.
 - `runs/signoff.csv`, which the `record` check reads, was written by `signoff run --record` on the 1.2 database of the fresh clone (flow at b0c6083). Release 1.1's record is the file at 2af12df. `signoff/pending` is gone.
-- CI: 5 passed at b0c6083 in a clean clone with an empty HOME (36 minutes, beside the tree stage of the full build). The commits after it change documents and the record only.
+- CI: 8 passed at dbf1d65 in a clean clone with an empty HOME (about 47 minutes, beside the ECO's route), the counters ECO's function checks included. The commits after it change the ECO's placement script, which CI does not run, and documents.
 
 ## Release
+
+### Release 1.3 (in progress, not signed off)
+
+Release 1.3 adds `LOOKUP_COUNT` (0x010) and `HIT_COUNT` (0x014), which count the results that leave the east edge and those that hit ("Interface of tcam_stage", section Statistics counters). No port changes. The change is an ECO on the 1.2 final database: the 1.2 RTL, bench, constraints, flow and stage digests stay as they are, the RTL and bench change is a patch in `eco/counters/` that make applies to a copy, and the ECO has its own sign-off configuration, `signoff/tcam_stage_counters.toml`, with the locked limits, a `[frozen]` table and the goals of at most 1,500 cells added and none moved ([plan](doc/plan.rst), section Functional ECO; [record](runs/counters-eco.rst)).
+
+Done and checked:
+
+- The patched copy passes `lock`, `design`, `bench` (12 runs, the ten new counter tests in one of them), `coverage` and `mutants` (the three survivors of 1.2, none in the new logic). CI runs these beside the 1.2 ones and passed at dbf1d65 (8 passed).
+- The register comparison (`eco/compare.py`) found 105 new registers and 32 changed ones (the read data), and every 1.2 register under its own name.
+- On the clocked patch database, `equiv` against the patched synthesis passed (6 of 6 items), and against the synthesis of a deliberately wrong patch it failed on the 32 `LOOKUP_COUNT` registers. `frozen` passed with 697 cells added and none removed, resized or moved.
+- New chain lengths: chains 1 to 5 hold 663, 689, 672, 664 and 663 flops, chain 15 607; the rest are unchanged.
+- Every new flop is clocked from one of 8 new leaf buffers on free-running branches, since no free-running leaf near the counters drives only free-running flops.
+- Hold was repaired before the route with 300 cells, so that the ECO takes about 1,000 cells in all.
+
+Open: the route of the changed nets, the repair on its extraction, the final stage, and every check on the finished layout (`signoff run` in full, the own checks, `--record` and `--release`, the hand-off views, the worst paths through the new logic and the layout picture). The ECO's first route stopped on an untouched pin (DRT-1231), its second stalled at 258 violations where the counters' cells filled every gap of the AXI block, and the third, with 4 free sites kept beside each new cell, was running when this was written ([record](runs/counters-eco.rst)).
 
 ### Release 1.2
 
 **1.2 is signed off.** Release 1.2 is commit 886a86f, the one that brings these documents up to date after the release run; it changes no flow file after b0c6083, so its stage digests are those of the signed-off build. It recovers the area of the hold cells while keeping every target and every locked limit. The flow frees the kit's `HB4xp67` delay cell for hold repair only, clocks P1 12 ps early and P7 15 ps late inside the port-register window, repairs hold at the route stage to a margin of 6 ps derived from the extraction's measured move, and sets the clock leaves, the SRAM lead and the port registers in the tree stage ([record](runs/area-recovery.rst)). The two ECO rounds run one script, `flow/eco.tcl`, and mend what is left on the extracted routes. They also balance the two clock roots again, since the extraction moves the `axi_clk` tree about 20 ps more than that of `clk` ([record](runs/release-1.2.rst)).
 
-A fresh clone of 7c94d5c built synthesis to placement with `make place`. Fast-forwarded to b0c6083 (after a stopped trial at b4819ab), which has the same placement digest, it built the tree, route, ECO and final stages afresh with `make signoff`, which gave **SIGNOFF PASS** (28 passed, `record` compared with the candidate's file) and then ran the own checks (scan shift through all 16 chains, the four-state reset simulation, the floorplan check, the SLVT share, the clock report at SS and FF and the bus plan). `signoff run signoff/tcam_stage.toml --record` on the same database wrote `runs/signoff.csv` (SIGNOFF PASS, 28 passed with `lock`, `record` written). The hold cells are 1,485 against the target of 1,500: 1,319 at the route stage, 163 in ECO round 1 and 1 in round 2, and 2 were not traced to a log.
+A fresh clone of 7c94d5c built synthesis to placement with `make place`. Fast-forwarded to b0c6083 (after a stopped trial at b4819ab), which has the same placement digest, it built the tree, route, ECO and final stages afresh with `make signoff`, which gave **SIGNOFF PASS** (28 passed, `record` compared with the candidate's file) and then ran the own checks (scan shift through all 16 chains, the four-state reset simulation, the floorplan check, the SLVT share, the clock report at SS and FF and the bus plan). `signoff run signoff/tcam_stage.toml --record` on the same database wrote `runs/signoff.csv` (SIGNOFF PASS, 28 passed with `lock`, `record` written). The hold cells are 1,485 against the target of 1,500: 1,319 at the route stage, 163 in ECO round 1 and 3 in round 2. The split was counted from the `HB4xp67` cells in each stage's database. Round 2's resizer log reports 1 hold buffer, but its database has 3 new ones (`hold14736`, `hold14737`, `hold14739`, after `u_axi_regs.staging[5].value[1]`, `stations[2]...data[19]` and `stations[4]...data[3]`), which were the 2 cells that earlier documents left untraced.
 
 | Figure | 1.1 (e827822) | 1.2 candidate (ef50d84) | 1.2 (b0c6083) |
 |---|---|---|---|
@@ -92,6 +109,8 @@ Release 1.1 is commit 2af12df, the one that brings these documents up to date af
 
 Release 1.0, commit dcddff8, was the third pass's database and was not signed off: it missed hold at FF on 2 endpoints (worst -9.9 ps) and clock-pin slew at TT on 19 pins (worst 98.3 ps), and the own clock report missed the SRAM lead at SS and the port-register window at FF. The second ECO round closed all four (runs/closure-hold.rst, runs/closure-tree.rst).
 
+Open from the review of 1.2, for the next flow change: `swap_faster` in `flow/clock_fixes.tcl` could call `swap_master`; the `set changes {}` before the clock loop of `balance_clock_roots` is dead; `root_gap` is measured again at the top of each step; and the closing print measures each clock's mean twice per corner. Each would change release 1.2's tree or ECO stage digest, so they stay until the flow changes for another reason. Release 1.2 was built by `make place` and then `make signoff` in one clone, not by one `make signoff`.
+
 Not done for 1.1 in this repository's runs: a `make signoff` from a fresh clone that builds every stage. The fourth pass ran in the third pass's clone, which took the second pass's placement by its content digest and built every later stage itself.
 
 ## Building
@@ -100,9 +119,13 @@ The project needs the tools of this machine: OpenROAD and OpenROAD-flow-scripts 
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: lock, design, bench, mutants and coverage, the four-state reset simulation, the flow through global placement, `signoff --early` on the placed database, and the floorplan check. It ends with a passed and failed count. |
-| `make signoff` | The flow to GDS, `signoff run signoff/tcam_stage.toml` in full, then the project's own checks: scan shift through every chain, the four-state reset simulation, the floorplan check on the final database, the SLVT share, the clock report at SS and FF, and the bus plan. It takes hours and fails unless every part passes. |
+| `make ci` | The test command: lock, design, bench, mutants and coverage, the four-state reset simulation, the same three on the counters ECO's patched sources, the flow through global placement, `signoff --early` on the placed database, and the floorplan check. It ends with a passed and failed count. |
+| `make signoff` | The flow to GDS, `signoff run signoff/tcam_stage.toml` in full, then the project's own checks: scan shift through every chain, the four-state reset simulation, the floorplan check on the final database, the SLVT share, the clock report at SS and FF, and the bus plan. Then the same for the counters ECO (`make counters-signoff`). It takes hours and fails unless every part passes. |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `eco2`, `final` | The flow by stage in `build/flow`. A stage runs again when the content of its inputs changes. `cts` builds and balances the tree and sets the SRAM lead and the port registers' clock on a global route. `route` repairs design rules, setup and hold on the global route, with `HB4xp67` delay cells for hold, and routes. `eco` and `eco2` are two rounds of `flow/eco.tcl`: each extracts the database in a session of its own (`flow/eco_extract.tcl`), mends slew, the clock and hold on those parasitics, routes again only the nets of changed cells, and extracts the result. |
+| `make counters-sources` ... `counters-final` | The counters ECO of release 1.3 on the 1.2 final database, by stage: the patched copy of the sources in `build/eco/counters/src`, its synthesis, then the patch, placement, scan, clock, route, repair and final stages, each with its database in `build/flow/results/asap7/tcam_stage/counters`. A stage runs again when the content of its inputs changes. |
+| `make counters-signoff` | The ECO to GDS, `signoff run signoff/tcam_stage_counters.toml` in full, then the own checks on the ECO's database. `make signoff` runs it after release 1.2's sign-off, and fails unless both pass. |
+| `make counters-equiv-fault` | Shows that `equiv` can fail: the ECO's layout against the synthesis of a deliberately wrong patch (`eco/counters/faults/wrong_enable.patch`) must fail. |
+| `make counters-paths` | The worst setup (CORNER=slow) or hold (CORNER=fast) path of each group of paths through the counters, from the ECO's sign-off parasitics. |
 | `make hold-shift` | After `make eco`: how far the detailed route and extraction moved hold slack, the SRAM lead and the port registers from the route stage's estimate (`scripts/hold_shift.tcl`), the figures behind the route stage's hold margin. |
 | `make handoff` | GDS, LEF abstract, netlist, SPEF and Liberty of each corner, and stand-alone constraints for each mode and corner with the port delays resolved for the layout, in `build/handoff`. It checks that each resolved SDC gives the port slacks of the project SDC within 0.1 ps (`scripts/handoff_sdc.tcl`, `scripts/handoff_sdc_compare.tcl`). |
 | `make liberty-compare` | After `make handoff`: ten input and eight output arcs of the SS Liberty model against the flat layout (`scripts/liberty_compare.tcl`). |
@@ -124,6 +147,7 @@ The project needs the tools of this machine: OpenROAD and OpenROAD-flow-scripts 
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | ORFS settings by stage and the hook scripts; `flow/floorplan/` holds outline, macros, pins, taps and power grid |
 | `scripts/` | Scan swap and stitch, floorplan check, cell counts, layout picture, CI steps |
-| `signoff/` | Sign-off configuration and the locked limits |
+| `eco/` | The counters ECO of release 1.3: its patches (`eco/counters/`), the register comparison and the stage scripts |
+| `signoff/` | Sign-off configurations of release 1.2 and of the counters ECO, and the locked limits |
 | `doc/` | Plan, interface, design review and integration notes |
 | `runs/` | Run records and the table of runs |
