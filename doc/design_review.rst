@@ -202,8 +202,9 @@ reported five faults. The plan's ECO section was fixed as shown.
        the counter is written one ``clk`` period after the registered strobe.
      - Bench tests ``counter_same_edge`` (write and read on one edge return
        the old value) and ``counter_reset_writes`` (a write handshaked at the
-       AXI reset's first edge is not performed). Setup at SS of the
-       ``axi_clk`` to counter paths in the ECO's ``slack`` check.
+       AXI reset's first edge is not performed): pass at fc58522. Setup at SS
+       of the ``axi_clk`` to counter paths in the ECO's ``slack`` check: not
+       run yet, since the ECO's layout is not finished.
    * - E2
      - The nearest leaf of a new flop is usually a gated leaf: station data
        and tenant, P6, P7 and the crossbar are clocked through gates. A valid
@@ -214,9 +215,10 @@ reported five faults. The plan's ECO section was fixed as shown.
        (no SRAM, clock gate or port register), or a new leaf buffer hung on
        the branch above a free-running leaf. The clock report is run again.
      - Bench test ``counter_idle`` (one lookup, then idle cycles, both counts
-       read several times). ``equiv`` against the patched synthesis, which
-       proves clocks and gates as enables. The clock report at SS and FF on
-       the ECO's database, with the port-register window.
+       read several times): pass at fc58522. ``equiv`` against the patched
+       synthesis, which proves clocks and gates as enables: pass on the
+       clocked patch database at 67b15f0. The clock report at SS and FF on
+       the ECO's final database: not run yet.
    * - E3
      - Synthesis merges the valid copy with the P7 valid flop, since both
        have the same D, clock and reset. The ECO then finds no new copy to
@@ -226,8 +228,9 @@ reported five faults. The plan's ECO section was fixed as shown.
        so that neither shares the reset multiplexer of a P7 flop, whose name
        would then change.
      - The ECO's register comparison (``eco/compare.py``) lists both copies
-       as new registers and every 1.2 register under its own name. The
-       ``frozen`` check keeps the P7 registers.
+       as new registers and every 1.2 register under its own name, and the
+       ``frozen`` check kept the P7 registers (clocked patch database,
+       67b15f0).
    * - E4
      - "The chain nearest the flop" can be chain 15 for a ``clk`` flop of
        the write path, which sits in the north-west AXI block, and the chain
@@ -235,8 +238,9 @@ reported five faults. The plan's ECO section was fixed as shown.
      - serious when it happens
      - New ``clk`` flops join the nearest of chains 0 to 14, new ``axi_clk``
        flops chain 15.
-     - The floorplan check and the scan shift simulation on the ECO's
-       database.
+     - The floorplan check and the scan shift simulation on the ECO's final
+       database: not run yet. The scan stage put the 67 ``clk`` flops on
+       chains 1 to 5 and the 38 ``axi_clk`` flops on chain 15 (67b15f0).
    * - E5
      - Every read data register gets new next-state logic, so copying its
        cone brings in the whole register map, about 786 bits, and puts the
@@ -248,4 +252,6 @@ reported five faults. The plan's ECO section was fixed as shown.
        start cell's threshold flavour in place, and the ECO's repair stage
        stops if a start cell changes its footprint.
      - The ``frozen`` check's ``cells_added``, ``cells_moved`` and
-       ``cells_resized`` figures, against the goals.
+       ``cells_resized`` figures, against the goals: 697, 0 and 0 on the
+       clocked patch database (67b15f0); the final database's are not
+       measured yet.

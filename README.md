@@ -10,7 +10,7 @@
 
 ## Targets and results
 
-The figures are those of release 1.2, the signed-off release. Unless a row says otherwise they come from `make signoff` in a fresh clone with the flow at b0c6083 (SIGNOFF PASS, 28 passed, every own check passing), on its final database; `signoff run --release` on the same database gave SIGNOFF PASS (29 passed). Release 1.1's figures are in its section below, and the counters ECO of release 1.3 is in progress.
+The figures are those of release 1.2, the signed-off release. Unless a row says otherwise they come from `make signoff` in a fresh clone with the flow at b0c6083 (SIGNOFF PASS, 28 passed, every own check passing), on its final database; `signoff run --release` on the same database gave SIGNOFF PASS (29 passed). Release 1.1's figures are in the release 1.2 table below, and the counters ECO of release 1.3 is in progress.
 
 | Target | Limit | Measured (1.2) | Run |
 |---|---|---|---|
