@@ -93,20 +93,6 @@ proc distance {first second} {
   return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
 }
 
-# GROUPS
-# Splits a list of {inst x y} in halves across its longer side until each part fits a leaf
-proc split_groups {items size} {
-  if {[llength $items] <= $size} {
-    return [list $items]
-  }
-  set xs [lmap item $items {lindex $item 1}]
-  set ys [lmap item $items {lindex $item 2}]
-  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -real -index [expr {$wide ? 1 : 2}] $items]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $size] [split_groups [lrange $sorted $half end] $size]]
-}
-
 set report [open $::env(RESULTS_DIR)/eco_clock.txt w]
 set leaf_count 0
 foreach port {clk axi_clk} {
@@ -144,7 +130,7 @@ foreach port {clk axi_clk} {
   }
 
   # New leaf buffers for the rest
-  foreach group [split_groups $waiting $group_size] {
+  foreach group [eco_split_groups $waiting $group_size] {
     if {[llength $group] == 0} {
       continue
     }

@@ -266,6 +266,20 @@ proc eco_legalise {block new_insts displacement} {
   }
 }
 
+# GROUPS
+# Splits a list of {inst x y} in halves across its longer side until each part fits a leaf
+proc eco_split_groups {items size} {
+  if {[llength $items] <= $size} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$wide ? 1 : 2}] $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [eco_split_groups [lrange $sorted 0 [expr {$half - 1}]] $size] [eco_split_groups [lrange $sorted $half end] $size]]
+}
+
 # SCAN CHAINS
 # The order of each chain is read from the layout, from its scan input through the SI pins.
 proc eco_is_buffer {inst} {

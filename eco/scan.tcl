@@ -1,6 +1,6 @@
 # FUNCTIONAL ECO: SCAN
-# Each new register was made as a scan flop. Its scan enable comes from the leaf of the scan_en
-# tree that serves the nearest old scan flop, and it joins the chain whose flop lies nearest:
+# Each new register was made as a scan flop. It takes its scan enable from a new leaf of the
+# scan_en tree, and joins the chain whose flop lies nearest:
 # a clk register one of chains 0 to 14, an axi_clk register chain 15, so that no chain mixes
 # clocks. Reads 2_place.odb and writes 3_scan.odb with the new chain lengths.
 source [file join [file dirname [file normalize [info script]]] functional.tcl]
@@ -25,9 +25,27 @@ dict for {index order} $chains {
 }
 
 # SCAN ENABLE
+# The new flops get scan-enable leaves of their own, up to 16 flops each, hung on the region net
+# above the leaf of the nearest old flop, so that no leaf of the release's scan_en tree changes.
+# A changed leaf is routed again with its 32 pins, and the router stopped twice on one of those
+# pins with DRT-1231 (the SE pins of u_crossbar.key_group[0].key_part[31] and
+# columns[1].u_column.match_group[3].match_part[25]).
+set waiting {}
 dict for {name clock} $registers {
   set flop [$block findInst $name]
-  lassign [eco_center $flop] x y
+  lappend waiting [list $flop {*}[eco_center $flop]]
+}
+set enable_count 0
+set enable_buffers {}
+foreach group [eco_split_groups $waiting 16] {
+  set x 0
+  set y 0
+  foreach item $group {
+    set x [expr {$x + [lindex $item 1]}]
+    set y [expr {$y + [lindex $item 2]}]
+  }
+  set x [expr {$x / [llength $group]}]
+  set y [expr {$y / [llength $group]}]
   set best ""
   foreach other $old_flops {
     lassign [eco_center $other] cx cy
@@ -36,8 +54,27 @@ dict for {name clock} $registers {
       set best [list $distance $other]
     }
   }
-  [$flop findITerm SE] connect [[[lindex $best 1] findITerm SE] getNet]
+  set leaf [[[lindex $best 1] findITerm SE] getNet]
+  set leaf_buffer [[$leaf getFirstOutput] getInst]
+  set name "eco_counters_scan_enable_[incr enable_count]"
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+  set net [odb::dbNet_create $block ${name}_net]
+  [$buffer findITerm Y] connect $net
+  foreach item $group {
+    [[lindex $item 0] findITerm SE] connect $net
+  }
+  lappend enable_buffers $buffer
+  puts "ECO scan: $name beside [$leaf_buffer getName] drives [llength $group] flops"
 }
+eco_legalise $block $enable_buffers {60 60}
+set list [open $::env(RESULTS_DIR)/eco_scan_added.txt w]
+foreach buffer $enable_buffers {
+  puts $list [$buffer getName]
+}
+close $list
 
 # CHAINS
 set before {}
