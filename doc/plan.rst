@@ -807,8 +807,9 @@ counters-patch     Start from a copy of the 1.2 ``6_final.odb`` and remove the f
                    registers' old cones, and sweep the gates that drive nothing.
 counters-place     Place the new cells beside the cells that they connect to, with
                    every start cell locked.
-counters-scan      Connect the scan enables and put the new flops on the chains.
-                   Write the new chain lengths.
+counters-scan      Give the new flops scan-enable leaves of their own, on the region
+                   nets of the scan_en tree, and put them on the chains. Write the
+                   new chain lengths.
 counters-clock     Clock each new flop from a leaf that drives only ungated,
                    free-running flops (no SRAM, clock gate or port register), at
                    most a few to a leaf, or from a new leaf buffer hung on the

@@ -141,3 +141,27 @@ The route was stopped, and the placement now keeps 4 free sites on either
 side of every new cell. With that, the place stage moved its cells 3,018 um
 in all against 1,575, at most 21.9 um, and the third route started with
 3,985 violations after its first pass against 4,985.
+
+The third route passed its first pass with 3,985 violations and its second
+with 514 (the stalled route had 1,101 there). In its third pass the router
+stopped again with DRT-1231, on the SE pin of
+``columns[1].u_column.match_group[3].match_part[25]``, and the handler
+removed that net's wires and began the route again from its first pass.
+Both DRT-1231 stops were on SE pins of old flops. The scan stage had
+connected each new flop to the scan-enable leaf of the nearest old flop, so
+every such leaf, with its 32 pins, was routed again. The route was stopped,
+and the new flops now take 8 scan-enable leaves of their own (``BUFx4f``, as
+the tree's leaves, 13 or 14 flops each), hung on the region net above the
+nearest old leaf, so that no old leaf changes. That route was started at the
+end of this session and had not finished.
+
+Not run yet
+-----------
+
+On the ECO's layout: the repair on its extraction, the final stage, the
+sign-off run in full, the own checks (scan shift, reset simulation on the
+patched sources is in CI, floorplan check, SLVT share, clock report, bus
+plan), ``--record`` and ``--release``, the hand-off views and
+``make liberty-compare``, the worst paths through the new logic
+(``make counters-paths``), power, and the layout picture. ``make signoff``
+from a fresh clone that builds every stage has not been run either.

@@ -479,11 +479,21 @@ ps. Hold, DRC and routing figures appear once the run reaches those stages.
      - README
    * - counters ECO: placement with 4 free sites beside each new cell, third route of 1,292 nets
      - c02f0c5
-     - detailed route, running at the end of the session
+     - detailed route, stopped
      - +9.9
      -
      - 300 hold cells
      -
-     - 3,985 after the first pass
-     - placement moved its cells 3,018 um in all against 1,575
+     - 3,985 after the first pass, 514 after the second
+     - DRT-1231 on an SE pin in the third pass; placement moved its cells 3,018 um in all against 1,575
+     - counters-eco.rst
+   * - counters ECO: scan-enable leaves of their own, fourth route
+     - 70cc701
+     - detailed route, running at the end of the session
+     -
+     -
+     -
+     -
+     -
+     - 8 new scan-enable leaves, 13 or 14 flops each
      - counters-eco.rst

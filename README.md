@@ -74,7 +74,7 @@ Done and checked:
 - Every new flop is clocked from one of 8 new leaf buffers on free-running branches, since no free-running leaf near the counters drives only free-running flops.
 - Hold was repaired before the route with 300 cells, so that the ECO takes about 1,000 cells in all.
 
-Open: the route of the changed nets, the repair on its extraction, the final stage, and every check on the finished layout (`signoff run` in full, the own checks, `--record` and `--release`, the hand-off views, the worst paths through the new logic and the layout picture). The ECO's first route stopped on an untouched pin (DRT-1231), its second stalled at 258 violations where the counters' cells filled every gap of the AXI block, and the third, with 4 free sites kept beside each new cell, was running when this was written ([record](runs/counters-eco.rst)).
+Open: the route of the changed nets, the repair on its extraction, the final stage, and every check on the finished layout (`signoff run` in full, the own checks, `--record` and `--release`, the hand-off views, `make liberty-compare`, the worst paths through the new logic, power and the layout picture), and `make signoff` from a fresh clone. Three routes were stopped ([record](runs/counters-eco.rst)): the first on an untouched pin without access (DRT-1231), the second when it stalled at 258 violations where the counters' cells filled every gap of the AXI block, and the third, with 4 free sites kept beside each new cell (514 violations after two passes), on a second DRT-1231. Both DRT-1231 pins were SE pins on scan-enable leaves that the ECO had changed, so the new flops now take scan-enable leaves of their own. A fourth route with that change was started at the end of the session and had not finished.
 
 ### Release 1.2
 
