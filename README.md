@@ -57,7 +57,7 @@ Closure by class, second to fourth passes (each record gives the diagnosis, the 
 - [Hold](runs/closure-hold.rst): setup, design-rule and hold repair on the global route, then the ECO stage on the extracted routes. In the third pass the first ECO round's slew repair sped up two `axi_clk` to `clk` paths, and 2 endpoints at FF missed by up to 9.9 ps. The second ECO round judges hold on the first round's extracted routes and puts delay cells at those endpoints' own pins. Closed in the fourth pass: +3.0 ps at FF, the thinnest figure of the design; setup at SS is +10.3 ps.
 - Routing: the second pass's M2 spacing at an SRAM pin did not recur; the third and fourth passes routed with 0 violations, and both ECO rounds' routes too.
 - `runs/signoff.csv`, which the `record` check reads, was written by `signoff run --record` on the 1.2 database of the fresh clone (flow at b0c6083). Release 1.1's record is the file at 2af12df. `signoff/pending` is gone.
-- CI: 8 passed at dbf1d65 in a clean clone with an empty HOME (about 47 minutes, beside the ECO's route), the counters ECO's function checks included. The commits after it change the ECO's placement script, which CI does not run, and documents.
+- CI: 8 passed at dbf1d65 in a clean clone with an empty HOME (about 47 minutes, beside the ECO's route), the counters ECO's function checks included. The commits after it change the ECO's placement, scan and clock scripts, which CI does not run, and documents.
 
 ## Release
 
