@@ -109,7 +109,7 @@ Release 1.1 is commit 2af12df, the one that brings these documents up to date af
 
 Release 1.0, commit dcddff8, was the third pass's database and was not signed off: it missed hold at FF on 2 endpoints (worst -9.9 ps) and clock-pin slew at TT on 19 pins (worst 98.3 ps), and the own clock report missed the SRAM lead at SS and the port-register window at FF. The second ECO round closed all four (runs/closure-hold.rst, runs/closure-tree.rst).
 
-Open from the review of 1.2, for the next flow change: `swap_faster` in `flow/clock_fixes.tcl` could call `swap_master`; the `set changes {}` before the clock loop of `balance_clock_roots` is dead; `root_gap` is measured again at the top of each step; and the closing print measures each clock's mean twice per corner. Each would change release 1.2's tree or ECO stage digest, so they stay until the flow changes for another reason. Release 1.2 was built by `make place` and then `make signoff` in one clone, not by one `make signoff`.
+Open from the review of 1.2, for the next flow change: `swap_faster` in `flow/clock_fixes.tcl` could call `swap_master`; the `set changes {}` before the clock loop of `balance_clock_roots` is dead; `root_gap` is measured again at the top of each step; and the closing print measures each clock's mean twice per corner. The DRT-1231 handler of `flow/eco.tcl` looks for pin names in the router's returned error, which names none (the counters ECO reads them from the log instead). Each would change release 1.2's tree or ECO stage digest, so they stay until the flow changes for another reason. Release 1.2 was built by `make place` and then `make signoff` in one clone, not by one `make signoff`.
 
 Not done for 1.1 in this repository's runs: a `make signoff` from a fresh clone that builds every stage. The fourth pass ran in the third pass's clone, which took the second pass's placement by its content digest and built every later stage itself.
 
