@@ -134,13 +134,7 @@ foreach port {clk axi_clk} {
     if {[llength $group] == 0} {
       continue
     }
-    set x 0
-    set y 0
-    foreach item $group {
-      set x [expr {$x + [lindex $item 1]}]
-      set y [expr {$y + [lindex $item 2]}]
-    }
-    set centre [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
+    set centre [eco_group_centre $group]
     set nearest ""
     foreach net $branches {
       set far [distance $centre [dict get $places $net]]
@@ -151,16 +145,7 @@ foreach port {clk axi_clk} {
     set sibling [[[lindex $nearest 1] getFirstOutput] getInst]
     set branch [[$sibling findITerm A] getNet]
     set name "eco_counters_clock_leaf_[incr leaf_count]"
-    set buffer [odb::dbInst_create $block [$sibling getMaster] $name]
-    $buffer setLocation [expr {int([lindex $centre 0])}] [expr {int([lindex $centre 1])}]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $branch
-    set leaf [odb::dbNet_create $block ${name}_net]
-    $leaf setSigType CLOCK
-    [$buffer findITerm Y] connect $leaf
-    foreach item $group {
-      [[lindex $item 0] findITerm CLK] connect $leaf
-    }
+    eco_leaf_buffer $block $sibling $name $group CLK
     puts $report [format "%s new leaf %s on %s beside %s, %d flops" $port $name [$branch getName] [$sibling getName] [llength $group]]
   }
 }

@@ -258,9 +258,10 @@ proc eco_legalise {block new_insts displacement} {
       lappend locked $inst
     }
   }
-  set_placement_padding -instances [get_cells [lmap inst $new_insts {$inst getName}]] -left 4 -right 4
+  set cells [get_cells [lmap inst $new_insts {$inst getName}]]
+  set_placement_padding -instances $cells -left 4 -right 4
   detailed_placement -max_displacement $displacement
-  set_placement_padding -instances [get_cells [lmap inst $new_insts {$inst getName}]] -left 0 -right 0
+  set_placement_padding -instances $cells -left 0 -right 0
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
@@ -278,6 +279,34 @@ proc eco_split_groups {items size} {
   set sorted [lsort -real -index [expr {$wide ? 1 : 2}] $items]
   set half [expr {[llength $sorted] / 2}]
   return [concat [eco_split_groups [lrange $sorted 0 [expr {$half - 1}]] $size] [eco_split_groups [lrange $sorted $half end] $size]]
+}
+
+# The mean place of a group of {inst x y}
+proc eco_group_centre {group} {
+  set x 0
+  set y 0
+  foreach item $group {
+    set x [expr {$x + [lindex $item 1]}]
+    set y [expr {$y + [lindex $item 2]}]
+  }
+  return [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
+}
+
+# A new leaf buffer of a tree, a twin of a sibling leaf's buffer on the same parent net, at the
+# centre of a group of {inst x y}, driving the given pin of each. Returns the buffer.
+proc eco_leaf_buffer {block sibling name group pin} {
+  lassign [eco_group_centre $group] x y
+  set buffer [odb::dbInst_create $block [$sibling getMaster] $name]
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [[$sibling findITerm A] getNet]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType [[[$sibling findITerm Y] getNet] getSigType]
+  [$buffer findITerm Y] connect $net
+  foreach item $group {
+    [[lindex $item 0] findITerm $pin] connect $net
+  }
+  return $buffer
 }
 
 # SCAN CHAINS

@@ -13,9 +13,7 @@ timing_summary "ECO, extracted"
 
 set routed [eco_block $::env(RESULTS_DIR)/5_1_eco_route.odb]
 set start [eco_block $::env(RESULTS_DIR)/$::env(TCAM_ECO_START)]
-foreach inst [$block getInsts] {
-  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
-}
+set before [eco_inst_names $block]
 
 eco_repair_hold eco_counters_hold
 
@@ -27,12 +25,7 @@ if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count
 timing_summary "ECO, after the repair"
 report_check_types -max_slew -max_capacitance -violators -digits 1
 
-set new {}
-foreach inst [$block getInsts] {
-  if {![info exists before([$inst getName])]} {
-    lappend new $inst
-  }
-}
+set new [eco_added_insts $block $before]
 set resized [eco_resized $block $start]
 if {[llength $resized] > 0} {
   error "ECO: the repair resized cells of the signed-off layout: $resized"

@@ -14,22 +14,14 @@ set start [eco_block $::env(RESULTS_DIR)/$::env(TCAM_ECO_START)]
 
 read_spef $::env(RESULTS_DIR)/[file rootname $::env(TCAM_ECO_START)].spef
 timing_summary "ECO, before the route"
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] 1
-}
+set before [eco_inst_names $block]
 eco_repair_hold eco_counters_early_hold
 timing_summary "ECO, after the hold repair"
 set resized [eco_resized $block $start]
 if {[llength $resized] > 0} {
   error "ECO: the hold repair resized cells of the signed-off layout: $resized"
 }
-set added {}
-foreach inst [$block getInsts] {
-  if {![dict exists $before [$inst getName]]} {
-    lappend added $inst
-  }
-}
+set added [eco_added_insts $block $before]
 puts "ECO route: [llength $added] hold cells"
 if {[llength $added] > 0} {
   eco_legalise $block $added {20 20}

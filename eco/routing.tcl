@@ -96,6 +96,25 @@ proc eco_resized {block start} {
   return $resized
 }
 
+# The cells of a block by name, and those added since such a list
+proc eco_inst_names {block} {
+  set names {}
+  foreach inst [$block getInsts] {
+    dict set names [$inst getName] 1
+  }
+  return $names
+}
+
+proc eco_added_insts {block names} {
+  set added {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $names [$inst getName]]} {
+      lappend added $inst
+    }
+  }
+  return $added
+}
+
 # HOLD
 # As in the release's own ECO rounds: to 5 ps at both corners, keeping 20 ps of setup slack,
 # with hold cells at the endpoints that the resizer leaves. Both only insert cells.

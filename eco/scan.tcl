@@ -38,14 +38,7 @@ dict for {name clock} $registers {
 set enable_count 0
 set enable_buffers {}
 foreach group [eco_split_groups $waiting 16] {
-  set x 0
-  set y 0
-  foreach item $group {
-    set x [expr {$x + [lindex $item 1]}]
-    set y [expr {$y + [lindex $item 2]}]
-  }
-  set x [expr {$x / [llength $group]}]
-  set y [expr {$y / [llength $group]}]
+  lassign [eco_group_centre $group] x y
   set best ""
   foreach other $old_flops {
     lassign [eco_center $other] cx cy
@@ -54,19 +47,10 @@ foreach group [eco_split_groups $waiting 16] {
       set best [list $distance $other]
     }
   }
-  set leaf [[[lindex $best 1] findITerm SE] getNet]
-  set leaf_buffer [[$leaf getFirstOutput] getInst]
+  set leaf_buffer [[[[lindex $best 1] findITerm SE] getNet] getFirstOutput]
+  set leaf_buffer [$leaf_buffer getInst]
   set name "eco_counters_scan_enable_[incr enable_count]"
-  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
-  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
-  set net [odb::dbNet_create $block ${name}_net]
-  [$buffer findITerm Y] connect $net
-  foreach item $group {
-    [[lindex $item 0] findITerm SE] connect $net
-  }
-  lappend enable_buffers $buffer
+  lappend enable_buffers [eco_leaf_buffer $block $leaf_buffer $name $group SE]
   puts "ECO scan: $name beside [$leaf_buffer getName] drives [llength $group] flops"
 }
 eco_legalise $block $enable_buffers {60 60}
