@@ -488,7 +488,7 @@ ps. Hold, DRC and routing figures appear once the run reaches those stages.
      - DRT-1231 on an SE pin in the third pass; placement moved its cells 3,018 um in all against 1,575
      - counters-eco.rst
    * - counters ECO: scan-enable leaves of their own, fourth route
-     - 70cc701
+     - 70cc701, rebuilt from the patch stage at f8ecf40 with the same results
      - detailed route, running at the end of the session
      -
      -
