@@ -248,10 +248,11 @@ COUNTERS_SCAN_DIGEST := $(call digest,$(COUNTERS_PLACE_DIGEST),eco/scan.tcl,)
 COUNTERS_CLOCK_DIGEST := $(call digest,$(COUNTERS_SCAN_DIGEST),eco/clock.tcl flow/port_registers.tcl flow/clock_fixes.tcl,)
 COUNTERS_ROUTE_DIGEST := $(call digest,$(COUNTERS_CLOCK_DIGEST),eco/route.tcl eco/routing.tcl flow/pre_global_route.tcl flow/eco_extract.tcl,ROUTING)
 COUNTERS_REPAIR_DIGEST := $(call digest,$(COUNTERS_ROUTE_DIGEST),eco/repair.tcl,)
-COUNTERS_FINAL_DIGEST := $(call digest,$(COUNTERS_REPAIR_DIGEST),flow/pre_final_report.tcl,FINISHING)
-COUNTERS_STAGES := counters_patch counters_place counters_scan counters_clock counters_route counters_repair counters_final
+COUNTERS_FIX_DIGEST := $(call digest,$(COUNTERS_REPAIR_DIGEST),eco/fix.tcl flow/eco_extract.tcl,)
+COUNTERS_FINAL_DIGEST := $(call digest,$(COUNTERS_FIX_DIGEST),flow/pre_final_report.tcl,FINISHING)
+COUNTERS_STAGES := counters_patch counters_place counters_scan counters_clock counters_route counters_repair counters_fix counters_final
 
-.PHONY: counters-check-final counters-cells counters-sources counters-synth counters-patch counters-place counters-scan counters-clock counters-route counters-repair counters-final counters-signoff
+.PHONY: counters-check-final counters-cells counters-sources counters-synth counters-patch counters-place counters-scan counters-clock counters-route counters-repair counters-fix counters-final counters-signoff
 counters-sources: $(ECO_STAMPS)/counters_sources.$(COUNTERS_SOURCES_DIGEST)
 counters-synth: $(ECO_STAMPS)/counters_synth.$(COUNTERS_SYNTH_DIGEST)
 counters-patch: $(STAMPS)/counters_patch.$(COUNTERS_PATCH_DIGEST)
@@ -260,6 +261,7 @@ counters-scan: $(STAMPS)/counters_scan.$(COUNTERS_SCAN_DIGEST)
 counters-clock: $(STAMPS)/counters_clock.$(COUNTERS_CLOCK_DIGEST)
 counters-route: $(STAMPS)/counters_route.$(COUNTERS_ROUTE_DIGEST)
 counters-repair: $(STAMPS)/counters_repair.$(COUNTERS_REPAIR_DIGEST)
+counters-fix: $(STAMPS)/counters_fix.$(COUNTERS_FIX_DIGEST)
 counters-final: $(STAMPS)/counters_final.$(COUNTERS_FINAL_DIGEST)
 
 # The patched copy holds rtl/, tb/, model/ and design.json, so that the bench scripts run in it
@@ -283,32 +285,39 @@ $(STAMPS)/counters_patch.$(COUNTERS_PATCH_DIGEST): | $(ECO_STAMPS)/counters_synt
 	mkdir -p $(ECO_RESULTS)
 	python3 eco/compare.py $(RESULTS)/1_2_yosys.v $(ECO_SYNTH_RESULTS)/1_2_yosys.v $(ECO_LIBERTY) > $(ECO_RESULTS)/eco_registers.txt
 	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/counters/patch.tcl RUN_LOG_NAME_STEM=1_patch TCAM_ECO_NEW_SYNTH=$(ECO_SYNTH_RESULTS)/1_synth.odb
-	$(call restamp,$(wordlist 1,7,$(COUNTERS_STAGES)))
+	$(call restamp,$(wordlist 1,8,$(COUNTERS_STAGES)))
 
 $(STAMPS)/counters_place.$(COUNTERS_PLACE_DIGEST): | $(STAMPS)/counters_patch.$(COUNTERS_PATCH_DIGEST)
 	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/place.tcl RUN_LOG_NAME_STEM=2_place
-	$(call restamp,$(wordlist 2,7,$(COUNTERS_STAGES)))
+	$(call restamp,$(wordlist 2,8,$(COUNTERS_STAGES)))
 
 $(STAMPS)/counters_scan.$(COUNTERS_SCAN_DIGEST): | $(STAMPS)/counters_place.$(COUNTERS_PLACE_DIGEST)
 	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/scan.tcl RUN_LOG_NAME_STEM=3_scan
-	$(call restamp,$(wordlist 3,7,$(COUNTERS_STAGES)))
+	$(call restamp,$(wordlist 3,8,$(COUNTERS_STAGES)))
 
 $(STAMPS)/counters_clock.$(COUNTERS_CLOCK_DIGEST): | $(STAMPS)/counters_scan.$(COUNTERS_SCAN_DIGEST)
 	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/clock.tcl RUN_LOG_NAME_STEM=4_clock
-	$(call restamp,$(wordlist 4,7,$(COUNTERS_STAGES)))
+	$(call restamp,$(wordlist 4,8,$(COUNTERS_STAGES)))
 
 # Extraction has a session of its own, since it rewrites the wires of the session's copy
 $(STAMPS)/counters_route.$(COUNTERS_ROUTE_DIGEST): | $(STAMPS)/counters_clock.$(COUNTERS_CLOCK_DIGEST)
 	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/route.tcl RUN_LOG_NAME_STEM=5_1_eco_route
 	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_1_eco_extract TCAM_ECO_ODB=5_1_eco_route.odb TCAM_ECO_SPEF=5_1_eco_route
-	$(call restamp,$(wordlist 5,7,$(COUNTERS_STAGES)))
+	$(call restamp,$(wordlist 5,8,$(COUNTERS_STAGES)))
 
 $(STAMPS)/counters_repair.$(COUNTERS_REPAIR_DIGEST): | $(STAMPS)/counters_route.$(COUNTERS_ROUTE_DIGEST)
 	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/repair.tcl RUN_LOG_NAME_STEM=5_2_eco_repair
+	mv $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_2_eco_repair.odb
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
-	$(call restamp,$(wordlist 6,7,$(COUNTERS_STAGES)))
+	$(call restamp,$(wordlist 6,8,$(COUNTERS_STAGES)))
 
-$(STAMPS)/counters_final.$(COUNTERS_FINAL_DIGEST): | $(STAMPS)/counters_repair.$(COUNTERS_REPAIR_DIGEST)
+# The repair stage writes its database as 5_route.odb, which make renames for the fix stage
+$(STAMPS)/counters_fix.$(COUNTERS_FIX_DIGEST): | $(STAMPS)/counters_repair.$(COUNTERS_REPAIR_DIGEST)
+	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract TCAM_ECO_ODB=5_2_eco_repair.odb TCAM_ECO_SPEF=5_2_eco_repair
+	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/fix.tcl RUN_LOG_NAME_STEM=5_3_eco_fix
+	$(call restamp,$(wordlist 7,8,$(COUNTERS_STAGES)))
+
+$(STAMPS)/counters_final.$(COUNTERS_FINAL_DIGEST): | $(STAMPS)/counters_fix.$(COUNTERS_FIX_DIGEST)
 	$(FLOW) FLOW_VARIANT=counters do-finish do-gds
 	$(call restamp,counters_final)
 

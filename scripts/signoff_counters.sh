@@ -27,9 +27,10 @@ step() {
     tail -n 5 "$out/$name.log"
 }
 
-# Only SIGNOFF PASS passes; OPEN names the pending rows that failed
+# Only SIGNOFF PASS passes; OPEN names the pending rows that failed. SIGNOFF_ARGS adds options
+# to the run, such as --record, which writes the run's figures into runs/signoff.csv.
 signoff_verdict() {
-    signoff run signoff/tcam_stage_counters.toml -j 8
+    signoff run signoff/tcam_stage_counters.toml -j 8 ${SIGNOFF_ARGS:-}
     tail -n 1 "$out/counters_signoff.log" | grep -q '^SIGNOFF PASS'
 }
 
