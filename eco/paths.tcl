@@ -53,7 +53,9 @@ foreach {name from to} $groups {
     error "no path for the group $name"
   }
   set path [lindex $paths 0]
-  set line [format "%-26s %8.1f ps  %s -> %s" $name [sta::time_sta_ui [get_property $path slack]] \
+  # The path's slack property is in the session's time unit already, picoseconds with these
+  # Liberty files
+  set line [format "%-26s %8.1f ps  %s -> %s" $name [get_property $path slack] \
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
   puts $line
   puts $report $line
