@@ -818,6 +818,10 @@ counters-clock     Clock each new flop from a leaf that drives only ungated,
 counters-route     Route the nets whose pins changed, and extract.
 counters-repair    Repair hold, slew and capacitance on the extracted routes with
                    new cells only, route the changed nets again and fill.
+counters-fix       On a fresh extraction of the repaired route: move new gates that
+                   sit on an input port's net behind the port's buffer, buffer the
+                   nets within 10 ps of the slew limit beside their drivers, route
+                   the changed nets and fill.
 counters-final     The finishing steps of the flow and the GDS.
 =================  ==================================================================
 
