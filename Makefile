@@ -342,6 +342,12 @@ counters-equiv-fault: counters-sources
 	  -D odb=$(COUNTERS_FAULT_ODB) --out $(COUNTERS_FAULT)/signoff > $(COUNTERS_FAULT)/signoff.log 2>&1; \
 	  cat $(COUNTERS_FAULT)/signoff.log; grep -q '^FAIL  equiv' $(COUNTERS_FAULT)/signoff.log
 
+# The hand-off views of the ECO's final layout and the Liberty comparison, after make counters-signoff
+.PHONY: counters-handoff
+counters-handoff:
+	$(MAKE) handoff HANDOFF_ODB=$(ECO_RESULTS)/6_final.odb HANDOFF_GDS=$(ECO_RESULTS)/6_final.gds HANDOFF_PARASITICS=build/signoff/tcam_stage_counters/parasitics
+	$(MAKE) liberty-compare HANDOFF_ODB=$(ECO_RESULTS)/6_final.odb
+
 # The worst paths through the counters at one corner, from the sign-off parasitics
 COUNTERS_SPEF ?= build/signoff/tcam_stage_counters/parasitics/$(if $(filter fast,$(CORNER)),FF,SS).spef
 .PHONY: counters-paths
