@@ -206,8 +206,9 @@ reported five faults. The plan's ECO section was fixed as shown.
        of the ``axi_clk`` to counter paths: -63.8 ps on the fifth route's
        extraction, from ``u_axi_regs.counter_write_lanes[3]``, and +11.7 ps
        after the repair stage made that flop stronger, before its route
-       (62cf11b). The ECO's ``slack`` check: not run yet, since the ECO's
-       layout is not finished.
+       (62cf11b). On the ECO's final database (1f49449) the ``slack`` check
+       passed, and ``make counters-paths`` put the ``axi_clk`` write
+       registers' paths into the counters at +81.2 ps of setup at SS.
    * - E2
      - The nearest leaf of a new flop is usually a gated leaf: station data
        and tenant, P6, P7 and the crossbar are clocked through gates. A valid
@@ -220,8 +221,8 @@ reported five faults. The plan's ECO section was fixed as shown.
      - Bench test ``counter_idle`` (one lookup, then idle cycles, both counts
        read several times): pass at fc58522. ``equiv`` against the patched
        synthesis, which proves clocks and gates as enables: pass on the
-       clocked patch database at 67b15f0. The clock report at SS and FF on
-       the ECO's final database: not run yet.
+       clocked patch database at 67b15f0, and on the ECO's final database at
+       1f49449. The clock report at SS and FF on that database: pass.
    * - E3
      - Synthesis merges the valid copy with the P7 valid flop, since both
        have the same D, clock and reset. The ECO then finds no new copy to
@@ -241,9 +242,10 @@ reported five faults. The plan's ECO section was fixed as shown.
      - serious when it happens
      - New ``clk`` flops join the nearest of chains 0 to 14, new ``axi_clk``
        flops chain 15.
-     - The floorplan check and the scan shift simulation on the ECO's final
-       database: not run yet. The scan stage put the 67 ``clk`` flops on
-       chains 1 to 5 and the 38 ``axi_clk`` flops on chain 15 (67b15f0).
+     - The scan stage put the 67 ``clk`` flops on chains 1 to 5 and the 38
+       ``axi_clk`` flops on chain 15 (67b15f0). On the ECO's final database
+       (1f49449) the floorplan check passed, and the scan shift simulation
+       passed through all 16 chains, 10,526 flops.
    * - E5
      - Every read data register gets new next-state logic, so copying its
        cone brings in the whole register map, about 786 bits, and puts the
@@ -257,6 +259,7 @@ reported five faults. The plan's ECO section was fixed as shown.
      - The ``frozen`` check's ``cells_added``, ``cells_moved`` and
        ``cells_resized`` figures, against the goals: 697, 0 and 0 on the
        clocked patch database (67b15f0), and 705, 0 and 0 with the ECO's own
-       scan-enable leaves (f8ecf40 content); the final database's are not
-       measured yet. The repair stage stops if a start cell changes its
-       footprint, and it added 242 cells before its route (62cf11b).
+       scan-enable leaves (f8ecf40 content), and 951, 0 and 0 on the final
+       database (1f49449), where ``cells_removed`` is 0 too. The repair
+       stage stops if a start cell changes its footprint, and so does the
+       fix stage.

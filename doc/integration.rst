@@ -51,8 +51,19 @@ tcam_stage", section Statistics counters, gives the edge of each count and
 of each write. The counters add 105 scan flops to the chains (chains 1 to 5
 and 15), so the chain lengths of the Scan section below change with 1.3.
 
-The views and figures below are release 1.2's. Release 1.3's layout is not
-finished, so its views, timing, power and scan figures are not given yet.
+The views and figures below are release 1.3's, from the ECO's final
+database (fix stage at 1f49449). Release 1.2's are in the README's release
+section.
+
+The ECO's repair stage put a hold cell (``HB4xp67``) between 105 input pins
+and their old port buffers: 68 ``hdr_in_data`` bits, 30 ``s_axi_wdata``
+bits, 3 ``s_axi_wstrb`` bits, ``s_axi_rready`` and 3 ``scan_in`` bits. The
+arcs of these pins in the 1.3 Liberty views therefore differ from 1.2's, by
+about 100 ps on some: the setup arc of ``hdr_in_data[0]`` at SS moved from
+-241.6 ps to -136.1 ps and its hold arc from 301.7 ps to 226.0 ps. The ECO's
+own timing sessions chose these cells, and they take the inputs' arrival from
+another reference register than sign-off does, so some of the cells on the
+old ``hdr_in_data`` paths may not be needed for sign-off's hold.
 
 
 Hand-off views
@@ -121,10 +132,10 @@ The bus plan (stations, layers and repeaters of the header, key, SRAM
 read-data and write-data buses, with the worst routed setup slack per station
 at SS) is written into the documents by ``make bus-plan``.
 
-``make handoff`` ran on release 1.2's final database (fresh clone, flow at
-b0c6083) in about 20 minutes, beside a sign-off run, most of it in the eight
-sessions that write and check the constraints. The LEF has 1,188 pins, and the
-SPEF files are those of that database's ``make signoff`` run.
+``make handoff`` ran on release 1.3's final database, with the SPEF files of
+its ``--record`` sign-off run (the commands that ``make counters-handoff``
+runs), in about 12 minutes beside that run, most of it in the eight sessions
+that write and check the constraints. The LEF has 1,188 pins.
 Nothing else was run on the views apart from the constraints check below: no
 chip was timed or placed with them, and the GDS was not read back apart from
 the sign-off run's own checks on the flow's GDS.
@@ -135,36 +146,36 @@ Liberty model against the flat layout
 ``make liberty-compare`` times ten input and eight output arcs at SS twice,
 through ``tcam_stage_slow.lib`` and through the flat layout with its SPEF,
 with the clocks at the pins, no uncertainty or derate, 20 ps of input slew
-and the functional loads. On release 1.2's views (the figures are estimates
+and the functional loads. On release 1.3's views (the figures are estimates
 for one slew and one load):
 
 .. code-block:: text
 
     port             clock    arc (ps at SS)           model      flat model-flat
-    hdr_in_data[0]   clk      setup                   -241.6    -239.4      -2.2
-    hdr_in_data[0]   clk      hold                     301.7     297.6       4.1
-    hdr_in_data[511] clk      setup                   -147.7    -145.5      -2.2
-    hdr_in_data[511] clk      hold                     240.8     236.7       4.1
-    hdr_in_valid     clk      setup                    -63.1     -63.0      -0.1
-    hdr_in_valid     clk      hold                     250.6     252.1      -1.5
-    s_axi_wdata[0]   axi_clk  setup                   -115.3    -112.8      -2.5
-    s_axi_wdata[0]   axi_clk  hold                     270.1     269.8       0.3
-    s_axi_awaddr[5]  axi_clk  setup                     15.1      17.3      -2.2
-    s_axi_awaddr[5]  axi_clk  hold                     187.4     187.0       0.4
+    hdr_in_data[0]   clk      setup                   -136.1    -134.0      -2.1
+    hdr_in_data[0]   clk      hold                     226.0     221.9       4.1
+    hdr_in_data[511] clk      setup                   -144.3    -142.1      -2.2
+    hdr_in_data[511] clk      hold                     237.2     233.1       4.1
+    hdr_in_valid     clk      setup                    -55.6     -55.6       0.0
+    hdr_in_valid     clk      hold                     256.7     258.2      -1.5
+    s_axi_wdata[0]   axi_clk  setup                      4.7       4.5       0.2
+    s_axi_wdata[0]   axi_clk  hold                     271.1     271.2      -0.1
+    s_axi_awaddr[5]  axi_clk  setup                     41.3      43.2      -1.9
+    s_axi_awaddr[5]  axi_clk  hold                     270.9     270.6       0.3
     res_index[0]     clk      clock_to_output_max      636.4     639.8      -3.4
     res_index[0]     clk      clock_to_output_min      628.7     602.1      26.6
     res_hit          clk      clock_to_output_max      608.2     611.5      -3.3
     res_hit          clk      clock_to_output_min      601.6     578.9      22.7
     hdr_out_data[0]  clk      clock_to_output_max      690.2     693.2      -3.0
     hdr_out_data[0]  clk      clock_to_output_min      687.0     664.8      22.2
-    s_axi_rdata[0]   axi_clk  clock_to_output_max      831.8     837.0      -5.2
-    s_axi_rdata[0]   axi_clk  clock_to_output_min      810.1     788.7      21.4
+    s_axi_rdata[0]   axi_clk  clock_to_output_max      819.6     824.8      -5.2
+    s_axi_rdata[0]   axi_clk  clock_to_output_min      795.4     773.8      21.6
 
 - Setup, hold and the latest clock-to-output agree with the flat timing
-  within 5.2 ps. The model's setup is up to 2.5 ps smaller and its latest
+  within 5.2 ps. The model's setup is up to 2.2 ps smaller and its latest
   clock-to-output up to 5.2 ps earlier, so a chip timed with it should keep
   6 ps of setup margin at the block's pins.
-- The model's earliest clock-to-output is 21.4 to 26.6 ps later than the flat
+- The model's earliest clock-to-output is 21.6 to 26.6 ps later than the flat
   one. A chip's hold check on paths from the block's outputs reads that much
   better with the model than flat, so such paths need 27 ps more hold margin
   at the chip, or a flat check.
@@ -203,17 +214,17 @@ numbers.
   sessions read a copy of the sequential libraries without that condition, as
   sign-off does, and both modes therefore see the same registers.
 
-The registers and arrivals in the files of release 1.2's views are the same
+The registers and arrivals in the files of release 1.3's views are the same
 in both modes:
 
 ===========  ======  ========================================================  ========  ========
 Clock        Corner  Register nearest the mean                                 Early     Late
 ===========  ======  ========================================================  ========  ========
-``clk``      SS      ``columns[2].u_column.slices[4].u_slice.hold_group[0]``   456.3 ps  532.1 ps
-                     ``.hold_part[39]``
-``axi_clk``  SS      ``u_axi_regs.staging[3].care[3]``                         458.6 ps  535.3 ps
-``clk``      FF      ``stations[5].u_station.data_group[2].data[37]``          270.4 ps  312.3 ps
-``axi_clk``  FF      ``u_axi_regs.s_axi_rdata[3]``                             265.1 ps  305.2 ps
+``clk``      SS      ``columns[2].u_column.slices[3].u_slice.hold_group[0]``   456.7 ps  532.6 ps
+                     ``.hold_part[23]``
+``axi_clk``  SS      ``u_axi_regs.s_axi_rdata[12]``                            455.0 ps  529.4 ps
+``clk``      FF      ``stations[5].u_station.data_group[2].data[32]``          270.6 ps  312.5 ps
+``axi_clk``  FF      ``u_axi_regs.staging[4].value[5]``                        263.5 ps  303.8 ps
 ===========  ======  ========================================================  ========  ========
 
 ``make handoff`` then checks each file against the project SDC. At each mode
@@ -226,7 +237,7 @@ missing or ends early, or when a report line can't be read. The table is
 written to ``sdc_check/compare.txt`` in the hand-off folder, and
 ``make handoff-sdc-check`` compares the reports again.
 
-On release 1.2's final database and SPEF files every port group had paths in
+On release 1.3's final database and SPEF files every port group had paths in
 both modes, and the two SDCs agreed as follows:
 
 =====  ======  ===============  ==================
@@ -281,19 +292,18 @@ both            200 MHz in ``shift``      both clocks run at the shift rate
 - The port budgets count from the mean clock arrival at the block's port
   registers, which are held within 30 ps of that mean. The chip's clock tree
   must balance the block's clock insertion delay against the neighbours'
-  registers. In release 1.2's ``make signoff`` (fresh clone, flow at
-  b0c6083, extracted parasitics) the mean insertion delay at the registers
-  is:
+  registers. In release 1.3's sign-off run (the ECO's ``--record`` run,
+  extracted parasitics) the mean insertion delay at the registers is:
 
   ===========  ========  ========  ========
   Clock        SS        TT        FF
   ===========  ========  ========  ========
-  ``clk``      494.2 ps  361.9 ps  291.3 ps
-  ``axi_clk``  496.9 ps  360.5 ps  285.2 ps
+  ``clk``      494.6 ps  362.2 ps  291.6 ps
+  ``axi_clk``  492.1 ps  358.1 ps  283.7 ps
   ===========  ========  ========  ========
 
-  Port registers lie within 26.0 ps of their clock's mean at every corner
-  (sign-off's ``clocks`` check at SS, TT and FF), and within 24.0 ps in the
+  Port registers lie within 26.3 ps of their clock's mean at every corner
+  (sign-off's ``clocks`` check at SS, TT and FF), and within 23.6 ps in the
   project's clock report at SS and FF.
 
 
@@ -397,18 +407,18 @@ Power
   measured from the block's M9 pins. This is the block's share alone. The chip
   grid's drop to those pins adds to it, so the chip must hold its share
   to keep the sum within its budget.
-- The power of one copy is 132.4 mW on the sustained workload at TT, about
-  6.4 W for 48 copies (release 1.2's ``make signoff``, flow at b0c6083).
+- The power of one copy is 132.6 mW on the sustained workload at TT, about
+  6.4 W for 48 copies (release 1.3's sign-off run).
   The sixteen SRAMs count 4 mW each, as configured, since their Liberty has
   no power, so the figure is an estimate.
 - SLVT cells are held to 25% of the cells, for the leakage of 48 copies. The
-  share is 0.7% of 62,778 cells in release 1.2's final database.
+  share is 0.7% of 63,729 cells in release 1.3's final database.
 - The block's grid uses M5 to M7 straps over the whole core, SRAMs included,
   and M8 and M9 straps of 1.6 um at a 21.6 um pitch. "Plan of tcam_stage",
   section Power and IR drop, gives the layers.
 
-Release 1.2's ``make signoff`` (flow at b0c6083) measured a static drop of
-1.24% on VDD and 1.04% on VSS against 2% per rail, fed at the block's M9 pins
+Release 1.3's sign-off run measured a static drop of 1.25% on VDD and 1.05%
+on VSS against 2% per rail, fed at the block's M9 pins
 with that power and ideal supplies there. A chip grid's drop to those pins adds to these
 figures one for one, so the chip's own share must stay within what its budget
 leaves above them.
@@ -418,27 +428,30 @@ Scan
 ----
 
 - 16 chains on ``scan_in[15:0]`` and ``scan_out[15:0]``. Fifteen chains run
-  on ``clk`` with 656 or 657 flops each, and one runs on ``axi_clk`` with 569
-  flops. The lengths are from the scan stitch of the frozen RTL's placement
-  (clean clone, stage built at d469dcf). The order is given in the stitched
-  netlist.
+  on ``clk`` and one, chain 15, on ``axi_clk``. In release 1.3 chains 1 to 5
+  hold 663, 689, 672, 664 and 663 flops, chains 0 and 6 to 14 hold 656 or
+  657, and chain 15 holds 607. Release 1.2's chains, from the scan stitch of
+  the frozen RTL's placement (clean clone, stage built at d469dcf), held 656
+  or 657 flops on ``clk`` and 569 on ``axi_clk``; the ECO put its 67 new
+  ``clk`` flops on chains 1 to 5 and its 38 ``axi_clk`` flops on chain 15.
+  The order is given in the stitched netlist.
 - ``scan_en`` must be held at 0 in functional mode. It also drives the test enable
   of the clock gates, so a 1 opens all gates.
 - Shift runs at 200 MHz on both clocks with ``scan_en`` at 1.
 - The shift simulation (``scripts/scan_shift.sh``) passed through all 16
-  chains of the final netlist, 10,421 flops in 913 shift cycles, in release
-  1.2's ``make signoff`` (flow at b0c6083). The repairs put buffers into
+  chains of the final netlist, 10,526 flops in 945 shift cycles, in release
+  1.3's ``make counters-signoff``. The repairs put buffers into
   some chains, and the chains keep their lengths.
 
 
-Figures of release 1.2
+Figures of release 1.3
 ----------------------
 
-``make signoff`` in a fresh clone (flow at b0c6083) measured the routed
-design: setup at SS +9.9 ps, hold at FF +2.4 ps (+11.8 at TT, +18.5 at SS),
-clock-pin slew at TT 46.8 ps against 60, slew and capacitance within limits
-at every corner, and routing, DRC, LVS and IR drop pass. It gave SIGNOFF PASS
-(28 passed) with every own check passing. ``signoff run --record`` on the same
-database wrote ``runs/signoff.csv``, and ``signoff run --release`` then
-gave SIGNOFF PASS (29 passed, ``lock`` and ``record`` included). These views
-are signed off as release 1.2. The README's release table lists the rest.
+``SIGNOFF_ARGS=--record make counters-signoff`` on the ECO's final database
+measured the routed design: setup at SS +13.1 ps, hold at FF +5.4 ps (+13.2
+at TT, +21.0 at SS), clock-pin slew at TT 46.8 ps against 60, slew and
+capacitance within limits at every corner, and routing, DRC, LVS and IR drop
+pass. It gave SIGNOFF PASS (29 passed) with every own check passing and wrote
+the ECO's rows of ``runs/signoff.csv``. ``signoff run --release`` then gave
+SIGNOFF PASS (30 passed, ``lock`` and ``record`` included). These views are signed off as release 1.3. The README's
+release table lists the rest, beside release 1.2's.

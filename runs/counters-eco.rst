@@ -415,7 +415,8 @@ The fourth buffered net, driven by the new AND5 ``eco_counters_47``, was at
 0). The stage's session put one hold path at FF at -2.5 ps before any fix
 (``s_axi_wdata[26]`` to ``u_axi_regs.counter_write_data[26]``), where
 sign-off's worst hold at FF on the same layout was +6.8 ps. The session,
-sign-off and ``make counters-paths`` (+0.7 ps) take this input port's
+sign-off and ``make counters-paths`` (+0.7 ps on the final layout, where
+the ``--release`` run's hold report gives +7.0 ps) take this input port's
 arrival from different reference registers. The stage therefore judges its
 fixes against its own figures before them, and leaves the verdict to
 sign-off.
@@ -432,7 +433,7 @@ rows.
 .. code-block:: text
 
     Setup SS / TT / FF   +13.1 / +189.0 / +266.3 ps (func); shift +1,913.1 ps or more
-    Hold SS / TT / FF    +21.0 / +13.2 / +5.4 ps, in both modes
+    Hold SS / TT / FF    +21.0 / +13.2 / +5.4 ps, in both modes (at FF on station data paths from P6 to P7)
     Port registers       within 26.3 ps of the mean (clk, at most 50) and 20.1 ps (axi_clk, at most 100)
     Clock-pin slew TT    46.8 ps (at most 60)
     IR drop              VDD 1.25%, VSS 1.05% (at most 2%)
@@ -447,6 +448,17 @@ scan-enable leaf buffers, 242 the repair stage's (239 hold cells from the
 resizer, 2 endpoint hold cells and 1 slew buffer) and 4 the fix stage's
 buffers. The final database has 1,726 ``HB4xp67`` cells: release 1.2's
 1,485 and the ECO's 241.
+
+105 of the repair stage's hold cells sit between an input pin and its old
+port buffer: 68 on ``hdr_in_data``, 30 on ``s_axi_wdata``, 3 on
+``s_axi_wstrb``, 1 on ``s_axi_rready`` and 3 on ``scan_in`` (counted on the
+final database, new cells on each input port's net). The ``s_axi_wdata``
+and ``s_axi_wstrb`` ones lie on the new paths into the write registers. The
+``hdr_in_data`` ones lie on release 1.2's paths into P1, which the repair
+stage's timing put below 0 ps at FF. That timing takes the inputs' arrival
+from another reference register than sign-off, so it is not known how many
+of them sign-off's hold needs. They move the Liberty arcs of those pins by
+about 100 ps (integration notes, section Release 1.3).
 
 The worst paths through the new logic (``make counters-paths``, on the
 sign-off parasitics of that run):
@@ -467,6 +479,11 @@ sign-off parasitics of that run):
 The first run of ``make counters-paths`` printed each slack 10^12 times too
 large, since it converted a figure that was already in picoseconds; b3bd192
 mends that, and the figures above come from the mended script.
+
+``signoff run signoff/tcam_stage_counters.toml --release`` on the same
+database then gave SIGNOFF PASS, 30 passed, with ``lock`` and ``record``
+included: the run's figures lie within 2% of the rows that the ``--record``
+run wrote.
 
 The layout picture, ``runs/release-1.3-layout.png``, shows the final
 database with the 951 added cells in red (the final stage's DEF, drawn by

@@ -527,3 +527,73 @@ ps. Hold, DRC and routing figures appear once the run reaches those stages.
      - 0 after 6 passes (8,723, 352, 178, 1, 1, 0)
      - 242 cells added (947 in the ECO); 0 slew misses; one overlap of a new cell made stronger and not legalised (mended at 1b54974, not run again); trials stopped on signal 11, RSZ-0074, RSZ-3009 and RSZ-3017 before this order
      - counters-eco.rst
+   * - counters ECO: repair stage with the grown new cells legalised
+     - 1b54974 (bd4ee26 content)
+     - detailed route clean, filled
+     - +11.7 before the route
+     -
+     - 0 misses at SS and FF before the route
+     -
+     - 0 after 5 passes (9,013, 392, 210, 3, 0)
+     - 242 cells added, as at 62cf11b; the fill's placement check passed
+     - counters-eco.rst
+   * - counters ECO: final stage and make counters-signoff on the repair stage's layout
+     - 1b54974
+     - sign-off
+     -
+     -
+     -
+     -
+     - 0
+     - SIGNOFF FAIL on electrical alone: 7 pins over 320 ps at SS (worst 330.9), and s_axi_awvalid and s_axi_wvalid meet a new NAND2 with no buffer; the 8 own-check steps passed
+     - counters-eco.rst
+   * - counters ECO: fix stage (new gates behind the port buffers, slew buffers), final stage
+     - 1f49449
+     - detailed route clean, filled
+     -
+     -
+     -
+     -
+     - 0 after 4 passes (85, 5, 1, 0)
+     - 2 pins moved, 4 nets buffered, 12 nets routed again; two earlier trials stopped in the script (a new hold cell at hdr_in_data[0] taken for a gate, and a slew limit set in the wrong unit)
+     - counters-eco.rst
+   * - counters ECO: SIGNOFF_ARGS=--record make counters-signoff
+     - 1f49449, record at 167efb0
+     - sign-off
+     - +13.1
+     -
+     - +5.4 at FF
+     - 0
+     - 0
+     - SIGNOFF PASS, 29 passed, record written; 9 of 9 steps passed; 951 cells added, 0 removed, resized or moved; 63,729 cells, 8,978.0 um2
+     - counters-eco.rst
+   * - counters ECO: make handoff, make liberty-compare, make counters-paths on the final layout
+     - 1f49449
+     - views
+     - +26.5 into the counters
+     -
+     - +0.7 at FF into the write registers
+     -
+     -
+     - 72 port slacks within 0.001 ps; Liberty within 5.2 ps (earliest clock-to-output 21.6 to 26.6 ps later); counters-paths mended at b3bd192
+     - counters-eco.rst
+   * - counters ECO: signoff run --release on the final layout
+     - 1f49449, record at 167efb0
+     - release bars
+     - +13.1
+     -
+     - +5.4 at FF
+     - 0
+     - 0
+     - SIGNOFF PASS, 30 passed, lock and record included
+     - counters-eco.rst
+   * - CI in a clean clone with empty HOME
+     - 167efb0
+     - flow through global placement and its checks
+     -
+     -
+     -
+     -
+     -
+     - 8 passed (27 minutes, beside the ECO's sign-off runs)
+     - README

@@ -1,45 +1,46 @@
 # tcam_stage
 
-`tcam_stage` is the ternary match stage of a 3.2 Tb/s switch pipeline, built flat in ASAP7 at 1.0 GHz. Each cycle it samples a 512-bit header vector with a valid and a 4-bit tenant, builds a 96-bit key from 12 header bytes through a byte crossbar, reads one 256-bit word from each of 16 `fakeram7_64x256` SRAMs, and ANDs the words into a match vector with one bit per rule. The vector is masked by the tenant's rule window and the rule-valid vector, and a priority encoder returns hit and the lowest matching rule index seven cycles after the header, on the east edge beside the same header. A host rewrites rules over AXI4-Lite in the cycles that carry no header. The switch has 48 copies.
+`tcam_stage` is the ternary match stage of a 3.2 Tb/s switch pipeline, built flat in ASAP7 at 1.0 GHz. Each cycle it samples a 512-bit header vector with a valid and a 4-bit tenant, builds a 96-bit key from 12 header bytes through a byte crossbar, reads one 256-bit word from each of 16 `fakeram7_64x256` SRAMs, and ANDs the words into a match vector with one bit per rule. The vector is masked by the tenant's rule window and the rule-valid vector, and a priority encoder returns hit and the lowest matching rule index seven cycles after the header, on the east edge beside the same header. A host rewrites rules over AXI4-Lite in the cycles that carry no header, and from release 1.3 reads two counters of the results and the hits. The switch has 48 copies.
 
-![Final routed database of release 1.2 (fresh clone, flow at commit b0c6083): cells in blue, the sixteen SRAMs in grey, M7 straps and wires in orange](runs/release-1.2-layout.png)
+![Final routed database of release 1.3 (the counters ECO on release 1.2's layout): cells in blue, the 951 cells that the ECO added in red, the sixteen SRAMs in grey, M7 straps and wires in orange](runs/release-1.3-layout.png)
 
-**Release 1.2 is signed off.** In a fresh clone (flow at b0c6083), `make signoff` built the flow and gave **SIGNOFF PASS** (28 passed) with every own check passing, `signoff run signoff/tcam_stage.toml --record` wrote `runs/signoff.csv`, and `signoff run signoff/tcam_stage.toml --release` on the same database gave **SIGNOFF PASS** (29 passed, `lock` and `record` included). Its figures fill the targets table below. Release 1.1 (commit 2af12df) was signed off the same way at e827822. The earlier passes are recorded in [runs/first-full-pass.rst](runs/first-full-pass.rst) and the closure records.
+**Release 1.3 is signed off.** It adds two statistics counters, `LOOKUP_COUNT` and `HIT_COUNT`, to release 1.2's layout as an ECO (section Release 1.3 below). On the ECO's final database `SIGNOFF_ARGS=--record make counters-signoff` gave **SIGNOFF PASS** (29 passed, `record` written) with all 9 steps of the ECO's sign-off script passing, and `signoff run signoff/tcam_stage_counters.toml --release` gave **SIGNOFF PASS** (30 passed, `lock` and `record` included). The ECO was built stage by stage in one checkout, not by one `make signoff` in a fresh clone.
 
-**Release 1.3 is in progress and not signed off.** It adds two statistics counters, `LOOKUP_COUNT` and `HIT_COUNT`, to the 1.2 layout as an ECO (section Release 1.3 below).
+Release 1.2 (commit 886a86f) was signed off from a fresh clone, and release 1.1 (commit 2af12df) the same way at e827822. The earlier passes are recorded in [runs/first-full-pass.rst](runs/first-full-pass.rst) and the closure records.
 
 ## Targets and results
 
-The figures are those of release 1.2, the signed-off release. Unless a row says otherwise they come from `make signoff` in a fresh clone with the flow at b0c6083 (SIGNOFF PASS, 28 passed, every own check passing), on its final database; `signoff run --release` on the same database gave SIGNOFF PASS (29 passed). Release 1.1's figures are in the release 1.2 table below, and the counters ECO of release 1.3 is in progress.
+The 1.3 figures come from `SIGNOFF_ARGS=--record make counters-signoff` on the ECO's final database (fix stage at 1f49449; the record that the run wrote is commit 167efb0), unless a row says otherwise. The 1.2 figures come from `make signoff` in a fresh clone with the flow at b0c6083. Both runs gave SIGNOFF PASS with every own check passing.
 
-| Target | Limit | Measured (1.2) | Run |
-|---|---|---|---|
-| Throughput | 1.0 lookup/ns | 1.0 lookup/ns | bench workload, `goals` |
-| Header-to-result latency | at most 7 cycles | 7 cycles in every run | bench, `goals` |
-| Rule write | at most 160 free cycles | 132 in the workload, at most 138 in any run | `goals` |
-| No lookup sees a partly written rule | none | none | bench, and `gatesim` on the synthesized and final netlists |
-| Coverage of lines and branches | 90% | 100% and 100% | `coverage` |
-| Mutants caught (all, control) | 85%, 70% | 96.7% and 90% | `mutants` |
-| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack >= 0 | +9.9 ps, routed and extracted; +223.0 ps at TT, +296.8 ps at FF; +2,031 ps or more in shift mode | `slack` ([record](runs/release-1.2.rst)) |
-| Hold at every corner, 10 ps uncertainty | slack >= 0 | +2.4 ps at FF, +11.8 ps at TT, +18.5 ps at SS, in both modes | `slack` |
-| Port registers near the mean clock arrival | sign-off limit (50 ps for `clk`, 100 ps for `axi_clk`) | within 26.0 ps | `clocks` (`port_skew`) |
-| Clock-pin slew at TT | 60 ps | 46.8 ps at worst | `clocks` |
-| Slew and capacitance | Liberty and SDC | pass at every corner and mode | `electrical` |
-| A buffer at every port | every port | pass | `electrical` |
-| Mean clock insertion delay | reported | `clk` 494.2 ps at SS, 361.9 ps at TT, 291.3 ps at FF; `axi_clk` 496.9, 360.5 and 285.2 ps | `clocks` figures |
-| Static IR drop, 4 mW per SRAM | 2% per rail | VDD 1.24%, VSS 1.04%, pass | `ir` |
-| Power of one copy | reported | 132.4 mW on the workload at TT (SRAMs 4 mW each, as configured), about 6.4 W for 48 copies | `power` |
-| DRC, LVS | kit deck, no class beyond a stock block's | pass | `drc`, `lvs` |
-| Routing | no open, short or rule violation | pass: 0 router violations, no open or short | `routing` |
-| Signal layers | M1 to M7 | M2 to M7 | flow, `routing` |
-| Outline | 2:1 at 52% starting utilization, die at most 64,671 um2 | 359.64 x 179.82 um die (64,670 um2), 357.48 x 177.66 um core, fixed at RTL freeze | `goals` ([record](runs/rtl-freeze.rst)) |
-| Cells | about 50,000 (ceiling 100,000) | 57,010 synthesized, 62,778 in the final database, 1,485 of them hold cells | `size`, `placement` |
-| Insertion delay and skew at the registers | `axi_clk` mean within 10 ps of `clk`; port registers within 30 ps of the mean | `axi_clk` +2.7 ps (SS) and -6.2 ps (FF) from `clk`; port registers -24.0 to +22.7 ps at SS and -17.4 to +16.4 ps at FF, pass | `make clock-report` ([record](runs/release-1.2.rst)) |
-| SRAM clock lead | 80 to 110 ps at SS, at least 50 ps at FF | 85.0 to 108.7 ps at SS, 65.5 to 102.3 ps at FF, pass | `make clock-report` |
-| Pin sides and order, macros, chains | plan | pass on the final database | `make check-final` |
-| Scan shift through every chain | every chain | 16 chains, 10,421 flops, pass on the final netlist | `scripts/scan_shift.sh` |
-| Four-state reset simulation | no X after reset | pass | `tb/run_reset_x.sh` |
-| SLVT share | at most 25% of cells | 0.7% of 62,778 cells, pass | `make cells-final` |
+| Target | Limit | Measured (1.3) | Measured (1.2) | Run |
+|---|---|---|---|---|
+| Throughput | 1.0 lookup/ns | 1.0 lookup/ns | 1.0 lookup/ns | bench workload, `goals` |
+| Header-to-result latency | at most 7 cycles | 7 cycles in every run | 7 cycles in every run | bench, `goals` |
+| Rule write | at most 160 free cycles | 132 in the workload, at most 138 in any run | the same | `goals` |
+| No lookup sees a partly written rule | none | none | none | bench, and `gatesim` on the synthesized and final netlists |
+| Coverage of lines and branches | 90% | 100% and 100% | 100% and 100% | `coverage` |
+| Mutants caught (all, control) | 85%, 70% | 96.7% and 90% | 96.7% and 90% | `mutants` |
+| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack >= 0 | +13.1 ps; +189.0 ps at TT, +266.3 ps at FF; +1,913 ps or more in shift mode | +9.9 ps; +223.0 ps at TT, +296.8 ps at FF; +2,031 ps or more in shift mode | `slack` |
+| Hold at every corner, 10 ps uncertainty | slack >= 0 | +5.4 ps at FF, +13.2 ps at TT, +21.0 ps at SS, in both modes | +2.4, +11.8 and +18.5 ps | `slack` |
+| Port registers near the mean clock arrival | sign-off limit (50 ps for `clk`, 100 ps for `axi_clk`) | within 26.3 ps | within 26.0 ps | `clocks` (`port_skew`) |
+| Clock-pin slew at TT | 60 ps | 46.8 ps | 46.8 ps | `clocks` |
+| Slew and capacitance | Liberty and SDC | pass at every corner and mode | pass | `electrical` |
+| A buffer at every port | every port | pass | pass | `electrical` |
+| Mean clock insertion delay | reported | `clk` 494.6 ps at SS, 362.2 ps at TT, 291.6 ps at FF; `axi_clk` 492.1, 358.1 and 283.7 ps | `clk` 494.2, 361.9 and 291.3 ps; `axi_clk` 496.9, 360.5 and 285.2 ps | `clocks` figures |
+| Static IR drop, 4 mW per SRAM | 2% per rail | VDD 1.25%, VSS 1.05% | VDD 1.24%, VSS 1.04% | `ir` |
+| Power of one copy | reported | 132.6 mW on the workload at TT (SRAMs 4 mW each, as configured), about 6.4 W for 48 copies | 132.4 mW | `power` |
+| DRC, LVS | kit deck, no class beyond a stock block's | pass | pass | `drc`, `lvs` |
+| Routing | no open, short or rule violation | pass: 0 router violations | pass | `routing` |
+| Signal layers | M1 to M7 | M2 to M7 | M2 to M7 | flow, `routing` |
+| Outline | 2:1 at 52% starting utilization, die at most 64,671 um2 | 359.64 x 179.82 um die (64,670 um2), 357.48 x 177.66 um core, fixed at RTL freeze | the same | `goals` ([record](runs/rtl-freeze.rst)) |
+| Cells | about 50,000 (ceiling 100,000) | 56,222 synthesized, 63,729 in the final database, 1,726 of them hold cells | 57,010, 62,778 and 1,485 | `size`, `placement` |
+| ECO: cells added, removed, resized, moved | at most 1,500 added, none moved | 951 added, 0 removed, 0 resized, 0 moved; 5,115 nets routed again | | `frozen`, `goals` |
+| Insertion delay and skew at the registers | `axi_clk` mean within 10 ps of `clk`; port registers within 30 ps of the mean | `axi_clk` -2.5 ps (SS) and -7.9 ps (FF) from `clk`; port registers -23.6 to +22.6 ps at SS and -17.7 to +16.7 ps at FF, pass | +2.7 and -6.2 ps; -24.0 to +22.7 ps and -17.4 to +16.4 ps | `make clock-report` |
+| SRAM clock lead | 80 to 110 ps at SS, at least 50 ps at FF | 85.5 to 109.2 ps at SS, 65.7 to 102.5 ps at FF, pass | 85.0 to 108.7 ps and 65.5 to 102.3 ps | `make clock-report` |
+| Pin sides and order, macros, chains | plan | pass on the final database | pass | `make counters-check-final`, `make check-final` |
+| Scan shift through every chain | every chain | 16 chains, 10,526 flops, pass on the final netlist | 16 chains, 10,421 flops | `scripts/scan_shift.sh` |
+| Four-state reset simulation | no X after reset | pass, on the patched sources | pass | `tb/run_reset_x.sh` |
+| SLVT share | at most 25% of cells | 0.7% of 63,729 cells, pass | 0.7% of 62,778 | `make counters-cells`, `make cells-final` |
 
 ## Status
 
@@ -56,35 +57,60 @@ Closure by class, second to fourth passes (each record gives the diagnosis, the 
 - [Clock tree](runs/closure-tree.rst): LVT buffers and gates beside their registers, every leaf of both clocks balanced at SS and FF, SRAM branches repeated, leaf buffers moved to their registers. The second ECO round moves the four leaf buffers that a dummy load had kept at the tree builder's points, and sets the SRAM lead and the late port registers by the threshold flavour of their clock cells. Closed in the fourth pass: clock-pin slew at TT 59.1 ps (60), SRAM lead 85.5 to 104.3 ps at SS, port registers within 26.2 ps, `axi_clk` within 5.0 ps of `clk`.
 - [Hold](runs/closure-hold.rst): setup, design-rule and hold repair on the global route, then the ECO stage on the extracted routes. In the third pass the first ECO round's slew repair sped up two `axi_clk` to `clk` paths, and 2 endpoints at FF missed by up to 9.9 ps. The second ECO round judges hold on the first round's extracted routes and puts delay cells at those endpoints' own pins. Closed in the fourth pass: +3.0 ps at FF, the thinnest figure of the design; setup at SS is +10.3 ps.
 - Routing: the second pass's M2 spacing at an SRAM pin did not recur; the third and fourth passes routed with 0 violations, and both ECO rounds' routes too.
-- `runs/signoff.csv`, which the `record` check reads, was written by `signoff run --record` on the 1.2 database of the fresh clone (flow at b0c6083). Release 1.1's record is the file at 2af12df. `signoff/pending` is gone.
-- CI: 8 passed at 6933d87 in a clean clone with an empty HOME (36 minutes, beside the ECO's fourth route), the counters ECO's function checks included. The commits after it change the ECO's route and repair scripts, which CI does not run, and documents.
+- `runs/signoff.csv`, which the `record` check reads, holds release 1.2's rows (`tcam_stage`), written by `signoff run --record` on the 1.2 database of the fresh clone (flow at b0c6083), and release 1.3's rows (`tcam_stage_counters`), written by the ECO's `--record` run at 1f49449. Release 1.1's record is the file at 2af12df. `signoff/pending` is gone.
+- The thinnest figures of 1.3 are hold at FF (+5.4 ps in sign-off) and setup at SS (+13.1 ps).
+- CI: 8 passed at 167efb0 in a clean clone with an empty HOME (27 minutes, beside the ECO's sign-off runs), the counters ECO's function checks included. The commits after it add the `counters-handoff` target to the Makefile and change documents.
 
 ## Release
 
-### Release 1.3 (in progress, not signed off)
+### Release 1.3
 
 Release 1.3 adds `LOOKUP_COUNT` (0x010) and `HIT_COUNT` (0x014), which count the results that leave the east edge and those that hit ("Interface of tcam_stage", section Statistics counters). No port changes. The change is an ECO on the 1.2 final database: the 1.2 RTL, bench, constraints, flow and stage digests stay as they are, the RTL and bench change is a patch in `eco/counters/` that make applies to a copy, and the ECO has its own sign-off configuration, `signoff/tcam_stage_counters.toml`, with the locked limits, a `[frozen]` table and the goals of at most 1,500 cells added and none moved ([plan](doc/plan.rst), section Functional ECO; [record](runs/counters-eco.rst)).
 
-Done and checked:
+**1.3 is signed off.** The ECO's stages ran in one checkout, each at the content of its inputs: patch, placement, scan and clock at f8ecf40, the route stage at 3f92339, the repair stage at 1b54974, and the fix and final stages at 1f49449. On that final database:
 
-- The patched copy passes `lock`, `design`, `bench` (12 runs, the ten new counter tests in one of them), `coverage` and `mutants` (the three survivors of 1.2, none in the new logic). CI runs these beside the 1.2 ones and passed at dbf1d65 (8 passed).
-- The register comparison (`eco/compare.py`) found 105 new registers and 32 changed ones (the read data), and every 1.2 register under its own name.
-- On the clocked patch database, `equiv` against the patched synthesis passed (6 of 6 items), and against the synthesis of a deliberately wrong patch it failed on the 32 `LOOKUP_COUNT` registers. `frozen` passed with 697 cells added and none removed, resized or moved.
-- New chain lengths: chains 1 to 5 hold 663, 689, 672, 664 and 663 flops, chain 15 607; the rest are unchanged.
-- Every new flop is clocked from one of 8 new leaf buffers on free-running branches, since no free-running leaf near the counters drives only free-running flops.
-- `frozen` on the clocked database with the ECO's own scan-enable leaves passed 7 of 7 items, with 705 cells added and none removed, resized or moved.
-- The repair stage, on the fifth route's extraction, left no hold miss at SS or FF and no slew miss before its route, with setup at SS at +11.7 ps. It added 242 cells, so the ECO adds 947 cells in all against the goal of 1,500 (62cf11b).
+- `SIGNOFF_ARGS=--record make counters-signoff` gave **SIGNOFF PASS** (29 passed, `lock` included, `record` written) and passed all 9 steps: the flow, the sign-off run, scan shift through all 16 chains, the four-state reset simulation on the patched sources, the floorplan check, the SLVT share, the clock report at SS and FF and the bus plan. `runs/signoff.csv` gained the ECO's 18 rows and kept release 1.2's.
+- `signoff run signoff/tcam_stage_counters.toml --release` gave **SIGNOFF PASS** (30 passed, `lock` and `record` included).
+- `make handoff` and `make liberty-compare` on the ECO's database and sign-off parasitics (the commands that `make counters-handoff` now runs) wrote every view; the 72 resolved port slacks agreed with the project SDC within 0.001 ps, and the model's setup, hold and latest clock-to-output lie within 5.2 ps of the flat layout.
+- `make counters-paths` at SS and FF: the thinnest paths through the new logic are +26.5 ps of setup into the counters and +0.7 ps of hold at FF from `s_axi_wdata[26]` into the write registers, a figure that sign-off's own timing puts at +7.0 ps (below). Sign-off's worst hold at FF, +5.4 ps, lies on release 1.2's station data paths from P6 to P7.
 
-Open: the repair stage with its fix, the final stage, and every check on the finished layout (`signoff run` in full, the own checks, `--record` and `--release`, the hand-off views, `make liberty-compare`, the worst paths through the new logic, power and the layout picture), and `make signoff` from a fresh clone. The routes so far ([record](runs/counters-eco.rst)):
+| Figure | 1.2 (b0c6083) | 1.3 (1f49449) |
+|---|---|---|
+| Cells in the final database | 62,778 | 63,729 (951 added, none removed, resized or moved) |
+| Hold cells | 1,485 | 1,726 (241 from the ECO's repair stage) |
+| Cell area | 8,857.2 um2 | 8,978.0 um2 |
+| Power at TT, bench workload | 132.4 mW | 132.6 mW |
+| Setup at SS / TT / FF | +9.9 / +223.0 / +296.8 ps | +13.1 / +189.0 / +266.3 ps |
+| Hold at SS / TT / FF | +18.5 / +11.8 / +2.4 ps | +21.0 / +13.2 / +5.4 ps |
+| `axi_clk` minus `clk`, SS / FF (limit 10) | +2.7 / -6.2 ps | -2.5 / -7.9 ps |
+| Port registers, SS / FF (limit 30) | -24.0 to +22.7 / -17.4 to +16.4 ps | -23.6 to +22.6 / -17.7 to +16.7 ps |
+| SRAM lead, SS / FF | 85.0 to 108.7 / 65.5 to 102.3 ps | 85.5 to 109.2 / 65.7 to 102.5 ps |
+| Clock-pin slew at TT (limit 60) | 46.8 ps | 46.8 ps |
+| Scan flops, shift cycles | 10,421, 913 | 10,526, 945 |
+| SLVT share | 0.7% | 0.7% |
+
+The ECO's 951 cells: the patch's 689 (105 flops and 584 gates), 8 clock leaf buffers, 8 scan-enable leaf buffers, 242 cells of the repair stage (239 hold cells from the resizer, 2 endpoint hold cells and 1 slew buffer) and 4 slew buffers of the fix stage. Release 1.2's target of at most 1,500 hold cells applied to that release; with the ECO's hold cells the layout has 1,726.
+
+How it got there ([record](runs/counters-eco.rst)):
 
 - The first and third routes stopped on DRT-1231. The second stalled at 258 violations where the counters' cells filled every gap of the AXI block, which led to 4 free sites beside each new cell.
 - The fourth ended with 539 violations, 454 of them in 12 bins of 10 um around the new cells, where the router keeps the old wires fixed. It also had -270.3 ps of setup, through hold cells that had been placed before the route on parasitics without the new wires.
-- The fifth route repaired setup on placement estimates, placed no hold cells, and took the nets of the crowded bins again. It ended with 234 violations, spread wider, and -63.8 ps of setup on one weak new flop.
-- Every DRT-1231 stop was on one of two SE pins of old flops, also with scan-enable leaves of the ECO's own. The earlier reading, that changed scan-enable leaves caused them, does not hold.
-- The repair stage's route (changed nets, crowded bins and the nets that the fifth route's violations name) ended with no violation after 6 passes, the first clean ECO route (62cf11b). The fill's placement check then failed on one overlap, most likely at one of the three new cells that the stage had made stronger and not legalised. At 1b54974 they are, and their nets are routed again. That version of the stage has not run; the next session starts at `make counters-repair`.
+- The fifth route repaired setup on placement estimates, placed no hold cells, and took the nets of the crowded bins again. It ended with 234 violations and -63.8 ps of setup on one weak new flop.
+- The repair stage mended hold, slew and setup on the fifth route's extraction and routed the changed nets, the crowded bins and the nets that the fifth route's violations name: 0 violations after 5 passes (1b54974).
+- Sign-off of that layout failed on two items of `electrical`: the new NAND2 that ANDs `s_axi_awvalid` and `s_axi_wvalid` sat on the two port nets, since the patch takes only a `BUF` cell for a port buffer and these ports' buffers are `HB4xp67`; and 7 pins at SS were over 320 ps, by up to 10.9 ps, on 3 nets that the repair route had taken again. The fix stage (`eco/fix.tcl`) moved the NAND2's inputs behind the port buffers, buffered the nets within 10 ps of the limit, and routed 12 nets to 0 violations.
+
+Not done for 1.3:
+
+- `make signoff` from a fresh clone that builds every stage. Release 1.3 was built over several sessions in one checkout, from the stages listed above.
+- `signoff run signoff/tcam_stage.toml --release` on release 1.2 was not run again after the ECO's rows were added to `runs/signoff.csv`; the 1.2 rows are unchanged.
 
 Known weaknesses of the ECO scripts, not yet mended:
 
+- `eco_port_net` in `eco/functional.tcl` takes only a `BUF` cell for a port's buffer, which put the new NAND2 on two port nets. The fix stage mends the layout; the patch stage itself is unchanged, since a change would run every ECO stage again.
+- `eco/repair.tcl` says that it writes `5_route.odb` for the finishing steps. Make renames that file to `5_2_eco_repair.odb` for the fix stage, which writes `5_route.odb`; the comment waits for the next change to the repair stage, which is an input of its digest.
+- The fix stage's slew procedure repeats the driver search of the repair stage's `eco_slew_drivers`, and buffers new drivers too, where the repair stage makes them stronger.
+- The hold of `s_axi_wdata[26]` into `u_axi_regs.counter_write_data[26]` at FF differs between sessions: -2.5 ps in the fix stage's own timing on the repair stage's layout, where sign-off gave +6.8 ps, and +0.7 ps in `make counters-paths` on the final layout, where the `--release` run's hold report gives +7.0 ps. They take the input's arrival from different reference registers. Only sign-off's figure is the verdict.
+- The repair stage put hold cells at 105 input pins, 68 of them `hdr_in_data` bits on release 1.2's paths into P1, from the ECO stages' own timing. How many of those 68 sign-off's hold needs is not known. They move the pins' Liberty arcs by about 100 ps (integration notes, section Release 1.3).
 - The route stage judges setup on placement estimates. On the fifth route, `u_counters.hit_count[28]` stood at +22.3 ps or more there and at -63.8 ps once routed and extracted.
 - The route stage names one SE pin in the script, whose net it routes again from the start. The cause of the DRT-1231 stops on that pin and one other is not known.
 - The route stage's dont-touch marks stay in its database. The repair stage clears them, where the route stage should clear its own.
@@ -139,8 +165,9 @@ The project needs the tools of this machine: OpenROAD and OpenROAD-flow-scripts 
 | `make ci` | The test command: lock, design, bench, mutants and coverage, the four-state reset simulation, the same three on the counters ECO's patched sources, the flow through global placement, `signoff --early` on the placed database, and the floorplan check. It ends with a passed and failed count. |
 | `make signoff` | The flow to GDS, `signoff run signoff/tcam_stage.toml` in full, then the project's own checks: scan shift through every chain, the four-state reset simulation, the floorplan check on the final database, the SLVT share, the clock report at SS and FF, and the bus plan. Then the same for the counters ECO (`make counters-signoff`). It takes hours and fails unless every part passes. |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `eco2`, `final` | The flow by stage in `build/flow`. A stage runs again when the content of its inputs changes. `cts` builds and balances the tree and sets the SRAM lead and the port registers' clock on a global route. `route` repairs design rules, setup and hold on the global route, with `HB4xp67` delay cells for hold, and routes. `eco` and `eco2` are two rounds of `flow/eco.tcl`: each extracts the database in a session of its own (`flow/eco_extract.tcl`), mends slew, the clock and hold on those parasitics, routes again only the nets of changed cells, and extracts the result. |
-| `make counters-sources` ... `counters-final` | The counters ECO of release 1.3 on the 1.2 final database, by stage: the patched copy of the sources in `build/eco/counters/src`, its synthesis, then the patch, placement, scan, clock, route, repair and final stages, each with its database in `build/flow/results/asap7/tcam_stage/counters`. A stage runs again when the content of its inputs changes. |
-| `make counters-signoff` | The ECO to GDS, `signoff run signoff/tcam_stage_counters.toml` in full, then the own checks on the ECO's database. `make signoff` runs it after release 1.2's sign-off, and fails unless both pass. |
+| `make counters-sources` ... `counters-final` | The counters ECO of release 1.3 on the 1.2 final database, by stage: the patched copy of the sources in `build/eco/counters/src`, its synthesis, then the patch, placement, scan, clock, route, repair, fix and final stages, each with its database in `build/flow/results/asap7/tcam_stage/counters`. A stage runs again when the content of its inputs changes. |
+| `make counters-signoff` | The ECO to GDS, `signoff run signoff/tcam_stage_counters.toml` in full, then the own checks on the ECO's database. `make signoff` runs it after release 1.2's sign-off, and fails unless both pass. `SIGNOFF_ARGS=--record` passes `--record` to the sign-off run. |
+| `make counters-handoff` | After `make counters-signoff`: `make handoff` and `make liberty-compare` on the ECO's final database and its sign-off parasitics. |
 | `make counters-equiv-fault` | Shows that `equiv` can fail: the ECO's layout against the synthesis of a deliberately wrong patch (`eco/counters/faults/wrong_enable.patch`) must fail. |
 | `make counters-paths` | The worst setup (CORNER=slow) or hold (CORNER=fast) path of each group of paths through the counters, from the ECO's sign-off parasitics. |
 | `make hold-shift` | After `make eco`: how far the detailed route and extraction moved hold slack, the SRAM lead and the port registers from the route stage's estimate (`scripts/hold_shift.tcl`), the figures behind the route stage's hold margin. |
