@@ -483,7 +483,13 @@ mends that, and the figures above come from the mended script.
 ``signoff run signoff/tcam_stage_counters.toml --release`` on the same
 database then gave SIGNOFF PASS, 30 passed, with ``lock`` and ``record``
 included: the run's figures lie within 2% of the rows that the ``--record``
-run wrote.
+run wrote. ``signoff run signoff/tcam_stage.toml --release`` on release 1.2's
+database, with both sets of rows in the file, gave SIGNOFF PASS (29 passed,
+``record`` included), so one record file serves both configurations.
+
+Not run: ``make signoff`` in a fresh clone that builds every stage, release
+1.2's and the ECO's. One was started at d0842d8 after these runs and had not
+finished when this record was written.
 
 The layout picture, ``runs/release-1.3-layout.png``, shows the final
 database with the 951 added cells in red (the final stage's DEF, drawn by

@@ -597,3 +597,23 @@ ps. Hold, DRC and routing figures appear once the run reaches those stages.
      -
      - 8 passed (27 minutes, beside the ECO's sign-off runs)
      - README
+   * - CI in a clean clone with empty HOME
+     - d0842d8
+     - flow through global placement and its checks
+     -
+     -
+     -
+     -
+     -
+     - 8 passed (29 minutes)
+     - README
+   * - signoff run --release on release 1.2's database, with the ECO's rows in runs/signoff.csv
+     - d0842d8, database of b0c6083
+     - release bars
+     - +9.9
+     -
+     - +2.4 at FF
+     - 0
+     - 0
+     - SIGNOFF PASS, 29 passed, record included: one record file holds both configurations
+     - release-1.2.rst

@@ -59,7 +59,7 @@ Closure by class, second to fourth passes (each record gives the diagnosis, the 
 - Routing: the second pass's M2 spacing at an SRAM pin did not recur; the third and fourth passes routed with 0 violations, and both ECO rounds' routes too.
 - `runs/signoff.csv`, which the `record` check reads, holds release 1.2's rows (`tcam_stage`), written by `signoff run --record` on the 1.2 database of the fresh clone (flow at b0c6083), and release 1.3's rows (`tcam_stage_counters`), written by the ECO's `--record` run at 1f49449. Release 1.1's record is the file at 2af12df. `signoff/pending` is gone.
 - The thinnest figures of 1.3 are hold at FF (+5.4 ps in sign-off) and setup at SS (+13.1 ps).
-- CI: 8 passed at 167efb0 in a clean clone with an empty HOME (27 minutes, beside the ECO's sign-off runs), the counters ECO's function checks included. The commits after it add the `counters-handoff` target to the Makefile and change documents.
+- CI: 8 passed at d0842d8 in a clean clone with an empty HOME (29 minutes, beside release 1.2's `--release` run), the counters ECO's function checks included, as at 167efb0 (27 minutes). The commits after d0842d8 change documents only.
 
 ## Release
 
@@ -69,7 +69,7 @@ Release 1.3 adds `LOOKUP_COUNT` (0x010) and `HIT_COUNT` (0x014), which count the
 
 **1.3 is signed off.** The ECO's stages ran in one checkout, each at the content of its inputs: patch, placement, scan and clock at f8ecf40, the route stage at 3f92339, the repair stage at 1b54974, and the fix and final stages at 1f49449. On that final database:
 
-- `SIGNOFF_ARGS=--record make counters-signoff` gave **SIGNOFF PASS** (29 passed, `lock` included, `record` written) and passed all 9 steps: the flow, the sign-off run, scan shift through all 16 chains, the four-state reset simulation on the patched sources, the floorplan check, the SLVT share, the clock report at SS and FF and the bus plan. `runs/signoff.csv` gained the ECO's 18 rows and kept release 1.2's.
+- `SIGNOFF_ARGS=--record make counters-signoff` gave **SIGNOFF PASS** (29 passed, `lock` included, `record` written) and passed all 9 steps: the flow, the sign-off run, scan shift through all 16 chains, the four-state reset simulation on the patched sources, the floorplan check, the SLVT share, the clock report at SS and FF and the bus plan. `runs/signoff.csv` gained the ECO's 18 rows and kept release 1.2's. One file holds both configurations: `signoff run signoff/tcam_stage.toml --release` on release 1.2's database, run again after the ECO's rows were added, gave SIGNOFF PASS (29 passed, `record` included).
 - `signoff run signoff/tcam_stage_counters.toml --release` gave **SIGNOFF PASS** (30 passed, `lock` and `record` included).
 - `make handoff` and `make liberty-compare` on the ECO's database and sign-off parasitics (the commands that `make counters-handoff` now runs) wrote every view; the 72 resolved port slacks agreed with the project SDC within 0.001 ps, and the model's setup, hold and latest clock-to-output lie within 5.2 ps of the flat layout.
 - `make counters-paths` at SS and FF: the thinnest paths through the new logic are +26.5 ps of setup into the counters and +0.7 ps of hold at FF from `s_axi_wdata[26]` into the write registers, a figure that sign-off's own timing puts at +7.0 ps (below). Sign-off's worst hold at FF, +5.4 ps, lies on release 1.2's station data paths from P6 to P7.
@@ -101,14 +101,14 @@ How it got there ([record](runs/counters-eco.rst)):
 
 Not done for 1.3:
 
-- `make signoff` from a fresh clone that builds every stage. Release 1.3 was built over several sessions in one checkout, from the stages listed above.
-- `signoff run signoff/tcam_stage.toml --release` on release 1.2 was not run again after the ECO's rows were added to `runs/signoff.csv`; the 1.2 rows are unchanged.
+- `make signoff` from a fresh clone that builds every stage. Release 1.3 was built in one checkout, from the stages listed above. A fresh-clone `make signoff` at d0842d8 was started after these runs and had not finished when this record was written; the 1.2 flow alone took 15,167 s in the last fresh clone, and the ECO's stages and both sign-off runs add several hours.
 
 Known weaknesses of the ECO scripts, not yet mended:
 
 - `eco_port_net` in `eco/functional.tcl` takes only a `BUF` cell for a port's buffer, which put the new NAND2 on two port nets. The fix stage mends the layout; the patch stage itself is unchanged, since a change would run every ECO stage again.
 - `eco/repair.tcl` says that it writes `5_route.odb` for the finishing steps. Make renames that file to `5_2_eco_repair.odb` for the fix stage, which writes `5_route.odb`; the comment waits for the next change to the repair stage, which is an input of its digest.
 - The fix stage's slew procedure repeats the driver search of the repair stage's `eco_slew_drivers`, and buffers new drivers too, where the repair stage makes them stronger.
+- The fix stage's guards (a start cell resized, timing worse after its fixes) have not been seen to fail on a bad input. Its port check stopped the stage's first trial on a new hold cell at `hdr_in_data[0]`; the check now leaves new buffers on a port's net.
 - The hold of `s_axi_wdata[26]` into `u_axi_regs.counter_write_data[26]` at FF differs between sessions: -2.5 ps in the fix stage's own timing on the repair stage's layout, where sign-off gave +6.8 ps, and +0.7 ps in `make counters-paths` on the final layout, where the `--release` run's hold report gives +7.0 ps. They take the input's arrival from different reference registers. Only sign-off's figure is the verdict.
 - The repair stage put hold cells at 105 input pins, 68 of them `hdr_in_data` bits on release 1.2's paths into P1, from the ECO stages' own timing. How many of those 68 sign-off's hold needs is not known. They move the pins' Liberty arcs by about 100 ps (integration notes, section Release 1.3).
 - The route stage judges setup on placement estimates. On the fifth route, `u_counters.hit_count[28]` stood at +22.3 ps or more there and at -63.8 ps once routed and extracted.
