@@ -357,6 +357,18 @@ counters-paths:
 	  TCAM_SPEF=$(COUNTERS_SPEF) TCAM_PATHS_REPORT=build/signoff/counters_paths_$(CORNER).txt \
 	  openroad -threads 4 -exit eco/paths.tcl
 
+# Hold at FF from input pins where the ECO's repair stage put a hold cell, on release 1.2's layout
+# and on the ECO's, each with its sign-off parasitics
+PORT_HOLD_PINS := hdr_in_data[0] hdr_in_data[104] hdr_in_data[113] hdr_in_data[210] hdr_in_data[239] hdr_in_data[1]
+.PHONY: counters-port-hold
+counters-port-hold:
+	mkdir -p build/signoff
+	env FLOW_HOME=$(FLOW_HOME) TCAM_ODB=$(RESULTS)/6_final.odb TCAM_SDC=constraints/tcam_stage.func.sdc TCAM_SPEF=build/signoff/tcam_stage/parasitics/FF.spef \
+	  TCAM_PORTS='$(PORT_HOLD_PINS)' TCAM_HOLD_REPORT=build/signoff/port_hold_release.txt openroad -threads 4 -exit eco/port_hold.tcl
+	env FLOW_HOME=$(FLOW_HOME) TCAM_ODB=$(ECO_RESULTS)/6_final.odb TCAM_SDC=constraints/tcam_stage.func.sdc TCAM_SPEF=build/signoff/tcam_stage_counters/parasitics/FF.spef \
+	  TCAM_PORTS='$(PORT_HOLD_PINS)' TCAM_HOLD_REPORT=build/signoff/port_hold_counters.txt openroad -threads 4 -exit eco/port_hold.tcl
+	paste build/signoff/port_hold_release.txt build/signoff/port_hold_counters.txt
+
 counters-check-final:
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_final_counters FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb PLACED_ODB=$(ECO_RESULTS)/6_final.odb
 
