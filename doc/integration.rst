@@ -60,10 +60,12 @@ and their old port buffers: 68 ``hdr_in_data`` bits, 30 ``s_axi_wdata``
 bits, 3 ``s_axi_wstrb`` bits, ``s_axi_rready`` and 3 ``scan_in`` bits. The
 arcs of these pins in the 1.3 Liberty views therefore differ from 1.2's, by
 about 100 ps on some: the setup arc of ``hdr_in_data[0]`` at SS moved from
--241.6 ps to -136.1 ps and its hold arc from 301.7 ps to 226.0 ps. The ECO's
-own timing sessions chose these cells, and they take the inputs' arrival from
-another reference register than sign-off does, so some of the cells on the
-old ``hdr_in_data`` paths may not be needed for sign-off's hold.
+-241.6 ps to -136.1 ps and its hold arc from 301.7 ps to 226.0 ps. The
+cells on the ``hdr_in_data`` pins come from the repair stage's hold margin of
+5 ps, which also took in release 1.2's own input paths into P1: at FF five of
+them had +3.8 to +6.5 ps of hold on release 1.2's layout and have +40.5 to
++46.3 ps on release 1.3's, where release 1.2 passed sign-off without these
+cells. A later change of the ECO can leave them out.
 
 
 Hand-off views

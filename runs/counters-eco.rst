@@ -454,11 +454,28 @@ port buffer: 68 on ``hdr_in_data``, 30 on ``s_axi_wdata``, 3 on
 ``s_axi_wstrb``, 1 on ``s_axi_rready`` and 3 on ``scan_in`` (counted on the
 final database, new cells on each input port's net). The ``s_axi_wdata``
 and ``s_axi_wstrb`` ones lie on the new paths into the write registers. The
-``hdr_in_data`` ones lie on release 1.2's paths into P1, which the repair
-stage's timing put below 0 ps at FF. That timing takes the inputs' arrival
-from another reference register than sign-off, so it is not known how many
-of them sign-off's hold needs. They move the Liberty arcs of those pins by
-about 100 ps (integration notes, section Release 1.3).
+``hdr_in_data`` ones lie on release 1.2's paths into P1. The repair stage
+repairs hold to a margin of 5 ps at every endpoint (``eco_repair_hold``),
+and release 1.2's thinnest P1 paths lie below it. Hold at FF from five of
+these pins, timed at FF alone with the project SDC and each layout's
+sign-off parasitics (``make counters-port-hold``, ``eco/port_hold.tcl``):
+
+.. code-block:: text
+
+    pin                release 1.2   release 1.3   endpoint
+    hdr_in_data[0]        +6.5 ps      +46.3 ps    stations[1].u_station.data_group[0].data[0]
+    hdr_in_data[104]      +3.8 ps      +40.5 ps    stations[1].u_station.data_group[1].data[40]
+    hdr_in_data[113]      +3.8 ps      +45.6 ps    stations[1].u_station.data_group[1].data[49]
+    hdr_in_data[210]      +6.0 ps      +43.6 ps    stations[1].u_station.data_group[3].data[18]
+    hdr_in_data[239]      +4.6 ps      +42.8 ps    stations[1].u_station.data_group[3].data[47]
+    hdr_in_data[1]       +24.0 ps      +23.2 ps    no new cell
+
+Release 1.2 passed sign-off without these cells, so sign-off does not need
+them. They move the Liberty arcs of those pins by about 100 ps (integration
+notes, section Release 1.3). A repair stage that keeps the margin for the
+paths of the new logic and repairs release 1.2's own paths only below 0 ps
+would leave them out; it would run the repair stage and every later stage
+again.
 
 The worst paths through the new logic (``make counters-paths``, on the
 sign-off parasitics of that run):

@@ -110,13 +110,13 @@ Known weaknesses of the ECO scripts, not yet mended:
 - The fix stage's slew procedure repeats the driver search of the repair stage's `eco_slew_drivers`, and buffers new drivers too, where the repair stage makes them stronger.
 - The fix stage's guards (a start cell resized, timing worse after its fixes) have not been seen to fail on a bad input. Its port check stopped the stage's first trial on a new hold cell at `hdr_in_data[0]`; the check now leaves new buffers on a port's net.
 - The hold of `s_axi_wdata[26]` into `u_axi_regs.counter_write_data[26]` at FF differs between sessions: -2.5 ps in the fix stage's own timing on the repair stage's layout, where sign-off gave +6.8 ps, and +0.7 ps in `make counters-paths` on the final layout, where the `--release` run's hold report gives +7.0 ps. They take the input's arrival from different reference registers. Only sign-off's figure is the verdict.
-- The repair stage put hold cells at 105 input pins, 68 of them `hdr_in_data` bits on release 1.2's paths into P1, from the ECO stages' own timing. How many of those 68 sign-off's hold needs is not known. They move the pins' Liberty arcs by about 100 ps (integration notes, section Release 1.3).
+- The repair stage's hold margin of 5 ps applies to release 1.2's own paths too. It put hold cells at 68 `hdr_in_data` pins whose paths into P1 had +3.8 to +6.5 ps at FF on release 1.2's layout, which passed sign-off without them; they now have +40.5 to +46.3 ps (`make counters-port-hold`), and the pins' Liberty arcs moved by about 100 ps (integration notes, section Release 1.3). Mending it runs the repair stage and every later stage again.
 - The route stage judges setup on placement estimates. On the fifth route, `u_counters.hit_count[28]` stood at +22.3 ps or more there and at -63.8 ps once routed and extracted.
 - The route stage names one SE pin in the script, whose net it routes again from the start. The cause of the DRT-1231 stops on that pin and one other is not known.
 - The route stage's dont-touch marks stay in its database. The repair stage clears them, where the route stage should clear its own.
 - `eco_repair_hold` takes a `refresh` argument that no caller passes any more. The repair stage's loop that keeps start cells for its setup repair repeats the cell half of `eco_keep_start`. The route stage names its SE pin by hand, where the repair stage reads such pins from the route log. All three wait for the next change to the route stage, since `eco/routing.tcl` and `eco/route.tcl` are its inputs.
 - `eco_route` in `eco/routing.tcl` repeats the route block of `flow/eco.tcl`, which cannot change without changing release 1.2's digests.
-- Liberty loading is written out in `eco/paths.tcl`, `scripts/clock_report.tcl` and `scripts/handoff.tcl`. A shared file would serve all three.
+- Liberty loading is written out in `eco/sta_load.tcl` (shared by `eco/paths.tcl` and `eco/port_hold.tcl`), `scripts/clock_report.tcl` and `scripts/handoff.tcl`. One file would serve all three.
 - `eco_leaf_buffer` in `eco/functional.tcl` is close to the scan-enable buffer procedure of `flow/scan_enable_tree.tcl`.
 
 ### Release 1.2
@@ -169,6 +169,7 @@ The project needs the tools of this machine: OpenROAD and OpenROAD-flow-scripts 
 | `make counters-signoff` | The ECO to GDS, `signoff run signoff/tcam_stage_counters.toml` in full, then the own checks on the ECO's database. `make signoff` runs it after release 1.2's sign-off, and fails unless both pass. `SIGNOFF_ARGS=--record` passes `--record` to the sign-off run. |
 | `make counters-handoff` | After `make counters-signoff`: `make handoff` and `make liberty-compare` on the ECO's final database and its sign-off parasitics. |
 | `make counters-equiv-fault` | Shows that `equiv` can fail: the ECO's layout against the synthesis of a deliberately wrong patch (`eco/counters/faults/wrong_enable.patch`) must fail. |
+| `make counters-port-hold` | Hold at FF from six `hdr_in_data` pins on release 1.2's layout and on the ECO's, each with its sign-off parasitics (`eco/port_hold.tcl`). |
 | `make counters-paths` | The worst setup (CORNER=slow) or hold (CORNER=fast) path of each group of paths through the counters, from the ECO's sign-off parasitics. |
 | `make hold-shift` | After `make eco`: how far the detailed route and extraction moved hold slack, the SRAM lead and the port registers from the route stage's estimate (`scripts/hold_shift.tcl`), the figures behind the route stage's hold margin. |
 | `make handoff` | GDS, LEF abstract, netlist, SPEF and Liberty of each corner, and stand-alone constraints for each mode and corner with the port delays resolved for the layout, in `build/handoff`. It checks that each resolved SDC gives the port slacks of the project SDC within 0.1 ps (`scripts/handoff_sdc.tcl`, `scripts/handoff_sdc_compare.tcl`). |
