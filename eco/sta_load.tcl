@@ -9,14 +9,9 @@ if {$corner ni {slow fast}} {
 }
 set process [dict get {slow SS fast FF} $corner]
 set platform [file join $::env(FLOW_HOME) platforms asap7]
+source [file join [file dirname [file normalize [info script]]] .. scripts libraries.tcl]
 define_corners $corner
-foreach flavour {RVT LVT SLVT} {
-  foreach {group version} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${process}_nldm_$version.lib.gz
-  }
-  read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavour}_${process}_nldm_220123.lib
-}
-read_liberty -corner $corner $platform/lib/NLDM/fakeram7_64x256.lib
+tcam_read_libraries $corner $process
 read_db $::env(TCAM_ODB)
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1

@@ -617,3 +617,23 @@ ps. Hold, DRC and routing figures appear once the run reaches those stages.
      - 0
      - SIGNOFF PASS, 29 passed, record included: one record file holds both configurations
      - release-1.2.rst
+   * - make counters-port-hold on release 1.2's and the ECO's layouts
+     - cbacfdb
+     - report
+     -
+     -
+     - five hdr_in_data pins: +3.8 to +6.5 at FF on 1.2, +40.5 to +46.3 on 1.3
+     -
+     -
+     - the repair stage's 5 ps hold margin put hold cells on release 1.2's P1 input paths, which sign-off passed without them
+     - counters-eco.rst
+   * - CI in a clean clone with empty HOME
+     - d12bcb4
+     - flow through global placement and its checks
+     -
+     -
+     -
+     -
+     -
+     - 8 passed (28 minutes)
+     - README

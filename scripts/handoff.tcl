@@ -8,15 +8,9 @@ if {$view ni {abstract slow fast}} {
 set corner [expr {$view eq "fast" ? "fast" : "slow"}]
 set process [dict get {slow SS fast FF} $corner]
 set platform [file join $::env(FLOW_HOME) platforms asap7]
+source [file join [file dirname [file normalize [info script]]] libraries.tcl]
 define_corners $corner
-foreach flavour {RVT LVT SLVT} {
-  foreach {group version} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${process}_nldm_$version.lib.gz
-  }
-  read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavour}_${process}_nldm_220123.lib
-}
-# The SRAM has only a typical view, which stands for both corners
-read_liberty -corner $corner $platform/lib/NLDM/fakeram7_64x256.lib
+tcam_read_libraries $corner $process
 
 # DATABASE
 set database $::env(TCAM_ODB)

@@ -15,15 +15,11 @@ if {$role ni {project resolved}} {
 set process [dict get {slow SS fast FF} $corner]
 set platform [file join $::env(FLOW_HOME) platforms asap7]
 set output $::env(TCAM_HANDOFF_DIR)
-define_corners $corner
+# The clock gates' falling arc from CLK to GCLK carries a condition. With scan_en at 1, OpenSTA
+# then disables the gate's default arc too, and every gated register loses its clock in shift.
+# The condition is dropped from a copy of each SEQ library, as sign-off does.
+file mkdir $output/sdc_check/liberty
 foreach flavour {RVT LVT SLVT} {
-  foreach {group version} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${process}_nldm_$version.lib.gz
-  }
-
-  # The clock gates' falling arc from CLK to GCLK carries a condition. With scan_en at 1, OpenSTA
-  # then disables the gate's default arc too, and every gated register loses its clock in shift.
-  # The condition is dropped from a copy of the library, as sign-off does.
   set library asap7sc7p5t_SEQ_${flavour}_${process}_nldm_220123.lib
   set channel [open $platform/lib/NLDM/$library]
   set text [read $channel]
@@ -32,14 +28,13 @@ foreach flavour {RVT LVT SLVT} {
   if {$count == 0} {
     error "$library has no conditional clock gate arc to drop"
   }
-  file mkdir $output/sdc_check/liberty
   set channel [open $output/sdc_check/liberty/$library w]
   puts -nonewline $channel $text
   close $channel
-  read_liberty -corner $corner $output/sdc_check/liberty/$library
 }
-# The SRAM has only a typical view, which stands for both corners
-read_liberty -corner $corner $platform/lib/NLDM/fakeram7_64x256.lib
+source [file join [file dirname [file normalize [info script]]] libraries.tcl]
+define_corners $corner
+tcam_read_libraries $corner $process $output/sdc_check/liberty
 
 # DATABASE
 read_db $::env(TCAM_ODB)

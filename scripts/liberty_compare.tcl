@@ -19,20 +19,14 @@ if {$view ni {model flat}} {
   error "TCAM_LIBERTY_VIEW is '$view', not model or flat"
 }
 set handoff $::env(TCAM_HANDOFF_DIR)
-set platform [file join $::env(FLOW_HOME) platforms asap7]
 set period {clk 1000.0 axi_clk 2000.0}
 
 # The ports, with the clock that times them
 set inputs {hdr_in_data[0] clk hdr_in_data[511] clk hdr_in_valid clk s_axi_wdata[0] axi_clk s_axi_awaddr[5] axi_clk}
 set outputs {res_index[0] clk res_hit clk hdr_out_data[0] clk s_axi_rdata[0] axi_clk}
 
-foreach flavour {RVT LVT SLVT} {
-  foreach {group version} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_SS_nldm_$version.lib.gz
-  }
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavour}_SS_nldm_220123.lib
-}
-read_liberty $platform/lib/NLDM/fakeram7_64x256.lib
+source [file join [file dirname [file normalize [info script]]] libraries.tcl]
+tcam_read_libraries "" SS
 
 if {$view eq "model"} {
   # A wrapper with the block's ports around one instance of the model

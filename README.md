@@ -59,7 +59,7 @@ Closure by class, second to fourth passes (each record gives the diagnosis, the 
 - Routing: the second pass's M2 spacing at an SRAM pin did not recur; the third and fourth passes routed with 0 violations, and both ECO rounds' routes too.
 - `runs/signoff.csv`, which the `record` check reads, holds release 1.2's rows (`tcam_stage`), written by `signoff run --record` on the 1.2 database of the fresh clone (flow at b0c6083), and release 1.3's rows (`tcam_stage_counters`), written by the ECO's `--record` run at 1f49449. Release 1.1's record is the file at 2af12df. `signoff/pending` is gone.
 - The thinnest figures of 1.3 are hold at FF (+5.4 ps in sign-off) and setup at SS (+13.1 ps).
-- CI: 8 passed at d0842d8 in a clean clone with an empty HOME (29 minutes, beside release 1.2's `--release` run), the counters ECO's function checks included, as at 167efb0 (27 minutes). The commits after d0842d8 change documents only.
+- CI: 8 passed at d12bcb4 in a clean clone with an empty HOME (28 minutes), the counters ECO's function checks included, as at d0842d8 and 167efb0. The commit after it moves the cell-library loading of the report and hand-off scripts into `scripts/libraries.tcl`; CI runs none of those scripts. On the ECO's layout the clock report at SS and FF, the bus plan, `make counters-paths`, `make counters-port-hold` and `make counters-handoff` gave byte-identical reports and views after it (the bus plan's commit line aside). Release 1.2's own checks were not run again with it.
 
 ## Release
 
@@ -116,7 +116,6 @@ Known weaknesses of the ECO scripts, not yet mended:
 - The route stage's dont-touch marks stay in its database. The repair stage clears them, where the route stage should clear its own.
 - `eco_repair_hold` takes a `refresh` argument that no caller passes any more. The repair stage's loop that keeps start cells for its setup repair repeats the cell half of `eco_keep_start`. The route stage names its SE pin by hand, where the repair stage reads such pins from the route log. All three wait for the next change to the route stage, since `eco/routing.tcl` and `eco/route.tcl` are its inputs.
 - `eco_route` in `eco/routing.tcl` repeats the route block of `flow/eco.tcl`, which cannot change without changing release 1.2's digests.
-- Liberty loading is written out in `eco/sta_load.tcl` (shared by `eco/paths.tcl` and `eco/port_hold.tcl`), `scripts/clock_report.tcl` and `scripts/handoff.tcl`. One file would serve all three.
 - `eco_leaf_buffer` in `eco/functional.tcl` is close to the scan-enable buffer procedure of `flow/scan_enable_tree.tcl`.
 
 ### Release 1.2
