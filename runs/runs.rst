@@ -637,3 +637,13 @@ ps. Hold, DRC and routing figures appear once the run reaches those stages.
      -
      - 8 passed (28 minutes)
      - README
+   * - CI in a clean clone with empty HOME
+     - e6c0c74
+     - flow through global placement and its checks
+     -
+     -
+     -
+     -
+     -
+     - 8 passed (29 minutes, beside a fresh-clone build)
+     - README

@@ -59,7 +59,7 @@ Closure by class, second to fourth passes (each record gives the diagnosis, the 
 - Routing: the second pass's M2 spacing at an SRAM pin did not recur; the third and fourth passes routed with 0 violations, and both ECO rounds' routes too.
 - `runs/signoff.csv`, which the `record` check reads, holds release 1.2's rows (`tcam_stage`), written by `signoff run --record` on the 1.2 database of the fresh clone (flow at b0c6083), and release 1.3's rows (`tcam_stage_counters`), written by the ECO's `--record` run at 1f49449. Release 1.1's record is the file at 2af12df. `signoff/pending` is gone.
 - The thinnest figures of 1.3 are hold at FF (+5.4 ps in sign-off) and setup at SS (+13.1 ps).
-- CI: 8 passed at d12bcb4 in a clean clone with an empty HOME (28 minutes), the counters ECO's function checks included, as at d0842d8 and 167efb0. The commit after it moves the cell-library loading of the report and hand-off scripts into `scripts/libraries.tcl`; CI runs none of those scripts. On the ECO's layout the clock report at SS and FF, the bus plan, `make counters-paths`, `make counters-port-hold` and `make counters-handoff` gave byte-identical reports and views after it (the bus plan's commit line aside). Release 1.2's own checks were not run again with it.
+- CI: 8 passed at e6c0c74, the release 1.3 commit, in a clean clone with an empty HOME (29 minutes, beside a fresh-clone build), the counters ECO's function checks included, as at d12bcb4, d0842d8 and 167efb0. e6c0c74 moves the cell-library loading of the report and hand-off scripts into `scripts/libraries.tcl`. On the ECO's layout the clock report at SS and FF, the bus plan, `make counters-paths`, `make counters-port-hold` and `make counters-handoff` gave byte-identical reports and views before and after it (the bus plan's commit line aside). Release 1.2's own checks were not run again with it.
 
 ## Release
 
@@ -67,7 +67,7 @@ Closure by class, second to fourth passes (each record gives the diagnosis, the 
 
 Release 1.3 adds `LOOKUP_COUNT` (0x010) and `HIT_COUNT` (0x014), which count the results that leave the east edge and those that hit ("Interface of tcam_stage", section Statistics counters). No port changes. The change is an ECO on the 1.2 final database: the 1.2 RTL, bench, constraints, flow and stage digests stay as they are, the RTL and bench change is a patch in `eco/counters/` that make applies to a copy, and the ECO has its own sign-off configuration, `signoff/tcam_stage_counters.toml`, with the locked limits, a `[frozen]` table and the goals of at most 1,500 cells added and none moved ([plan](doc/plan.rst), section Functional ECO; [record](runs/counters-eco.rst)).
 
-**1.3 is signed off.** The ECO's stages ran in one checkout, each at the content of its inputs: patch, placement, scan and clock at f8ecf40, the route stage at 3f92339, the repair stage at 1b54974, and the fix and final stages at 1f49449. On that final database:
+**1.3 is signed off.** Release 1.3 is commit e6c0c74. Its stage digests are those of the signed-off build (`make -n counters-final` and `make -n final` have nothing to do there): the commits after 1f49449 up to it change report scripts, make targets and documents, and the commits after it change documents only. The ECO's stages ran in one checkout, each at the content of its inputs: patch, placement, scan and clock at f8ecf40, the route stage at 3f92339, the repair stage at 1b54974, and the fix and final stages at 1f49449. On that final database:
 
 - `SIGNOFF_ARGS=--record make counters-signoff` gave **SIGNOFF PASS** (29 passed, `lock` included, `record` written) and passed all 9 steps: the flow, the sign-off run, scan shift through all 16 chains, the four-state reset simulation on the patched sources, the floorplan check, the SLVT share, the clock report at SS and FF and the bus plan. `runs/signoff.csv` gained the ECO's 18 rows and kept release 1.2's. One file holds both configurations: `signoff run signoff/tcam_stage.toml --release` on release 1.2's database, run again after the ECO's rows were added, gave SIGNOFF PASS (29 passed, `record` included).
 - `signoff run signoff/tcam_stage_counters.toml --release` gave **SIGNOFF PASS** (30 passed, `lock` and `record` included).
