@@ -361,12 +361,13 @@ counters-paths:
 # and on the ECO's, each with its sign-off parasitics
 PORT_HOLD_PINS := hdr_in_data[0] hdr_in_data[104] hdr_in_data[113] hdr_in_data[210] hdr_in_data[239] hdr_in_data[1]
 .PHONY: counters-port-hold
+# Database, sign-off configuration whose FF parasitics it takes, and the name of the report
+port_hold_session = env FLOW_HOME=$(FLOW_HOME) TCAM_ODB=$(1) TCAM_SDC=constraints/tcam_stage.func.sdc TCAM_SPEF=build/signoff/$(2)/parasitics/FF.spef \
+  TCAM_PORTS='$(PORT_HOLD_PINS)' TCAM_HOLD_REPORT=build/signoff/port_hold_$(3).txt openroad -threads 4 -exit eco/port_hold.tcl
 counters-port-hold:
 	mkdir -p build/signoff
-	env FLOW_HOME=$(FLOW_HOME) TCAM_ODB=$(RESULTS)/6_final.odb TCAM_SDC=constraints/tcam_stage.func.sdc TCAM_SPEF=build/signoff/tcam_stage/parasitics/FF.spef \
-	  TCAM_PORTS='$(PORT_HOLD_PINS)' TCAM_HOLD_REPORT=build/signoff/port_hold_release.txt openroad -threads 4 -exit eco/port_hold.tcl
-	env FLOW_HOME=$(FLOW_HOME) TCAM_ODB=$(ECO_RESULTS)/6_final.odb TCAM_SDC=constraints/tcam_stage.func.sdc TCAM_SPEF=build/signoff/tcam_stage_counters/parasitics/FF.spef \
-	  TCAM_PORTS='$(PORT_HOLD_PINS)' TCAM_HOLD_REPORT=build/signoff/port_hold_counters.txt openroad -threads 4 -exit eco/port_hold.tcl
+	$(call port_hold_session,$(RESULTS)/6_final.odb,tcam_stage,release)
+	$(call port_hold_session,$(ECO_RESULTS)/6_final.odb,tcam_stage_counters,counters)
 	paste build/signoff/port_hold_release.txt build/signoff/port_hold_counters.txt
 
 counters-check-final:
