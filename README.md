@@ -67,7 +67,7 @@ Closure by class, second to fourth passes (each record gives the diagnosis, the 
 
 Release 1.3 adds `LOOKUP_COUNT` (0x010) and `HIT_COUNT` (0x014), which count the results that leave the east edge and those that hit ("Interface of tcam_stage", section Statistics counters). No port changes. The change is an ECO on the 1.2 final database: the 1.2 RTL, bench, constraints, flow and stage digests stay as they are, the RTL and bench change is a patch in `eco/counters/` that make applies to a copy, and the ECO has its own sign-off configuration, `signoff/tcam_stage_counters.toml`, with the locked limits, a `[frozen]` table and the goals of at most 1,500 cells added and none moved ([plan](doc/plan.rst), section Functional ECO; [record](runs/counters-eco.rst)).
 
-**1.3 is signed off.** Release 1.3 is commit e6c0c74. Its stage digests are those of the signed-off build (`make -n counters-final` and `make -n final` have nothing to do there): the commits after 1f49449 up to it change report scripts, make targets and documents, and the commits after it change documents only. The ECO's stages ran in one checkout, each at the content of its inputs: patch, placement, scan and clock at f8ecf40, the route stage at 3f92339, the repair stage at 1b54974, and the fix and final stages at 1f49449. On that final database:
+**1.3 is signed off.** Release 1.3 is commit e6c0c74. Its stage digests are those of the signed-off build (`make -n counters-final` and `make -n final` have nothing to do there): the commits after 1f49449 up to it change report scripts, make targets and documents, and the commits after it change documents and the form of the `counters-port-hold` recipe, whose reports stayed byte-identical. The ECO's stages ran in one checkout, each at the content of its inputs: patch, placement, scan and clock at f8ecf40, the route stage at 3f92339, the repair stage at 1b54974, and the fix and final stages at 1f49449. On that final database:
 
 - `SIGNOFF_ARGS=--record make counters-signoff` gave **SIGNOFF PASS** (29 passed, `lock` included, `record` written) and passed all 9 steps: the flow, the sign-off run, scan shift through all 16 chains, the four-state reset simulation on the patched sources, the floorplan check, the SLVT share, the clock report at SS and FF and the bus plan. `runs/signoff.csv` gained the ECO's 18 rows and kept release 1.2's. One file holds both configurations: `signoff run signoff/tcam_stage.toml --release` on release 1.2's database, run again after the ECO's rows were added, gave SIGNOFF PASS (29 passed, `record` included).
 - `signoff run signoff/tcam_stage_counters.toml --release` gave **SIGNOFF PASS** (30 passed, `lock` and `record` included).
