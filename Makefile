@@ -342,6 +342,36 @@ counters-equiv-fault: counters-sources
 	  -D odb=$(COUNTERS_FAULT_ODB) --out $(COUNTERS_FAULT)/signoff > $(COUNTERS_FAULT)/signoff.log 2>&1; \
 	  cat $(COUNTERS_FAULT)/signoff.log; grep -q '^FAIL  equiv' $(COUNTERS_FAULT)/signoff.log
 
+# The fix stage's guards can fail: the stage runs on the repair stage's layout with one bad input
+# at a time and must stop with the guard's message. Each case has a flow variant of its own under
+# build/eco/fix-guards, which holds links to the repair stage's database and parasitics.
+#   resized  a start database whose buffer of s_axi_awvalid has another size (eco/fix_guards.tcl)
+#   port     a start database whose buffer of s_axi_awvalid has another name (eco/fix_guards.tcl)
+#   timing   constraints with a hold uncertainty that the slew buffers break (eco/fix_guards.sdc)
+FIX_GUARDS := $(CURDIR)/build/eco/fix-guards
+FIX_GUARD_MESSAGES := resized='cells of the signed-off layout were resized' port='drives new cells and no buffer of the start layout' \
+  timing='the fixes worsened timing at fast'
+# Case, spoiled or plain start database, extra flow variables
+fix_guard = results=$(FIX_GUARDS)/results/asap7/tcam_stage/$(1); \
+  rm -rf $$results $(FIX_GUARDS)/logs/asap7/tcam_stage/$(1) && mkdir -p $$results && \
+  ln -s $(ECO_RESULTS)/5_2_eco_repair.odb $(ECO_RESULTS)/5_2_eco_repair.spef $$results/ && \
+  if [ $(2) = spoiled ]; then env TCAM_GUARD=$(1) TCAM_START_ODB=$(RESULTS)/6_final.odb TCAM_GUARD_ODB=$$results/start.odb \
+    openroad -threads 4 -no_init -exit eco/fix_guards.tcl || exit 1; else ln -s $(RESULTS)/6_final.odb $$results/start.odb; fi; \
+  if $(ORFS) WORK_HOME=$(FIX_GUARDS) NUM_CORES=4 DONT_USE_CELLS='$(DONT_USE)' FLOW_VARIANT=$(1) TCAM_FLOW_DIR=$(CURDIR)/flow \
+      TCAM_ECO_START=start.odb $(3) run RUN_SCRIPT=$(CURDIR)/eco/fix.tcl RUN_LOG_NAME_STEM=5_3_eco_fix > $(FIX_GUARDS)/$(1).log 2>&1; then \
+    echo "FAIL: the fix stage passed the bad input $(1)"; exit 1; fi; \
+  message=$$(echo "$(FIX_GUARD_MESSAGES)" | grep -o "$(1)='[^']*'" | cut -d"'" -f2); \
+  line=$$(grep -F "ECO fix: " $(FIX_GUARDS)/$(1).log | grep -F "$$message" | head -n 1); \
+  if [ -n "$$line" ]; then echo "PASS: the fix stage stopped on the bad input $(1): $$line"; \
+  else echo "FAIL: the fix stage stopped on the bad input $(1) without the message '$$message'"; \
+    tail -n 5 $(FIX_GUARDS)/$(1).log; exit 1; fi
+.PHONY: counters-fix-guards
+counters-fix-guards:
+	@test -f $(ECO_RESULTS)/5_2_eco_repair.spef || { echo "no repair stage parasitics; run make counters-fix first"; exit 1; }
+	$(call fix_guard,port,spoiled,)
+	$(call fix_guard,resized,spoiled,)
+	$(call fix_guard,timing,plain,TCAM_SDC=$(CURDIR)/eco/fix_guards.sdc)
+
 # The hand-off views of the ECO's final layout and the Liberty comparison, after make counters-signoff
 .PHONY: counters-handoff
 counters-handoff:
