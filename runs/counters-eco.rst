@@ -421,6 +421,51 @@ arrival from different reference registers. The stage therefore judges its
 fixes against its own figures before them, and leaves the verdict to
 sign-off.
 
+The fix stage's guards fail on bad inputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make counters-fix-guards`` runs the fix stage on the repair stage's
+database and parasitics three times, each with one bad input, in flow
+variants of its own under ``build/eco/fix-guards``. The stage must stop with
+its guard's message:
+
+- ``port``: a copy of the start database in which the buffer of
+  ``s_axi_awvalid`` (``hold14265``) has another name
+  (``eco/fix_guards.tcl``). The port then seems to drive the new NAND2 with
+  no buffer of the start layout.
+- ``resized``: a copy of the start database in which that buffer is an
+  ``HB3xp67``. The repaired layout's ``HB4xp67`` then seems to be a resized
+  start cell.
+- ``timing``: constraints that add a hold uncertainty of 127 ps at the clock
+  pin of ``u_counters.hit_copy`` (``eco/fix_guards.sdc``). The stage's slew
+  buffer on ``eco_counters_net_48`` moves the earliest arrival at that
+  register's D pin from 462.5 to 387.2 ps at FF. With the uncertainty the
+  path goes from +37.5 to -37.6 ps, and the hold misses that the stage
+  counts at FF go from 2 to 3.
+
+On the repair stage's layout of 1b54974, at fb5a015:
+
+.. code-block:: text
+
+    PASS: the fix stage stopped on the bad input port: Error: fix.tcl, 74 ECO fix: port s_axi_awvalid drives new cells and no buffer of the start layout
+    PASS: the fix stage stopped on the bad input resized: Error: fix.tcl, 140 ECO fix: cells of the signed-off layout were resized: hold14265
+    PASS: the fix stage stopped on the bad input timing: Error: fix.tcl, 134 ECO fix: the fixes worsened timing at fast: setup 273.803101 to 273.803101 ps, hold misses 2 to 3
+
+The target's own comparison was seen to fail once: with
+``FIX_GUARD_MESSAGES="port='a message that the stage does not print'"`` it
+printed ``FAIL: the fix stage stopped on the bad input port without the
+message ...`` and make stopped with an error.
+
+The figures of the ``timing`` case come from a copy of the fix stage, kept
+outside the project, that reported the path and the miss counts before and
+after the buffers. The first form of that input was a ``set_min_delay``
+bound, on the path through ``eco_counters_43/B`` and then on the D pin. It
+did not stop the stage, which went on to route. A query to the D pin gave
+-40.6 ps after the buffer, but the stage's hold query, ``hold_ends`` in
+``flow/timing.tcl``, did not list the pin. The project's constraints have no
+such bound, so the stage's figures on the real inputs are not affected. The
+weakness is listed in the README.
+
 Sign-off of the finished layout
 -------------------------------
 

@@ -647,3 +647,13 @@ ps. Hold, DRC and routing figures appear once the run reaches those stages.
      -
      - 8 passed (29 minutes, beside a fresh-clone build)
      - README
+   * - make counters-fix-guards on the repair stage's layout
+     - fb5a015, layout of 1b54974
+     - guard test
+     -
+     -
+     -
+     -
+     -
+     - the fix stage stopped on each of 3 bad inputs with its guard's message (port buffer, resized start cell, hold misses 2 to 3 at FF); with a wrong expected message the target failed
+     - counters-eco.rst

@@ -98,6 +98,7 @@ How it got there ([record](runs/counters-eco.rst)):
 - The fifth route repaired setup on placement estimates, placed no hold cells, and took the nets of the crowded bins again. It ended with 234 violations and -63.8 ps of setup on one weak new flop.
 - The repair stage mended hold, slew and setup on the fifth route's extraction and routed the changed nets, the crowded bins and the nets that the fifth route's violations name: 0 violations after 5 passes (1b54974).
 - Sign-off of that layout failed on two items of `electrical`: the new NAND2 that ANDs `s_axi_awvalid` and `s_axi_wvalid` sat on the two port nets, since the patch takes only a `BUF` cell for a port buffer and these ports' buffers are `HB4xp67`; and 7 pins at SS were over 320 ps, by up to 10.9 ps, on 3 nets that the repair route had taken again. The fix stage (`eco/fix.tcl`) moved the NAND2's inputs behind the port buffers, buffered the nets within 10 ps of the limit, and routed 12 nets to 0 violations.
+- `make counters-fix-guards` (fb5a015) runs the fix stage on the repair stage's layout with three bad inputs: a start database whose buffer of `s_axi_awvalid` has another name, one where it has another size, and constraints with a hold uncertainty that the stage's slew buffer breaks. Each stopped the stage with its guard's message (port buffer, resized start cell, hold misses 2 to 3 at FF). The target's own comparison failed, as it should, when given a message that the stage does not print.
 
 Not done for 1.3:
 
@@ -108,7 +109,7 @@ Known weaknesses of the ECO scripts, not yet mended:
 - `eco_port_net` in `eco/functional.tcl` takes only a `BUF` cell for a port's buffer, which put the new NAND2 on two port nets. The fix stage mends the layout; the patch stage itself is unchanged, since a change would run every ECO stage again.
 - `eco/repair.tcl` says that it writes `5_route.odb` for the finishing steps. Make renames that file to `5_2_eco_repair.odb` for the fix stage, which writes `5_route.odb`; the comment waits for the next change to the repair stage, which is an input of its digest.
 - The fix stage's slew procedure repeats the driver search of the repair stage's `eco_slew_drivers`, and buffers new drivers too, where the repair stage makes them stronger.
-- The fix stage's guards (a start cell resized, timing worse after its fixes) have not been seen to fail on a bad input. Its port check stopped the stage's first trial on a new hold cell at `hdr_in_data[0]`; the check now leaves new buffers on a port's net.
+- The ECO sessions' hold query, `hold_ends` in `flow/timing.tcl`, did not list a D pin whose path was bounded by `set_min_delay`, where a query to that pin gave -40.6 ps (seen while making the bad inputs of `make counters-fix-guards`). The project's constraints have no such bound; constraints that add one would hide its misses from the ECO stages' guards.
 - The hold of `s_axi_wdata[26]` into `u_axi_regs.counter_write_data[26]` at FF differs between sessions: -2.5 ps in the fix stage's own timing on the repair stage's layout, where sign-off gave +6.8 ps, and +0.7 ps in `make counters-paths` on the final layout, where the `--release` run's hold report gives +7.0 ps. They take the input's arrival from different reference registers. Only sign-off's figure is the verdict.
 - The repair stage's hold margin of 5 ps applies to release 1.2's own paths too. It put hold cells at 68 `hdr_in_data` pins whose paths into P1 had +3.8 to +6.5 ps at FF on release 1.2's layout, which passed sign-off without them; they now have +40.5 to +46.3 ps (`make counters-port-hold`), and the pins' Liberty arcs moved by about 100 ps (integration notes, section Release 1.3). Mending it runs the repair stage and every later stage again.
 - The route stage judges setup on placement estimates. On the fifth route, `u_counters.hit_count[28]` stood at +22.3 ps or more there and at -63.8 ps once routed and extracted.
