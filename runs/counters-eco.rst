@@ -549,9 +549,48 @@ run wrote. ``signoff run signoff/tcam_stage.toml --release`` on release 1.2's
 database, with both sets of rows in the file, gave SIGNOFF PASS (29 passed,
 ``record`` included), so one record file serves both configurations.
 
-Not run: ``make signoff`` in a fresh clone that builds every stage, release
-1.2's and the ECO's. One was started at d0842d8 after these runs and had not
-finished when this record was written.
+Fresh-clone ``make signoff``
+----------------------------
+
+``make signoff`` in a clone with a ``build/`` folder of its own built every
+stage of release 1.2 and of the ECO from committed files, and signed off both
+configurations. It was started at d0842d8. The end of a session stopped it in
+release 1.2's first ECO round, after the route stage. The same command,
+at ef3ddd4, then went on from the stage stamps. The commits in between change
+documents and report recipes only; every stage digest is the same at both.
+
+=================================  ===========  ======================================
+Step                               Time (s)     Result
+=================================  ===========  ======================================
+1.2 flow, synthesis to route       about 6,700  PASS at d0842d8 (time from the stamps)
+1.2 flow, ECO rounds and final     5,615        PASS
+1.2 sign-off run                   1,528        SIGNOFF PASS, 28 passed
+1.2 own checks (7)                 438          all passed: scan shift 192 s, bus plan
+                                                107 s, clock report 63 and 61 s
+ECO flow, sources to final         10,480       PASS
+ECO sign-off run                   1,318        SIGNOFF PASS, 29 passed
+ECO own checks (7)                 399          all passed: scan shift 177 s, bus plan
+                                                102 s, clock report 56 and 52 s
+=================================  ===========  ======================================
+
+The release 1.2 sign-off gave the signed-off figures again: setup +9.9 ps at
+SS, hold +2.4 ps at FF, 57,010 synthesized cells, 132.37 mW.
+
+Release 1.2's tree and route databases (``4_cts.odb``, ``5_2_route.odb``,
+the filled route), the first ECO round's database, and the final
+``5_route.odb``, ``6_final.odb``, ``6_final.v`` and ``6_final.def`` are
+byte-identical to the signed-off build's. The GDS differs only in the dates
+of its library and structure records.
+
+The ECO's patch, placement, scan, clock and route databases are
+byte-identical too; the route's SPEF differs only in its ``*DATE`` line. The
+repair stage's database differs in its bytes, but the DEF written from it is
+byte-identical to the one written from the signed-off build's. The fix and
+final stages' databases differ in their bytes too. The final DEF
+and Verilog netlist are byte-identical to the signed-off build's, and the
+final SPEF and GDS differ only in their dates. The ECO's sign-off gave the
+signed-off figures again: setup +13.1 ps at SS, hold +5.4 ps at FF, 951 cells
+added, none removed, resized or moved, 5,115 nets routed again, 132.57 mW.
 
 The layout picture, ``runs/release-1.3-layout.png``, shows the final
 database with the 951 added cells in red (the final stage's DEF, drawn by

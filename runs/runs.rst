@@ -657,3 +657,23 @@ ps. Hold, DRC and routing figures appear once the run reaches those stages.
      -
      - the fix stage stopped on each of 3 bad inputs with its guard's message (port buffer, resized start cell, hold misses 2 to 3 at FF); with a wrong expected message the target failed
      - counters-eco.rst
+   * - CI in a clean clone with empty HOME
+     - bfd0b0d
+     - flow through global placement and its checks
+     -
+     -
+     -
+     -
+     -
+     - 8 passed (30 minutes, beside a fresh-clone build)
+     - README
+   * - make signoff in a fresh clone, started at d0842d8 and resumed at ef3ddd4 from its stamps
+     - ef3ddd4 (stage digests of e6c0c74)
+     - both configurations signed off
+     - +9.9 (1.2)
+     -
+     - +2.4 at FF (1.2)
+     - 0
+     - 0
+     - release 1.2: SIGNOFF PASS, 28 passed, 9 of 9 steps; ECO: SIGNOFF PASS, 29 passed, 9 of 9 steps, setup +13.1, hold +5.4 at FF; final DEF and netlists byte-identical to the signed-off builds, GDS and SPEF apart from their dates
+     - counters-eco.rst

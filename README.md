@@ -4,7 +4,7 @@
 
 ![Final routed database of release 1.3 (the counters ECO on release 1.2's layout): cells in blue, the 951 cells that the ECO added in red, the sixteen SRAMs in grey, M7 straps and wires in orange](runs/release-1.3-layout.png)
 
-**Release 1.3 is signed off.** It adds two statistics counters, `LOOKUP_COUNT` and `HIT_COUNT`, to release 1.2's layout as an ECO (section Release 1.3 below). On the ECO's final database `SIGNOFF_ARGS=--record make counters-signoff` gave **SIGNOFF PASS** (29 passed, `record` written) with all 9 steps of the ECO's sign-off script passing, and `signoff run signoff/tcam_stage_counters.toml --release` gave **SIGNOFF PASS** (30 passed, `lock` and `record` included). The ECO was built stage by stage in one checkout, not by one `make signoff` in a fresh clone.
+**Release 1.3 is signed off.** It adds two statistics counters, `LOOKUP_COUNT` and `HIT_COUNT`, to release 1.2's layout as an ECO (section Release 1.3 below). On the ECO's final database `SIGNOFF_ARGS=--record make counters-signoff` gave **SIGNOFF PASS** (29 passed, `record` written) with all 9 steps of the ECO's sign-off script passing, and `signoff run signoff/tcam_stage_counters.toml --release` gave **SIGNOFF PASS** (30 passed, `lock` and `record` included). A fresh clone's `make signoff` then built every stage of release 1.2 and of the ECO from committed files and gave SIGNOFF PASS for both configurations, with every own check passing (section Release 1.3).
 
 Release 1.2 (commit 886a86f) was signed off from a fresh clone, and release 1.1 (commit 2af12df) the same way at e827822. The earlier passes are recorded in [runs/first-full-pass.rst](runs/first-full-pass.rst) and the closure records.
 
@@ -59,7 +59,7 @@ Closure by class, second to fourth passes (each record gives the diagnosis, the 
 - Routing: the second pass's M2 spacing at an SRAM pin did not recur; the third and fourth passes routed with 0 violations, and both ECO rounds' routes too.
 - `runs/signoff.csv`, which the `record` check reads, holds release 1.2's rows (`tcam_stage`), written by `signoff run --record` on the 1.2 database of the fresh clone (flow at b0c6083), and release 1.3's rows (`tcam_stage_counters`), written by the ECO's `--record` run at 1f49449. Release 1.1's record is the file at 2af12df. `signoff/pending` is gone.
 - The thinnest figures of 1.3 are hold at FF (+5.4 ps in sign-off) and setup at SS (+13.1 ps).
-- CI: 8 passed at e6c0c74, the release 1.3 commit, in a clean clone with an empty HOME (29 minutes, beside a fresh-clone build), the counters ECO's function checks included, as at d12bcb4, d0842d8 and 167efb0. e6c0c74 moves the cell-library loading of the report and hand-off scripts into `scripts/libraries.tcl`. On the ECO's layout the clock report at SS and FF, the bus plan, `make counters-paths`, `make counters-port-hold` and `make counters-handoff` gave byte-identical reports and views before and after it (the bus plan's commit line aside). Release 1.2's own checks were not run again with it.
+- CI: 8 passed at bfd0b0d in a clean clone with an empty HOME (30 minutes, beside a fresh-clone build), the counters ECO's function checks included, as at e6c0c74 (the release 1.3 commit), d12bcb4, d0842d8 and 167efb0. The commits after bfd0b0d change documents only. e6c0c74 moves the cell-library loading of the report and hand-off scripts into `scripts/libraries.tcl`. On the ECO's layout the clock report at SS and FF, the bus plan, `make counters-paths`, `make counters-port-hold` and `make counters-handoff` gave byte-identical reports and views before and after it (the bus plan's commit line aside). Release 1.2's own checks were not run again with it.
 
 ## Release
 
@@ -100,9 +100,7 @@ How it got there ([record](runs/counters-eco.rst)):
 - Sign-off of that layout failed on two items of `electrical`: the new NAND2 that ANDs `s_axi_awvalid` and `s_axi_wvalid` sat on the two port nets, since the patch takes only a `BUF` cell for a port buffer and these ports' buffers are `HB4xp67`; and 7 pins at SS were over 320 ps, by up to 10.9 ps, on 3 nets that the repair route had taken again. The fix stage (`eco/fix.tcl`) moved the NAND2's inputs behind the port buffers, buffered the nets within 10 ps of the limit, and routed 12 nets to 0 violations.
 - `make counters-fix-guards` (fb5a015) runs the fix stage on the repair stage's layout with three bad inputs: a start database whose buffer of `s_axi_awvalid` has another name, one where it has another size, and constraints with a hold uncertainty that the stage's slew buffer breaks. Each stopped the stage with its guard's message (port buffer, resized start cell, hold misses 2 to 3 at FF). The target's own comparison failed, as it should, when given a message that the stage does not print.
 
-Not done for 1.3:
-
-- `make signoff` from a fresh clone that builds every stage. Release 1.3 was built in one checkout, from the stages listed above. A fresh-clone `make signoff` at d0842d8 was started after these runs and had not finished when this record was written; the 1.2 flow alone took 15,167 s in the last fresh clone, and the ECO's stages and both sign-off runs add several hours.
+A fresh clone's `make signoff` built every stage of release 1.2 and of the ECO from committed files and signed off both. Release 1.2 gave SIGNOFF PASS (28 passed) with its 7 own checks passing. The ECO gave SIGNOFF PASS (29 passed) with all 9 steps of its script passing. The run was started at d0842d8. The end of a session stopped it in release 1.2's first ECO round, and the same command at ef3ddd4 went on from the stage stamps; the commits in between change documents and report recipes only. The final layouts match the signed-off builds: the DEF and the netlist byte for byte, the GDS and the SPEF apart from their dates ([record](runs/counters-eco.rst), section Fresh-clone make signoff).
 
 Known weaknesses of the ECO scripts, not yet mended:
 
