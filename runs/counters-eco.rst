@@ -580,7 +580,8 @@ Release 1.2's tree and route databases (``4_cts.odb``, ``5_2_route.odb``,
 the filled route), the first ECO round's database, and the final
 ``5_route.odb``, ``6_final.odb``, ``6_final.v`` and ``6_final.def`` are
 byte-identical to the signed-off build's. The GDS differs only in the dates
-of its library and structure records.
+of its library and structure records, and ``6_final.spef`` only in its
+``*DATE`` line.
 
 The ECO's patch, placement, scan, clock and route databases are
 byte-identical too; the route's SPEF differs only in its ``*DATE`` line. The
