@@ -35,6 +35,12 @@ module tcam_axi_regs
   input  logic                             engine_busy,
   input  logic                             core_in_reset,
   input  logic [RULES-1:0]                 rule_valid,
+  output logic                             counter_write_lookup,
+  output logic                             counter_write_hit,
+  output logic [3:0]                       counter_write_lanes,
+  output logic [31:0]                      counter_write_data,
+  input  logic [31:0]                      lookup_count,
+  input  logic [31:0]                      hit_count,
   input  logic                             scan_enable
 );
 
@@ -43,6 +49,8 @@ module tcam_axi_regs
   localparam int STATUS_WORD = int'(STATUS_ADDRESS[11:2]);
   localparam int COMMAND_WORD = int'(RULE_COMMAND_ADDRESS[11:2]);
   localparam int INDEX_WORD = int'(RULE_INDEX_ADDRESS[11:2]);
+  localparam int LOOKUP_WORD = int'(LOOKUP_COUNT_ADDRESS[11:2]);
+  localparam int HIT_WORD = int'(HIT_COUNT_ADDRESS[11:2]);
   localparam int VALUE_WORD = int'(RULE_VALUE_ADDRESS[11:2]);
   localparam int CARE_WORD = int'(RULE_CARE_ADDRESS[11:2]);
   localparam int XBAR_WORD = int'(XBAR_ADDRESS[11:2]);
@@ -112,6 +120,26 @@ module tcam_axi_regs
     end else if (s_axi_bready) begin
       write_response_valid <= 1'b0;
     end
+  end
+
+  // COUNTER WRITES
+  // Registered here because the pins arrive too late for the clk edge in the
+  // middle of the axi_clk cycle. A write during a core reset sets no strobe,
+  // since the core would otherwise perform it once its reset ends.
+  always_ff @(posedge axi_clk) begin
+    if (!axi_reset_n) begin
+      counter_write_lookup <= 1'b0;
+      counter_write_hit <= 1'b0;
+    end else begin
+      counter_write_lookup <= write_select[LOOKUP_WORD] && |s_axi_wstrb && !core_in_reset;
+      counter_write_hit <= write_select[HIT_WORD] && |s_axi_wstrb && !core_in_reset;
+    end
+  end
+
+  // Lanes and data are read only while a strobe is 1
+  always_ff @(posedge axi_clk) begin
+    counter_write_lanes <= s_axi_wstrb;
+    counter_write_data <= s_axi_wdata;
   end
 
   // Each byte register below sits behind its own clock gate. The gate also
@@ -283,6 +311,8 @@ module tcam_axi_regs
       register_map[i] = '0;
     register_map[STATUS_WORD] = {30'd0, core_in_reset, busy};
     register_map[INDEX_WORD] = 32'(stage_index);
+    register_map[LOOKUP_WORD] = lookup_count;
+    register_map[HIT_WORD] = hit_count;
     for (int i = 0; i < KEY_WORDS; i++) begin
       register_map[VALUE_WORD + i] = value_words[32*i +: 32];
       register_map[CARE_WORD + i] = care_words[32*i +: 32];

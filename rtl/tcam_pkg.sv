@@ -52,6 +52,8 @@ package tcam_pkg;
   localparam logic [11:0] STATUS_ADDRESS = 12'h000;
   localparam logic [11:0] RULE_COMMAND_ADDRESS = 12'h004;
   localparam logic [11:0] RULE_INDEX_ADDRESS = 12'h008;
+  localparam logic [11:0] LOOKUP_COUNT_ADDRESS = 12'h010;
+  localparam logic [11:0] HIT_COUNT_ADDRESS = 12'h014;
   localparam logic [11:0] RULE_VALUE_ADDRESS = 12'h020;
   localparam logic [11:0] RULE_CARE_ADDRESS = 12'h040;
   localparam logic [11:0] XBAR_ADDRESS = 12'h060;

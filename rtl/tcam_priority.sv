@@ -9,7 +9,8 @@ module tcam_priority
   input  logic                  p6_valid,
   input  logic [RULES-1:0]      match,
   output logic                  hit,
-  output logic [INDEX_BITS-1:0] index
+  output logic [INDEX_BITS-1:0] index,
+  output logic                  hit_next
 );
 
   logic                                   p6_clk;
@@ -19,7 +20,6 @@ module tcam_priority
   logic [GROUPS-1:0][GROUP_INDEX_BITS-1:0] group_index_next;
   logic [GROUPS-1:0]                      group_any;
   logic [GROUPS-1:0][GROUP_INDEX_BITS-1:0] group_index;
-  logic                                   hit_next;
   logic [INDEX_BITS-1:0]                  index_next;
 
   // GROUP ENCODE

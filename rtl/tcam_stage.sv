@@ -76,6 +76,13 @@ module tcam_stage
   logic [RULES-1:0]                       window_mask;
   logic [COLUMNS-1:0][RULES-1:0]          column_match;
   logic [RULES-1:0]                       candidates;
+  logic                                   hit_next;
+  logic                                   counter_write_lookup;
+  logic                                   counter_write_hit;
+  logic [3:0]                             counter_write_lanes;
+  logic [31:0]                            counter_write_data;
+  logic [31:0]                            lookup_count;
+  logic [31:0]                            hit_count;
 
   // RESET SYNCHRONIZERS
   tcam_reset_sync u_core_reset (
@@ -125,6 +132,12 @@ module tcam_stage
     .engine_busy        (engine_busy),
     .core_in_reset      (core_in_reset),
     .rule_valid         (rule_valid),
+    .counter_write_lookup(counter_write_lookup),
+    .counter_write_hit  (counter_write_hit),
+    .counter_write_lanes(counter_write_lanes),
+    .counter_write_data (counter_write_data),
+    .lookup_count       (lookup_count),
+    .hit_count          (hit_count),
     .scan_enable        (scan_en)
   );
 
@@ -219,7 +232,8 @@ module tcam_stage
     .p6_valid   (station_valid[6]),
     .match      (candidates),
     .hit        (res_hit),
-    .index      (res_index)
+    .index      (res_index),
+    .hit_next   (hit_next)
   );
 
   // RULE WRITES
@@ -244,6 +258,20 @@ module tcam_stage
     .rule_care          (rule_care),
     .rule_index         (rule_index),
     .rule_valid         (rule_valid)
+  );
+
+  // STATISTICS COUNTERS
+  tcam_counters u_counters (
+    .clk         (clk),
+    .reset_n     (core_reset_n),
+    .p6_valid    (station_valid[6]),
+    .hit_next    (hit_next),
+    .write_lookup(counter_write_lookup),
+    .write_hit   (counter_write_hit),
+    .write_lanes (counter_write_lanes),
+    .write_data  (counter_write_data),
+    .lookup_count(lookup_count),
+    .hit_count   (hit_count)
   );
 
   // SCAN
