@@ -26,7 +26,7 @@
   "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "tcam_stage_tb",
-    "files": ["tb/tcam_ref_pkg.sv", "tb/tcam_stage_tb.sv"],
+    "files": ["build/bench/tb/tcam_ref_pkg.sv", "build/bench/tb/tcam_stage_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -37,7 +37,7 @@
                  "+test=both_resets +seed=9", "+test=random +seed=10", "+test=counters +seed=23"]
   },
   "spec": "doc/interface.rst",
-  "model": "tb/tcam_ref_pkg.sv",
+  "model": "build/bench/tb/tcam_ref_pkg.sv",
   "macros": ["fakeram7_64x256"],
   "platform": "asap7",
   "flow": {"config": "flow/config.mk", "sdc": ["constraints/tcam_stage.func.sdc"]},

@@ -33,18 +33,11 @@ verdict() {
 mkdir -p build/ci
 
 # FUNCTION
+step "bench sources" make bench-sources
 step "signoff lock,design,bench,mutants,coverage" \
     verdict build/ci/function.log \
     signoff run signoff/tcam_stage.toml -j 8 --only lock,design,bench,mutants,coverage --out build/ci/function
 step "four-state reset simulation" bash tb/run_reset_x.sh
-
-# COUNTERS ECO: FUNCTION
-# The patched copy of the sources, its bench, mutants and coverage, and its reset simulation
-step "counters ECO sources" make counters-sources
-step "signoff counters ECO design,bench,mutants,coverage" \
-    verdict build/ci/counters_function.log \
-    signoff run signoff/tcam_stage_counters.toml -j 8 --only design,bench,mutants,coverage --out build/ci/counters_function
-step "counters ECO four-state reset simulation" bash build/eco/counters/src/tb/run_reset_x.sh
 
 # FLOW THROUGH GLOBAL PLACEMENT
 step "flow through global placement" make ci-place

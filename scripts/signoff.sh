@@ -27,9 +27,10 @@ step() {
     tail -n 5 "$out/$name.log"
 }
 
-# Only SIGNOFF PASS passes; OPEN names the pending rows that failed
+# Only SIGNOFF PASS passes; OPEN names the pending rows that failed.
+# SIGNOFF_ARGS=--record renews the project's record of the figures.
 signoff_verdict() {
-    signoff run signoff/tcam_stage.toml -j 8
+    signoff run signoff/tcam_stage.toml -j 8 ${SIGNOFF_ARGS:-}
     tail -n 1 "$out/signoff.log" | grep -q '^SIGNOFF PASS'
 }
 
@@ -42,6 +43,7 @@ if [ ! -f "$results/6_final.odb" ] || [ ! -f "$results/6_final.gds" ]; then
 fi
 
 # SIGN-OFF COMMAND
+step bench_sources make bench-sources
 step signoff signoff_verdict
 
 # OWN CHECKS
