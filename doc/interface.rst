@@ -26,7 +26,8 @@ Ports
 -----
 
 All inputs are sampled and all outputs change on the rising edge of their
-clock. ``axi_clk`` is ``clk`` divided by two outside the block, and each rising
+clock, with one exception: ``s_axi_bvalid`` and ``s_axi_rvalid`` also fall as
+soon as ``axi_rst_n`` is low (section Host reset). ``axi_clk`` is ``clk`` divided by two outside the block, and each rising
 edge of ``axi_clk`` coincides with a rising edge of ``clk``.
 
 ==========================  =====  ======  =========  =========================================
@@ -256,8 +257,9 @@ from the same edge. The two counters are not read together, so a read of one
 and a later read of the other can see different sets of results.
 
 A write sets a counter to the written data, byte lane by byte lane. For a
-write handshaked at ``axi_clk`` edge *w*, the counter takes its new value at
-the next ``clk`` edge, *w* + 1 (one ``clk`` period after *w*):
+write with at least one ``WSTRB`` bit at 1, handshaked at ``axi_clk`` edge *w*
+while the core is not in reset, the counter takes its new value at the next
+``clk`` edge, *w* + 1 (one ``clk`` period after *w*):
 
 - bytes with ``WSTRB`` at 1 take ``WDATA``,
 - bytes with ``WSTRB`` at 0 keep the value that the counter had before edge
@@ -268,10 +270,12 @@ the next ``clk`` edge, *w* + 1 (one ``clk`` period after *w*):
 
 A read handshaked at edge *w* returns the value from before the write. One
 handshaked at an ``axi_clk`` edge after *w* returns the written value plus the
-results counted since. A write with ``WSTRB`` = 0 changes nothing and loses no
-count. Every write to a counter responds OKAY. A write handshaked while the
-core is in reset is accepted and has no effect, and one handshaked while the
-AXI domain is in reset is not performed, as for every register.
+results counted since. A write with ``WSTRB`` = 0 changes nothing, loses no
+count and responds OKAY. A write with at least one ``WSTRB`` bit at 1 that is
+handshaked while the core is in reset (``STATUS.CORE_RESET`` reads 1 at that
+edge) is refused: it responds SLVERR and has no effect. Every other write to
+a counter responds OKAY. A write handshaked while the AXI domain is in reset
+is not performed, as for every register.
 
 A core reset clears both counters at the edges at which the core is in reset.
 An AXI reset alone leaves them counting, and a read after it returns their
@@ -313,8 +317,8 @@ Core reset (``rst_n``)
   rewrites its rules after every core reset. ``STATUS.BUSY`` is 0 once
   the core is out of reset.
 - ``STATUS.CORE_RESET`` reads 1 from edge *k* + 2 to *j* + 1 (as seen by a read
-  handshaked in that interval). A rule command is refused with SLVERR while
-  it reads 1.
+  handshaked in that interval). While it reads 1, a rule command and a counter
+  write with at least one ``WSTRB`` bit at 1 are refused with SLVERR.
 - The AXI registers keep their contents. The SRAM contents are kept too, but
   every rule must be rewritten before it is enabled again.
 - ``LOOKUP_COUNT`` and ``HIT_COUNT`` are 0 from edge *k* + 2 and count again
@@ -325,8 +329,9 @@ Host reset (``axi_rst_n``)
 
 - Every AXI register returns to its reset value: empty tenant windows, crossbar
   selects 0, staging registers 0.
-- ``AWREADY``, ``WREADY``, ``ARREADY``, ``BVALID`` and ``RVALID`` are 0 after
-  edge *k* + 2 until the reset ends. A transfer whose handshake came at or
+- ``BVALID`` and ``RVALID`` are 0 while ``axi_rst_n`` is low and until the
+  reset ends. ``AWREADY``, ``WREADY`` and ``ARREADY`` are 0 after edge *k* + 2
+  until the reset ends. A transfer whose handshake came at or
   before edge *k* + 2 and whose response had not been taken is lost. A write
   handshaked at edge *k* + 2 itself is not performed.
 - The core keeps running. A rewrite in progress completes from the core's own

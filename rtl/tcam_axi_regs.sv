@@ -4,6 +4,7 @@ module tcam_axi_regs
 (
   input  logic                             axi_clk,
   input  logic                             axi_reset_n,
+  input  logic                             axi_reset_pin_n,   // before the synchronizer
 
   input  logic [11:0]                      s_axi_awaddr,
   input  logic                             s_axi_awvalid,
@@ -93,6 +94,14 @@ module tcam_axi_regs
 
   assign command_accepted = command_write && !command_refused;
 
+  // COUNTER WRITE REFUSAL
+  logic counter_write;
+  logic counter_refused;
+
+  assign counter_write = (write_select[LOOKUP_WORD] || write_select[HIT_WORD]) && |s_axi_wstrb;
+
+  assign counter_refused = counter_write && core_in_reset;
+
   // A core reset clears the request too, which drops a command not yet taken
   always_ff @(posedge axi_clk) begin
     if (!axi_reset_n)
@@ -116,7 +125,7 @@ module tcam_axi_regs
       write_response_error <= 1'b0;
     end else if (write_handshake) begin
       write_response_valid <= 1'b1;
-      write_response_error <= command_refused;
+      write_response_error <= command_refused || counter_refused;
     end else if (s_axi_bready) begin
       write_response_valid <= 1'b0;
     end
@@ -373,12 +382,14 @@ module tcam_axi_regs
   end
 
   // AXI OUTPUTS
+  // The pin clears both VALIDs at once, because the synchronized reset
+  // reaches their flops only two edges later.
   assign s_axi_awready = write_ready;
   assign s_axi_wready = write_ready;
-  assign s_axi_bvalid = write_response_valid;
+  assign s_axi_bvalid = write_response_valid && axi_reset_pin_n;
   assign s_axi_bresp = {write_response_error, 1'b0};
   assign s_axi_arready = read_ready;
-  assign s_axi_rvalid = read_valid;
+  assign s_axi_rvalid = read_valid && axi_reset_pin_n;
   assign s_axi_rdata = read_data;
   assign s_axi_rresp = 2'b00;
 

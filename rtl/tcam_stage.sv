@@ -103,6 +103,7 @@ module tcam_stage
   tcam_axi_regs u_axi_regs (
     .axi_clk            (axi_clk),
     .axi_reset_n        (host_reset_n),
+    .axi_reset_pin_n    (axi_rst_n),
     .s_axi_awaddr       (s_axi_awaddr),
     .s_axi_awvalid      (s_axi_awvalid),
     .s_axi_awready      (s_axi_awready),
