@@ -175,7 +175,8 @@ A free cycle is a ``clk`` edge at which ``hdr_in_valid`` is sampled 0. A
 rewrite reads and writes each of the 64 SRAM words once, and every word costs
 two free cycles, in whatever pattern they come. With no headers, ``BUSY`` falls
 about 131 cycles after the handshake. Every rewrite ends within 160 free cycles
-after the handshake of its command (*f* counted, polling delay included). A
+after the handshake of its command, so a ``STATUS`` read handshaked after the
+160th free cycle that follows *e* returns ``BUSY`` = 0. A
 rewrite waits as long as no free cycle comes.
 
 While a command is pending or a rewrite runs, ``STATUS.BUSY`` is 1. A write to
@@ -188,11 +189,12 @@ Register reads and writes
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The slave takes one write and one read at a time. It asserts ``AWREADY`` and
-``WREADY`` together for one cycle, after it has seen ``AWVALID`` and ``WVALID``
-both 1 at an edge where ``BVALID`` is 0. ``BVALID`` rises at the
-handshake edge and stays until ``BREADY``. A read is taken the same way with
-``ARREADY`` at an edge where ``RVALID`` is 0, and ``RVALID`` rises at the
-handshake edge with the data. ``RDATA`` and ``BRESP`` hold their values
+``WREADY`` together for one cycle, in the ``axi_clk`` cycle right after an edge
+at which ``AWVALID`` and ``WVALID`` are both 1 and ``BVALID`` and ``AWREADY``
+are 0. ``BVALID`` rises at the handshake edge and stays until ``BREADY``. A
+read is taken the same way: ``ARREADY`` is 1 for one cycle, in the ``axi_clk``
+cycle right after an edge at which ``ARVALID`` is 1 and ``RVALID`` and
+``ARREADY`` are 0, and ``RVALID`` rises at the handshake edge with the data. ``RDATA`` and ``BRESP`` hold their values
 between responses, and are 0 after an AXI reset until the first response. A read and
 a write to the same address whose handshakes fall on the same edge return the
 value from before the write. Read and write may proceed side by side, and their
@@ -287,7 +289,8 @@ Resets
 
 Each reset pin passes through a two-flop synchronizer clocked by its own
 domain's clock, and all logic of that domain resets synchronously from the
-synchronizer's output. Both clocks must run while either reset is asserted.
+synchronizer's output. Both clocks must run while either reset is asserted. At
+power-up the two resets may come in either order.
 
 Let a reset pin be sampled low first at edge *k* of its clock and sampled high
 again first at edge *j*. The domain is in reset at its edges *k* + 2 to

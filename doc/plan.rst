@@ -503,8 +503,11 @@ Timing budget
 -------------
 
 Targets are 1.0 GHz at SS (0.63 V, 100 C) with 5% OCV, and hold also at FF.
-The SRAM has a typical view only, so its delays carry a 10% derate in
-sign-off, and the figures through it are estimates.
+The SRAM has a typical view only (0.7 V, 25 C), which the flow and sign-off
+load unchanged at SS and at FF. Its delays carry a 10% derate, and its setup
+and hold checks are the typical view's, with no derate. Every figure through
+an SRAM pin is therefore an estimate, including the setup at SS and the hold
+at FF that sign-off measures there.
 
 Cycle budget at SS
 ~~~~~~~~~~~~~~~~~~
