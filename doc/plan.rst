@@ -277,6 +277,15 @@ domain's clock after the pin falls and ends two edges after it rises, so the
 domain is in reset for as many edges as the pin was low. Both clocks must run
 while either reset is asserted.
 
+``s_axi_bvalid`` and ``s_axi_rvalid`` are the exception. AMBA AXI4 (section
+A3.1.2, Reset) asks a slave to drive both low during reset, which the host may
+assert asynchronously. Their flops keep the synchronized reset, and the two
+outputs are ANDed with the ``axi_rst_n`` pin, so they fall as soon as the pin
+is low. The flops are cleared by the time the pin rises again, because a
+reset of the minimum length reaches them first. The pin to output path is
+timed by the port delays of ``axi_rst_n`` and of the AXI outputs, with no
+exception.
+
 =============  ===================  ======================  ============================
 Reset          Domain               Minimum length          In ``clk`` cycles
 =============  ===================  ======================  ============================
@@ -743,24 +752,22 @@ Cells and layers
   cells.
 
 
-Functional ECO: lookup and hit counters (release 1.3)
-------------------------------------------------------
+Statistics counters
+-------------------
 
-Release 1.3 adds ``LOOKUP_COUNT`` and ``HIT_COUNT`` (see "Interface of
-tcam_stage", section "Statistics counters") to the signed-off 1.2 layout as
-an ECO. The 1.2 RTL, bench, constraints and flow stay as they are, so that
-``make signoff`` still rebuilds release 1.2 with the same stage digests. The
-RTL and bench change is a patch in ``eco/counters/`` that make applies to a
-copy under ``build/``, and the ECO has its own sign-off configuration,
-``signoff/tcam_stage_counters.toml``, with the same locked limits.
+``LOOKUP_COUNT`` and ``HIT_COUNT`` (see "Interface of tcam_stage", section
+"Statistics counters") count the results that leave the east edge and those
+that hit. Release 1.3 added them to the signed-off 1.2 layout as an ECO. From
+release 1.4 they are part of the RTL, and the flow builds them with the rest
+of the design. The ECO's scripts, patches and sign-off configuration stay in
+``eco/``, ``scripts/signoff_counters.sh`` and
+``signoff/tcam_stage_counters.toml``, and run at the commit that the README
+names.
 
 Structure
 ~~~~~~~~~
 
-The structure is chosen so that the patch touches the fewest cells of the
-layout.
-
-- The count enables come from two new flops, ``lookup_copy`` and
+- The count enables come from two flops, ``lookup_copy`` and
   ``hit_copy``, that copy the D inputs of the P7 valid and hit flops. No port
   register gets a new load, so the east output paths keep their timing. Both
   carry ``(* keep *)``, since synthesis would merge the valid copy with its
@@ -774,83 +781,11 @@ layout.
   registered strobe rises. The crossing is synchronous, like the others.
 - The read multiplexer takes the two counters at words 4 and 5, and the
   ``clk`` to ``axi_clk`` path has one ``clk`` period, as ``RULE_VALID`` has.
-  Every read data register changes. The ECO puts the counter words in front
-  of the old multiplexer's output and keeps the old multiplexer, since at
-  these two addresses it gives 0.
-- Every new ``clk`` flop is an ungated, free-running flop. Almost every
-  ``clk`` flop near P7 and the AXI block sits behind a clock gate, and a
-  counter on a gated leaf would miss counts and writes.
-- Every new flop is a scan flop. New ``clk`` flops join the nearest of
-  chains 0 to 14, and new ``axi_clk`` flops join chain 15, so that no chain
-  mixes clocks.
-- The change adds 105 flops: 38 in ``axi_clk``, and 64 counter flops, 2
-  enable copies and ``strobe_seen`` in ``clk``. With the two incrementers,
-  the write multiplexers, the read front and the repair cells we expect 600
-  to 900 cells, against a goal of 1,500.
-
-ECO flow
-~~~~~~~~
-
-Each step is a make stage with its own database in the ECO's results folder
-(the ORFS variant ``counters``), and runs again when the content of its
-inputs changes.
-
-=================  ==================================================================
-Stage              Step
-=================  ==================================================================
-counters-sources   Apply ``eco/counters/*.patch`` to a copy of ``rtl/``, ``tb/``,
-                   ``model/`` and ``design.json``.
-counters-synth     Synthesise the patched RTL with the 1.2 synthesis settings. This
-                   netlist is the configuration's ``files.synth``.
-counters-patch     Start from a copy of the 1.2 ``6_final.odb`` and remove the fill.
-                   Find the registers of the new synthesis that are new or whose
-                   next state differs from the 1.2 synthesis. Copy the cones of new
-                   registers from the new netlist, cut at registers, macros and ports
-                   of the layout, put the counter words in front of the read data
-                   registers' old cones, and sweep the gates that drive nothing.
-counters-place     Place the new cells beside the cells that they connect to, with
-                   every start cell locked.
-counters-scan      Give the new flops scan-enable leaves of their own, on the region
-                   nets of the scan_en tree, and put them on the chains. Write the
-                   new chain lengths.
-counters-clock     Clock each new flop from a leaf that drives only ungated,
-                   free-running flops (no SRAM, clock gate or port register), at
-                   most a few to a leaf, or from a new leaf buffer hung on the
-                   branch above the nearest such leaf. No tree cell moves or
-                   changes size.
-counters-route     Route the nets whose pins changed, and extract.
-counters-repair    Repair hold, slew and capacitance on the extracted routes with
-                   new cells only, route the changed nets again and fill.
-counters-fix       On a fresh extraction of the repaired route: move new gates that
-                   sit on an input port's net behind the port's buffer, buffer the
-                   nets within 10 ps of the slew limit beside their drivers, route
-                   the changed nets and fill.
-counters-final     The finishing steps of the flow and the GDS.
-=================  ==================================================================
-
-No tool computes a functional patch, so the patch, scan and clock steps are
-scripts of their own on the database (``eco/``).
-
-Synthesis maps the flat design through ABC in one piece, so a small change
-of the RTL reshapes gates all over the netlist. A comparison of cone
-structure found 9,668 of the 10,421 registers of 1.2 changed. The register
-comparison (``eco/compare.py``) therefore simulates both netlists on the
-same 65,536 random patterns, with register outputs, ports and SRAM outputs
-seeded by their names, and compares each register's next state. A register
-that differs on any pattern has changed. One that never differs is taken as
-unchanged, and the ``equiv`` check on the finished layout proves or refutes
-that.
-
-Sign-off
-~~~~~~~~
-
-``signoff/tcam_stage_counters.toml`` includes the locked limits. Its
-``[frozen]`` table starts from the 1.2 final database and keeps ``ports``,
-``pins``, ``pin_order``, ``outline``, ``placement`` and ``clock_tree``, with
-the new flops and leaf buffers as exceptions. ``equiv`` runs against the
-patched synthesis and ``rtl`` against the patched RTL. The goals are
-``cells_added`` at most 1,500 and ``cells_moved`` 0, and ``nets_rerouted``
-is recorded. ``make signoff`` builds and signs off release 1.2, then the
-ECO, each with the project's own checks (scan shift through every chain,
-reset simulation, floorplan check, SLVT share, clock report at SS and FF,
-and the bus plan). Both must pass.
+- Every counter flop is ungated and free-running, since a counter behind a
+  clock gate would miss counts and writes.
+- A counter write with a ``WSTRB`` bit at 1 that is handshaked while
+  ``core_in_reset`` is 1 sets no strobe and responds SLVERR, as a refused
+  rule command does, since no port accepts a transfer while the logic behind
+  it is in reset.
+- The counters add 105 flops: 38 in ``axi_clk``, and 64 counter flops, 2
+  enable copies and ``strobe_seen`` in ``clk``.
