@@ -333,8 +333,12 @@ Host reset (``axi_rst_n``)
 - Every AXI register returns to its reset value: empty tenant windows, crossbar
   selects 0, staging registers 0.
 - ``BVALID`` and ``RVALID`` are 0 while ``axi_rst_n`` is low and until the
-  reset ends. ``AWREADY``, ``WREADY`` and ``ARREADY`` are 0 after edge *k* + 2
-  until the reset ends. A transfer whose handshake came at or
+  reset ends after edge *j* + 1. Before edge *k* + 2 a response is still held
+  inside the slave although its VALID is 0. It keeps ``AWREADY`` and
+  ``WREADY`` (or ``ARREADY``) at 0 as in section Register reads and writes,
+  and it is dropped without a transfer at an edge where ``BREADY`` (or
+  ``RREADY``) is 1. ``AWREADY``, ``WREADY`` and ``ARREADY`` are 0 after edge
+  *k* + 2 until the reset ends. A transfer whose handshake came at or
   before edge *k* + 2 and whose response had not been taken is lost. A write
   handshaked at edge *k* + 2 itself is not performed.
 - The core keeps running. A rewrite in progress completes from the core's own
