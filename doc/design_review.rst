@@ -263,3 +263,46 @@ reported five faults. The plan's ECO section was fixed as shown.
        database (1f49449), where ``cells_removed`` is 0 too. The repair
        stage stops if a start cell changes its footprint, and so does the
        fix stage.
+
+
+Faults at the AXI4-Lite port (release 1.4)
+------------------------------------------
+
+Two faults of release 1.3's host port were found against AMBA AXI4 and the
+requirements after its sign-off. Both are mended in the RTL, which a new run
+of the flow builds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 34 8 30 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run that covers it
+   * - H1
+     - A write and a read are handshaked with ``BREADY`` and ``RREADY`` at 0,
+       and ``axi_rst_n`` then falls just after an ``axi_clk`` edge for the
+       minimum of 4 cycles. ``BVALID`` and ``RVALID`` stay 1 at edges *k*
+       and *k* + 1 and fall only after *k* + 2, since the pin reaches their
+       flops only through the synchronizer. AXI4 section A3.1.2 asks for both
+       low during reset.
+     - serious
+     - Both outputs are ANDed with the pin. The flops keep the synchronized
+       reset, so scan is unchanged, and the pin to output path is timed by
+       the existing port delays.
+     - Bench check of both VALIDs from the fall of ``axi_rst_n`` to the end
+       of every host reset, and 4 resets with held responses in
+       ``host_reset`` and ``both_resets``: fail on e0d9253, pass on 97147f5.
+   * - H2
+     - ``rst_n`` is low for 12 cycles. A write of 0x12345600 with ``WSTRB``
+       0xF to ``LOOKUP_COUNT``, handshaked while ``CORE_RESET`` reads 1,
+       responds OKAY and is lost; ``HIT_COUNT`` the same. A port must not
+       accept a transfer while the logic behind it is in reset.
+     - moderate
+     - Such a write responds SLVERR and has no effect, as ``RULE_COMMAND``
+       does. A write with ``WSTRB`` = 0 still responds OKAY.
+     - Bench writes to both counters in a core reset in ``core_reset`` and
+       ``counters``, and the response check of the counters' reset sweep:
+       fail with the refusal undone, pass on 97147f5.
