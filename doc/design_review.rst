@@ -294,7 +294,8 @@ of the flow builds.
        the existing port delays.
      - Bench check of both VALIDs from the fall of ``axi_rst_n`` to the end
        of every host reset, and 4 resets with held responses in
-       ``host_reset`` and ``both_resets``: fail on e0d9253, pass on 97147f5.
+       ``host_reset`` and ``both_resets``. The bench of e7c67a8 fails on the
+       RTL of e0d9253 and passes on that of 97147f5.
    * - H2
      - ``rst_n`` is low for 12 cycles. A write of 0x12345600 with ``WSTRB``
        0xF to ``LOOKUP_COUNT``, handshaked while ``CORE_RESET`` reads 1,
@@ -304,5 +305,6 @@ of the flow builds.
      - Such a write responds SLVERR and has no effect, as ``RULE_COMMAND``
        does. A write with ``WSTRB`` = 0 still responds OKAY.
      - Bench writes to both counters in a core reset in ``core_reset`` and
-       ``counters``, and the response check of the counters' reset sweep:
-       fail with the refusal undone, pass on 97147f5.
+       ``counters``, and the response check of the counters' reset sweep.
+       The bench of e7c67a8 fails on the RTL of 97147f5 with the refusal
+       undone, and passes on 97147f5.
