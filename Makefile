@@ -160,6 +160,15 @@ clock-report:
 	  TCAM_SPEF_$(shell echo $(CORNER) | tr a-z A-Z)=$(SPEF) TCAM_CLOCK_REPORT=build/signoff/$(REPORT_NAME)_$(CORNER).txt \
 	  openroad -threads 4 -exit scripts/clock_report.tcl
 
+# Arrival of scan_en at the scan flops and clock gates, and the setup and hold that a tester must leave
+# it against the clock ports, at one corner
+.PHONY: scan-enable-report
+scan-enable-report:
+	mkdir -p build/signoff
+	env FLOW_HOME=$(FLOW_HOME) TCAM_CORNER=$(CORNER) TCAM_ODB=$(REPORT_ODB) TCAM_SDC=constraints/tcam_stage.func.sdc \
+	  TCAM_SPEF_$(shell echo $(CORNER) | tr a-z A-Z)=$(SPEF) TCAM_SCAN_ENABLE_REPORT=build/signoff/scan_enable_$(CORNER).txt \
+	  openroad -threads 4 -exit scripts/scan_enable_report.tcl
+
 # The bus plan from the routed database, setup at SS and hold at FF, written into the documents
 SPEF_FAST ?=
 BUS_PLAN_RUN ?= the routed database of \`\`make final\`\` (6_final.odb)

@@ -54,6 +54,8 @@ step floorplan make check-final
 step cells make cells-final
 step clock_slow make clock-report CORNER=slow SPEF="$report/parasitics/SS.spef"
 step clock_fast make clock-report CORNER=fast SPEF="$report/parasitics/FF.spef"
+step scan_enable_slow make scan-enable-report CORNER=slow SPEF="$report/parasitics/SS.spef"
+step scan_enable_fast make scan-enable-report CORNER=fast SPEF="$report/parasitics/FF.spef"
 step bus_plan make bus-plan SPEF="$report/parasitics/SS.spef" SPEF_FAST="$report/parasitics/FF.spef"
 
 for name in "${failures[@]}"; do
