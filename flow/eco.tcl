@@ -74,6 +74,183 @@ proc repair_design_where_needed {} {
 }
 repair_design_where_needed
 
+# LONG SRAM LEADS AND EARLY PORT REGISTERS
+# raise_sram_leads and speed_up_port_registers mend only in one direction. On the first build of
+# release 1.4 (4c9fbd4) the SRAM leads spread to 86.2 to 119.6 ps at SS, against 80 to 110, and
+# the P1 registers of two data groups of station 1 stood up to 32.6 ps before the clk mean at SS,
+# against 30. These take the next slower flavour on the clock cells of the early side instead.
+
+# Each measure of a clock's mean arrival reads every register, so the two procedures below
+# measure it once per corner and round. A swap on an SRAM branch moves no register.
+
+# SRAM leads at a corner against a measured clk mean, sorted
+proc leads_from {mean corner} {
+  set leads {}
+  foreach sram [srams] {
+    lappend leads [expr {$mean - [arrival [get_pins [$sram getName]/clk] $corner]}]
+  }
+  return [lsort -real $leads]
+}
+
+# A branch whose lead at SS is over high takes a slower flavour on its cells, one at a time from
+# the SRAM up, until it is within high. The upper cells can be shared with other branches, so a
+# swap that takes any lead at SS under low, or at FF under fast_low, is undone. Returns the number
+# of swaps.
+proc lower_sram_leads {high low fast_low} {
+  set slow_mean [mean_clock_arrival clk slow]
+  set fast_mean [mean_clock_arrival clk fast]
+  set swaps 0
+  foreach sram [srams] {
+    set pin [get_pins [$sram getName]/clk]
+    foreach cell [branch_cells $sram] {
+      set lead [expr {$slow_mean - [arrival $pin slow]}]
+      if {$lead <= $high} {
+        break
+      }
+      set master [[$cell getMaster] getName]
+      set to [slower $master]
+      if {$to eq ""} {
+        continue
+      }
+      swap_master $cell $to
+      set after [expr {$slow_mean - [arrival $pin slow]}]
+      puts [format "SRAM %s: %s to %s, lead %.1f to %.1f ps" [$sram getName] [$cell getName] $to $lead $after]
+      if {[lindex [leads_from $slow_mean slow] 0] < $low || [lindex [leads_from $fast_mean fast] 0] < $fast_low} {
+        swap_master $cell $master
+        puts "SRAM [$sram getName]: [$cell getName] back to $master, since a lead fell under its limit"
+        continue
+      }
+      incr swaps
+    }
+  }
+  foreach {corner mean} [list slow $slow_mean fast $fast_mean] {
+    set leads [leads_from $mean $corner]
+    puts [format "SRAM clock lead at %s: %.1f to %.1f ps" $corner [lindex $leads 0] [lindex $leads end]]
+  }
+  return $swaps
+}
+
+# Offsets (ps) of every group's registers from their clock's mean, as a dict of "group corner" to
+# a dict of register to offset
+proc register_offsets {groups} {
+  set offsets {}
+  foreach corner {slow fast} {
+    set means {}
+    dict for {group entry} $groups {
+      lassign $entry clock names
+      if {![dict exists $means $clock]} {
+        dict set means $clock [mean_clock_arrival $clock $corner]
+      }
+      set registers {}
+      foreach name $names {
+        dict set registers $name [expr {[arrival [get_pins $name/CLK] $corner $clock] - [dict get $means $clock]}]
+      }
+      dict set offsets "$group $corner" $registers
+    }
+  }
+  return $offsets
+}
+
+# Registers of each group earlier than its limit (ps before the mean, a dict of group to limit) at
+# SS or FF get the next slower flavour on the clock cells above them, in up to three rounds. A
+# round that puts any register of a group past the limit on the late side is undone. Returns the
+# number of swaps.
+proc slow_down_port_registers {groups limits} {
+  set block [ord::get_db_block]
+  set swaps 0
+  set offsets [register_offsets $groups]
+  for {set round 0} {$round < 3} {incr round} {
+    set changes {}
+    set early 0
+    dict for {group limit} $limits {
+      foreach corner {slow fast} {
+        dict for {name offset} [dict get $offsets "$group $corner"] {
+          if {-$offset <= $limit} {
+            continue
+          }
+          incr early
+          foreach cell [clock_cells_above [$block findInst $name]] {
+            set master [[$cell getMaster] getName]
+            set to [slower $master]
+            if {$to ne "" && ![dict exists $changes [$cell getName]]} {
+              dict set changes [$cell getName] [list $cell $master $to]
+            }
+          }
+        }
+      }
+    }
+    if {[dict size $changes] == 0} {
+      puts "Port registers round $round: $early early at a corner, no clock cell left to make slower"
+      break
+    }
+    dict for {name change} $changes {
+      swap_master [lindex $change 0] [lindex $change 2]
+    }
+    set after [register_offsets $groups]
+    set late 0.0
+    dict for {group limit} $limits {
+      foreach corner {slow fast} {
+        set late [expr {max($late, [tcl::mathfunc::max {*}[dict values [dict get $after "$group $corner"]]] - $limit)}]
+      }
+    }
+    if {$late > 0} {
+      dict for {name change} $changes {
+        swap_master [lindex $change 0] [lindex $change 1]
+      }
+      puts [format "Port registers round %d: %d early at a corner, %d swaps undone, since a register came %.1f ps past its limit" \
+        $round $early [dict size $changes] $late]
+      break
+    }
+    set offsets $after
+    puts "Port registers round $round: $early early at a corner, [dict size $changes] clock cells made slower"
+    incr swaps [dict size $changes]
+  }
+  dict for {key registers} $offsets {
+    set values [lsort -real [dict values $registers]]
+    puts [format "Port registers %s: %+.1f to %+.1f ps" $key [lindex $values 0] [lindex $values end]]
+  }
+  return $swaps
+}
+
+# REGISTERS ON BRANCH NETS
+# The tree builder can hang a register on a branch net among buffers, far from the branch's
+# buffer, where move_leaf_buffers can't move the buffer. On the first build of release 1.4
+# u_axi_regs.command_request sat on clknet_2_2_0_axi_clk_regs with 94.4 ps of clock-pin slew at
+# SS, 85.5 ps at TT in sign-off against 60. A register clock pin over the limit (ps at SS) gets a
+# leaf buffer of its own at its clock pin. Returns the number of buffers.
+proc buffer_slow_clock_pins {slew_limit buffer_cell prefix} {
+  set block [ord::get_db_block]
+  set added 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^(BUF|CLKBUF)} [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![$iterm isInputSignal] || ![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
+        continue
+      }
+      set pin [sta_pin $iterm]
+      set slew [get_property $pin slew_max]
+      if {$slew <= $slew_limit} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      set dbu [$block getDbUnitsPerMicron]
+      set name ${prefix}_[incr added]
+      insert_buffer -buffer_cell [get_lib_cells */$buffer_cell] -load_pins $pin \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name ${name}_net
+      [$block findNet ${name}_net] setSigType CLOCK
+      puts [format "Clock pin %s: %.1f ps of slew, buffer %s" [get_full_name $pin] $slew $name]
+    }
+  }
+  return $added
+}
+
 # CLOCK
 # The tree stage sets the clock on the global route, and extraction moves it. A leaf whose
 # registers see more than 55 ps of clock-pin slew at SS (about 50 at TT, against the limit of
@@ -83,6 +260,9 @@ repair_design_where_needed
 puts "Clock leaves: [move_leaf_buffers 15 55.0] moved"
 puts "SRAM clock lead: [raise_sram_leads 85.0 105.0] branch cells made faster"
 puts "Port registers: [speed_up_port_registers [port_register_groups] {P1 27.0 P7 27.0 AXI 27.0}] clock cells made faster"
+puts "SRAM clock lead: [lower_sram_leads 105.0 85.0 55.0] branch cells made slower"
+puts "Port registers: [slow_down_port_registers [port_register_groups] {P1 27.0 P7 27.0 AXI 27.0}] clock cells made slower"
+puts "Clock pins: [buffer_slow_clock_pins 60.0 BUFx4f_ASAP7_75t_L eco${round}_clock_pin] leaf buffers added"
 # The two clocks' means are brought within 3 ps of each other on the extracted routes, averaged
 # over SS and FF. On the 1.2 candidate's route-stage database (flow at 336d15f) axi_clk lay
 # 19.3 ps ahead of clk at SS and 13.5 ps at FF; a slower flavour on two levels of its root
