@@ -242,7 +242,7 @@ proc buffer_slow_clock_pins {slew_limit buffer_cell prefix} {
       lassign [$iterm getAvgXY] found x y
       set dbu [$block getDbUnitsPerMicron]
       set name ${prefix}_[incr added]
-      insert_buffer -buffer_cell [get_lib_cells */$buffer_cell] -load_pins $pin \
+      insert_buffer -buffer_cell [lindex [get_lib_cells */$buffer_cell] 0] -load_pins $pin \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name ${name}_net
       [$block findNet ${name}_net] setSigType CLOCK
       puts [format "Clock pin %s: %.1f ps of slew, buffer %s" [get_full_name $pin] $slew $name]
