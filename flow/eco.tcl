@@ -244,8 +244,10 @@ proc buffer_slow_clock_pins {slew_limit buffer_cell prefix} {
       set name ${prefix}_[incr added]
       insert_buffer -buffer_cell [lindex [get_lib_cells */$buffer_cell] 0] -load_pins $pin \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name ${name}_net
-      [$block findNet ${name}_net] setSigType CLOCK
-      puts [format "Clock pin %s: %.1f ps of slew, buffer %s" [get_full_name $pin] $slew $name]
+      # insert_buffer adds a number to both names, so the new net is found from the pin
+      set leaf [$iterm getNet]
+      $leaf setSigType CLOCK
+      puts [format "Clock pin %s: %.1f ps of slew, buffer %s" [get_full_name $pin] $slew [[[$leaf getFirstOutput] getInst] getName]]
     }
   }
   return $added
