@@ -677,3 +677,43 @@ ps. Hold, DRC and routing figures appear once the run reaches those stages.
      - 0
      - release 1.2: SIGNOFF PASS, 28 passed, 9 of 9 steps; ECO: SIGNOFF PASS, 29 passed, 9 of 9 steps, setup +13.1, hold +5.4 at FF; final DEF and netlists byte-identical to the signed-off builds, GDS and SPEF apart from their dates
      - counters-eco.rst
+   * - bench of the host port mends (tb/patches/host_port.patch)
+     - e7c67a8 on the RTL of e0d9253 and 97147f5
+     - bench, mutants, coverage
+     -
+     -
+     -
+     -
+     -
+     - fails in 10 of 12 runs before the mend, passes after; mutants 96.7% and 90%, coverage 100%
+     - release-1.4.rst
+   * - release 1.4, first build, make signoff
+     - 4c9fbd4 (digests as at a827f77)
+     - sign-off and own checks
+     - +16.7
+     -
+     - +4.8 at FF
+     - 0
+     - 0
+     - SIGNOFF FAIL, 27 passed, clocks failed (clock-pin slew 85.5 ps at TT); own clock report at SS failed (P1 -32.6 ps, SRAM lead 119.6 ps); 10 of 12 steps passed
+     - release-1.4.rst
+   * - release 1.4, second build, ECO round 1
+     - ea013a1 and 0371455
+     - ECO round 1, stopped
+     -
+     -
+     -
+     -
+     -
+     - SRAM lead 86.2 to 109.0 ps and P1 -15.3 to +4.3 ps at SS, then stopped in the new clock-pin step (STA-0116, then a name not found)
+     - release-1.4.rst
+   * - CI in a clean clone with empty HOME
+     - ea013a1
+     - flow through global placement and its checks
+     -
+     -
+     -
+     -
+     -
+     - 6 passed, about 15 minutes
+     -

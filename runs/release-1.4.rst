@@ -1,0 +1,167 @@
+Release 1.4: host port mends and a new run of the flow
+======================================================
+
+Change
+------
+
+Release 1.3 had two faults at its AXI4-Lite port (design review, rows H1 and
+H2). ``s_axi_bvalid`` and ``s_axi_rvalid`` stayed 1 for two ``axi_clk`` cycles
+after ``axi_rst_n`` fell, because the pin reaches their flops only through the
+reset synchronizer, where AMBA AXI4 section A3.1.2 asks for both low during
+reset. A counter write handshaked while the core was in reset was dropped but
+answered OKAY. The RTL now ANDs both VALIDs with the pin and answers such a
+write with SLVERR (97147f5).
+
+Release 1.3 was an ECO on release 1.2's layout. We built release 1.4 as a new
+run of the flow from the RTL instead of a second ECO on top of the first:
+
+- The signed-off databases of 1.2 and 1.3 were not on this machine, and
+  rebuilding both takes about six hours before a second ECO could start. The
+  whole flow runs in about two and a quarter hours.
+- The new layout needs none of the counters ECO's stages, whose weaknesses
+  (the repair stage's hold cells on 105 input pins among them) then leave the
+  design.
+
+The counters moved from ``eco/counters/rtl.patch`` into ``rtl/`` unchanged
+(2c71be0). The bench in ``tb/`` is locked at release 1.2, so its changes are
+patches in ``tb/patches/`` that ``make bench-sources`` applies to a copy:
+the counters ECO's bench patch, moved unchanged, and ``host_port.patch``
+(e7c67a8), which checks both VALIDs from the fall of ``axi_rst_n`` to the end
+of every host reset and writes both counters during a core reset.
+
+==============================================  ==========================  ===============
+Bench run                                       RTL                         Result
+==============================================  ==========================  ===============
+bench of e7c67a8, 12 runs                       e0d9253 (before the mend)   FAIL, 10 of 12
+bench of e7c67a8, 12 runs                       97147f5 with the refusal    FAIL in
+                                                undone                      ``core_reset``
+                                                                            and ``counters``
+bench of e7c67a8, 12 runs                       97147f5                     PASS
+==============================================  ==========================  ===============
+
+The first failure on e0d9253 was ``s_axi_bvalid 0 and s_axi_rvalid 1 as one
+rose, at 28.500 ns in the host reset of axi_rst_n low from edge 29``, and with
+the refusal undone ``core_reset`` stopped on ``s_axi_bresp 00, expected 10
+(BVALID 1)``. On 97147f5 mutants scored 96.7% (29 of 30) and 90% of control,
+coverage was 100% of lines and branches, and the four-state reset simulation
+passed. No mutant of the sign-off run fell in the new logic, so nine mutants
+of it were made by hand (each VALID gated by the synchronized reset or not at
+all, the refusal without its reset or strobe term, for one counter only, or
+on strobe bit 0 only), and the bench caught each.
+
+First build
+-----------
+
+``SIGNOFF_ARGS=--record make signoff`` in one checkout, flow at 4c9fbd4
+(stage digests as at a827f77): synthesis to GDS in 2 h 15 min on 8 threads,
+46 min of it in detailed routing, which ended with 0 violations. Synthesis
+gave 56,226 cells. The route stage placed 810 hold cells, ECO round 1 123 and
+round 2 1.
+
+The sign-off run gave SIGNOFF FAIL with 27 checks passed and one failed:
+
+.. code-block:: text
+
+    FAIL  clocks       14 of 16 items passed, 821 s
+            fail slew/func/TT: 85.473 ps (at most 60), u_axi_regs.command_request$_SDFFE_PN0P_/CLK; 1 of 10526 pins over
+            fail slew/shift/TT: 85.473 ps (at most 60), u_axi_regs.command_request$_SDFFE_PN0P_/CLK; 1 of 10526 pins over
+
+Setup at SS was +16.7 ps, hold at FF +4.8 ps, power 132.3 mW and the static
+drop 1.25%. Of the own checks, the clock report at SS failed:
+
+.. code-block:: text
+
+    P1     clk            517    -32.6     +5.2     30  FAIL
+    16         86.2    119.6     80 to 110  FAIL
+
+Scan shift through all 16 chains, the four-state reset simulation, the
+floorplan check, the SLVT share, the clock report at FF, the ``scan_en``
+report at SS and FF and the bus plan passed.
+
+Cause
+-----
+
+The ECO rounds' clock fixes (``flow/clock_fixes.tcl``) mend in one direction
+only: ``raise_sram_leads`` speeds up short SRAM branches and
+``speed_up_port_registers`` speeds up late port registers. Both rounds logged
+the misses and left them:
+
+.. code-block:: text
+
+    SRAM clock lead at slow: 86.2 to 119.6 ps
+    Port registers round 0: 0 late at a corner, 0 clock cells made faster
+    Port registers P1 at slow: -32.6 to +5.2 ps
+
+- The long leads were on ``columns[2].slices[4]`` (119.6 ps) and
+  ``columns[0].slices[3]`` (113.5 ps).
+- The early P1 registers were the 128 data flops of station 1's data groups 4
+  and 7, behind their clock gates and the leaf buffers below them.
+- The tree builder hung ``u_axi_regs.command_request`` on the branch net
+  ``clknet_2_2_0_axi_clk_regs`` (13 loads, buffers and registers), far from
+  the branch's buffer:
+  26.8 ps of wire delay and 94.4 ps of slew at the pin at SS. The rounds move
+  only the buffers of nets that drive registers alone.
+
+Fix
+---
+
+The CLOCK section of ``flow/eco.tcl`` (ea013a1) gained three steps, run in
+both rounds:
+
+- A branch whose SRAM lead at SS is over 105 ps takes the next slower flavour
+  on its cells from the SRAM up, until it is within 105 ps. A swap that takes
+  any SRAM's lead under 85 ps at SS or 55 ps at FF is undone, since the upper
+  cells are shared.
+- Port registers more than 27 ps before their clock's mean at SS or FF take
+  the next slower flavour on the clock cells above them. A round that puts
+  any register more than 27 ps after the mean is undone.
+- A register clock pin over 60 ps of slew at SS gets a ``BUFx4f_ASAP7_75t_L``
+  of its own at the pin.
+
+A probe of the first step on the first build's round-2 database took the leads
+at SS to 86.2 to 109.0 ps with 8 swaps, and the second found 20 clock cells
+above the 128 early registers. The probe was stopped by its time-out in the
+second step, whose figures then came from the rounds themselves.
+
+Second build
+------------
+
+``make final`` from the route stage's database, which the mend leaves as it
+was, runs both ECO rounds and the finishing steps again.
+
+- At ea013a1, round 1 stopped with STA-0116 in the clock-pin step: the session
+  reads the slow and fast libraries, so ``*/BUFx4f_ASAP7_75t_L`` named two
+  cells. The steps before it had run:
+
+  .. code-block:: text
+
+      SRAM clock lead at slow: 86.2 to 109.0 ps
+      SRAM clock lead at fast: 60.4 to 95.4 ps
+      SRAM clock lead: 8 branch cells made slower
+      Port registers round 0: 128 early at a corner, 20 clock cells made slower
+      Port registers round 1: 8 early at a corner, 7 clock cells made slower
+      Port registers round 2: 0 early at a corner, no clock cell left to make slower
+      Port registers P1 slow: -15.3 to +4.3 ps
+      Port registers P1 fast: -1.8 to +15.2 ps
+
+- At 0371455, round 1 stopped after the same steps on ``invalid command name
+  "NULL"``: ``insert_buffer`` adds a number to the names that it is given, so
+  the new net was not found by name. A test session on the placed database
+  showed the net on the register's clock pin (``test_buf_1_net11590``), and
+  8b4e7a6 reads it from there.
+- The build at 8b4e7a6 had not finished when these records were written. No
+  sign-off run or own check has judged a layout with the mended rounds.
+
+Most branch cells near the SRAMs are RVT already, so the lead step can only
+slow the LVT cells near each branch's tap. The two branches over 110 ps had
+two or three of them, and round 1 left the longest lead 1 ps inside the limit.
+
+Not run
+-------
+
+- ``make handoff`` and ``make liberty-compare`` on release 1.4's layout. The
+  integration notes keep release 1.3's hand-off figures.
+- ``signoff run --release`` on release 1.4.
+- A fresh-clone ``make signoff`` of release 1.4.
+- The first build's ``--record`` rows were not committed, since its layout
+  failed sign-off. ``runs/signoff.csv`` keeps the rows of releases 1.2 and 1.3.
