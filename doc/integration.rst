@@ -31,13 +31,12 @@ The ports and registers are specified in "Interface of tcam_stage". The
 implementation, floorplan and budgets are in "Plan of tcam_stage".
 
 
-Release 1.3: statistics counters
---------------------------------
+Release 1.4: statistics counters and host port
+----------------------------------------------
 
-Release 1.3 adds two registers to the AXI4-Lite map, and nothing else that
-the chip sees changes: no port is added, removed or renamed, and the pins,
-their order and the outline are those of release 1.2, which the ECO's
-``frozen`` check holds.
+No port is added, removed or renamed, and the pins, their order and the
+outline are those of release 1.2. Against release 1.2 the AXI4-Lite map has
+two more registers, from release 1.3.
 
 ===========  ==============  ======  =================  ===============================================
 Address      Name            Access  Reset              Counts
@@ -46,26 +45,21 @@ Address      Name            Access  Reset              Counts
 0x014        HIT_COUNT       RW      0 (core reset)     those of them with ``res_hit`` at 1, modulo 2^32
 ===========  ==============  ======  =================  ===============================================
 
-In release 1.2 both addresses read 0 and ignore writes. "Interface of
-tcam_stage", section Statistics counters, gives the edge of each count and
-of each write. The counters add 105 scan flops to the chains (chains 1 to 5
-and 15), so the chain lengths of the Scan section below change with 1.3.
+Against release 1.3 the host port changes in two ways ("Interface of
+tcam_stage", sections Ports, Statistics counters and Host reset):
 
-The views and figures below are release 1.3's, from the ECO's final
-database (fix stage at 1f49449). Release 1.2's are in the README's release
-section.
+- ``s_axi_bvalid`` and ``s_axi_rvalid`` are ANDed with ``axi_rst_n`` inside
+  the block, so they fall as soon as the pin is low, as AMBA AXI4 section
+  A3.1.2 asks. The path from ``axi_rst_n`` to these two outputs is a
+  combinational path of the block, timed against ``axi_clk`` with the port
+  delays of the Constraints section.
+- A counter write with a ``WSTRB`` bit at 1 that is handshaked while the core
+  is in reset responds SLVERR and has no effect.
 
-The ECO's repair stage put a hold cell (``HB4xp67``) between 105 input pins
-and their old port buffers: 68 ``hdr_in_data`` bits, 30 ``s_axi_wdata``
-bits, 3 ``s_axi_wstrb`` bits, ``s_axi_rready`` and 3 ``scan_in`` bits. The
-arcs of these pins in the 1.3 Liberty views therefore differ from 1.2's, by
-about 100 ps on some: the setup arc of ``hdr_in_data[0]`` at SS moved from
--241.6 ps to -136.1 ps and its hold arc from 301.7 ps to 226.0 ps. The
-cells on the ``hdr_in_data`` pins come from the repair stage's hold margin of
-5 ps, which also took in release 1.2's own input paths into P1: at FF five of
-them had +3.8 to +6.5 ps of hold on release 1.2's layout and have +40.5 to
-+46.3 ps on release 1.3's, where release 1.2 passed sign-off without these
-cells. A later change of the ECO can leave them out.
+Release 1.4 is a new run of the flow from the RTL, not an ECO, so every cell
+of the layout can differ from release 1.3's, and so can the Liberty arcs.
+Release 1.4 is not signed off (section Figures of release 1.4), and the
+hand-off figures below are release 1.3's.
 
 
 Hand-off views
@@ -135,8 +129,8 @@ read-data and write-data buses, with the worst routed setup slack per station
 at SS) is written into the documents by ``make bus-plan``.
 
 ``make handoff`` ran on release 1.3's final database, with the SPEF files of
-its ``--record`` sign-off run (the commands that ``make counters-handoff``
-runs), in about 12 minutes beside that run, most of it in the eight sessions
+its ``--record`` sign-off run (``make counters-handoff`` at commit a7a30b0),
+in about 12 minutes beside that run, most of it in the eight sessions
 that write and check the constraints. The LEF has 1,188 pins.
 Nothing else was run on the views apart from the constraints check below: no
 chip was timed or placed with them, and the GDS was not read back apart from
@@ -294,19 +288,20 @@ both            200 MHz in ``shift``      both clocks run at the shift rate
 - The port budgets count from the mean clock arrival at the block's port
   registers, which are held within 30 ps of that mean. The chip's clock tree
   must balance the block's clock insertion delay against the neighbours'
-  registers. In release 1.3's sign-off run (the ECO's ``--record`` run,
-  extracted parasitics) the mean insertion delay at the registers is:
+  registers. In the sign-off run of release 1.4's first build (extracted
+  parasitics) the mean insertion delay at the registers is:
 
   ===========  ========  ========  ========
   Clock        SS        TT        FF
   ===========  ========  ========  ========
-  ``clk``      494.6 ps  362.2 ps  291.6 ps
-  ``axi_clk``  492.1 ps  358.1 ps  283.7 ps
+  ``clk``      475.5 ps  351.6 ps  284.6 ps
+  ``axi_clk``  470.0 ps  352.6 ps  287.1 ps
   ===========  ========  ========  ========
 
-  Port registers lie within 26.3 ps of their clock's mean at every corner
-  (sign-off's ``clocks`` check at SS, TT and FF), and within 23.6 ps in the
-  project's clock report at SS and FF.
+  Port registers lie within 32.6 ps of their clock's mean at every corner
+  (sign-off's ``clocks`` check at SS, TT and FF, limit 50 ps). The project's
+  clock report, whose limit is 30 ps, put P1 at -32.6 to +5.2 ps at SS, a
+  miss that the README's section Release 1.4 describes.
 
 
 Resets
@@ -409,19 +404,20 @@ Power
   measured from the block's M9 pins. This is the block's share alone. The chip
   grid's drop to those pins adds to it, so the chip must hold its share
   to keep the sum within its budget.
-- The power of one copy is 132.6 mW on the sustained workload at TT, about
-  6.4 W for 48 copies (release 1.3's sign-off run).
+- The power of one copy is 132.3 mW on the sustained workload at TT, about
+  6.3 W for 48 copies (release 1.4's first build, which is not signed off).
   The sixteen SRAMs count 4 mW each, as configured, since their Liberty has
   no power, so the figure is an estimate.
 - SLVT cells are held to 25% of the cells, for the leakage of 48 copies. The
-  share is 0.7% of 63,729 cells in release 1.3's final database.
+  share is 0.7% of 61,663 cells in the final database of release 1.4's first
+  build.
 - The block's grid uses M5 to M7 straps over the whole core, SRAMs included,
   and M8 and M9 straps of 1.6 um at a 21.6 um pitch. "Plan of tcam_stage",
   section Power and IR drop, gives the layers.
 
-Release 1.3's sign-off run measured a static drop of 1.25% on VDD and 1.05%
-on VSS against 2% per rail, fed at the block's M9 pins
-with that power and ideal supplies there. A chip grid's drop to those pins adds to these
+The sign-off run of release 1.4's first build measured a static drop of 1.25% on VDD and 1.05%
+on VSS against 2% per rail, fed at the block's M9 pins with that power and
+ideal supplies there. A chip grid's drop to those pins adds to these
 figures one for one, so the chip's own share must stay within what its budget
 leaves above them.
 
@@ -430,30 +426,62 @@ Scan
 ----
 
 - 16 chains on ``scan_in[15:0]`` and ``scan_out[15:0]``. Fifteen chains run
-  on ``clk`` and one, chain 15, on ``axi_clk``. In release 1.3 chains 1 to 5
-  hold 663, 689, 672, 664 and 663 flops, chains 0 and 6 to 14 hold 656 or
-  657, and chain 15 holds 607. Release 1.2's chains, from the scan stitch of
-  the frozen RTL's placement (clean clone, stage built at d469dcf), held 656
-  or 657 flops on ``clk`` and 569 on ``axi_clk``; the ECO put its 67 new
-  ``clk`` flops on chains 1 to 5 and its 38 ``axi_clk`` flops on chain 15.
-  The order is given in the stitched netlist.
+  on ``clk`` and hold 661 or 662 flops, and chain 15 runs on ``axi_clk`` and
+  holds 607. The order is given in the stitched netlist.
 - ``scan_en`` must be held at 0 in functional mode. It also drives the test enable
   of the clock gates, so a 1 opens all gates.
 - Shift runs at 200 MHz on both clocks with ``scan_en`` at 1.
 - The shift simulation (``scripts/scan_shift.sh``) passed through all 16
-  chains of the final netlist, 10,526 flops in 945 shift cycles, in release
-  1.3's ``make counters-signoff``. The repairs put buffers into
-  some chains, and the chains keep their lengths.
+  chains of the final netlist, 10,526 flops in 918 shift cycles, in
+  the first build of release 1.4. The repairs put buffers into some chains,
+  and the chains keep their lengths.
+
+Both modes hold ``scan_en`` constant, so the paths from the pin to the 10,526
+SE pins of the scan flops and the 218 test-enable pins of the clock gates are
+not part of either mode's timing. ``make scan-enable-report`` times them with
+the case analysis lifted and ``scan_en`` launched at a clock edge at the port,
+on the sign-off parasitics of release 1.4's final layout:
+
+=========================================  ==========  ==========
+Figure (ps, from the ``scan_en`` port)      SS          FF
+=========================================  ==========  ==========
+Latest arrival at an SE pin                 486.6       285.3
+Earliest arrival at an SE pin               257.9       146.0
+Change before a ``clk`` edge, ``clk`` pins  246.9       134.9
+Change before an ``axi_clk`` edge           204.5       115.1
+Hold after a ``clk`` edge, ``clk`` pins     268.2       162.5
+Hold after an ``axi_clk`` edge              187.0       132.1
+=========================================  ==========  ==========
+
+The latest arrival is at the test enable of a crossbar select clock gate in
+the AXI block and the earliest at a station 5 data flop. Where the edge of one
+clock is the reference for pins of the other, the figures grow by the 40 ps
+allowed between the clock pins: 286.9 ps of change before and 308.2 ps of
+hold at SS for the ``clk`` pins against an ``axi_clk`` edge.
+
+- A change of ``scan_en`` must reach the port at least 286.9 ps before the
+  next rising edge at the ``clk`` and ``axi_clk`` pins that is to see it, and
+  at least 308.2 ps after the edge before it. Both include each pin's setup
+  or hold time, the clock insertion delay, the 5% OCV derates and the clock
+  uncertainty of the functional constraints.
+- The hold figure is larger at SS than at FF, because the clock's insertion
+  delay grows more from FF to SS than the shortest ``scan_en`` path does.
+- The figures count from the port with the SDC's ``BUFx2_ASAP7_75t_R`` driving
+  it, about 13 ps at SS. A tester's own skew between ``scan_en`` and the
+  clocks comes on top.
 
 
-Figures of release 1.3
+Figures of release 1.4
 ----------------------
 
-``SIGNOFF_ARGS=--record make counters-signoff`` on the ECO's final database
-measured the routed design: setup at SS +13.1 ps, hold at FF +5.4 ps (+13.2
-at TT, +21.0 at SS), clock-pin slew at TT 46.8 ps against 60, slew and
-capacitance within limits at every corner, and routing, DRC, LVS and IR drop
-pass. It gave SIGNOFF PASS (29 passed) with every own check passing and wrote
-the ECO's rows of ``runs/signoff.csv``. ``signoff run --release`` then gave
-SIGNOFF PASS (30 passed, ``lock`` and ``record`` included). These views are signed off as release 1.3. The README's
-release table lists the rest, beside release 1.2's.
+Release 1.4 is not signed off. The figures in these notes that name
+release 1.4 come from its first build (flow at 4c9fbd4), whose
+``SIGNOFF_ARGS=--record make signoff`` gave SIGNOFF FAIL: setup at SS +16.7 ps,
+hold at FF +4.8 ps (+16.4 at TT, +22.3 at SS), slew and capacitance within
+limits at every corner, routing, DRC, LVS and IR drop passing, and one
+register clock pin at 85.5 ps of slew at TT against 60, the one failed check.
+The project's clock report at SS failed too, on 39 P1 registers up to 32.6 ps
+before the ``clk`` mean, against 30, and on SRAM leads of up to 119.6 ps,
+against 110. The README's section Release 1.4 gives the mend and its state.
+The hand-off views and figures above are release 1.3's, the last signed-off
+release, and were not made again for release 1.4.

@@ -1,52 +1,52 @@
 # tcam_stage
 
-`tcam_stage` is the ternary match stage of a 3.2 Tb/s switch pipeline, built flat in ASAP7 at 1.0 GHz. Each cycle it samples a 512-bit header vector with a valid and a 4-bit tenant, builds a 96-bit key from 12 header bytes through a byte crossbar, reads one 256-bit word from each of 16 `fakeram7_64x256` SRAMs, and ANDs the words into a match vector with one bit per rule. The vector is masked by the tenant's rule window and the rule-valid vector, and a priority encoder returns hit and the lowest matching rule index seven cycles after the header, on the east edge beside the same header. A host rewrites rules over AXI4-Lite in the cycles that carry no header, and from release 1.3 reads two counters of the results and the hits. The switch has 48 copies.
+`tcam_stage` is the ternary match stage of a 3.2 Tb/s switch pipeline, built flat in ASAP7 at 1.0 GHz. Each cycle it samples a 512-bit header vector with a valid and a 4-bit tenant, builds a 96-bit key from 12 header bytes through a byte crossbar, reads one 256-bit word from each of 16 `fakeram7_64x256` SRAMs, and ANDs the words into a match vector with one bit per rule. The vector is masked by the tenant's rule window and the rule-valid vector, and a priority encoder returns hit and the lowest matching rule index seven cycles after the header, on the east edge beside the same header. A host rewrites rules over AXI4-Lite in the cycles that carry no header, and reads two counters of the results and the hits. The switch has 48 copies.
 
-![Final routed database of release 1.3 (the counters ECO on release 1.2's layout): cells in blue, the 951 cells that the ECO added in red, the sixteen SRAMs in grey, M7 straps and wires in orange](runs/release-1.3-layout.png)
+![Final routed database of release 1.4: cells in blue, the sixteen SRAMs in grey, M7 straps and wires in orange](runs/release-1.4-layout.png)
 
-**Release 1.3 is signed off.** It adds two statistics counters, `LOOKUP_COUNT` and `HIT_COUNT`, to release 1.2's layout as an ECO (section Release 1.3 below). On the ECO's final database `SIGNOFF_ARGS=--record make counters-signoff` gave **SIGNOFF PASS** (29 passed, `record` written) with all 9 steps of the ECO's sign-off script passing, and `signoff run signoff/tcam_stage_counters.toml --release` gave **SIGNOFF PASS** (30 passed, `lock` and `record` included). A fresh clone's `make signoff` then built every stage of release 1.2 and of the ECO from committed files and gave SIGNOFF PASS for both configurations, with every own check passing (section Release 1.3).
+**Release 1.4 is not signed off.** It mends two faults of release 1.3's AXI4-Lite port and is built by a new run of the whole flow from the RTL (section Release 1.4 below). Its first build, `SIGNOFF_ARGS=--record make signoff` with the flow at 4c9fbd4, gave SIGNOFF FAIL: 27 checks passed and `clocks` failed on one register clock pin, 85.5 ps of slew at TT against 60. The project's clock report at SS failed as well, on 39 early P1 port registers and two long SRAM leads. The ECO rounds were changed to mend all three, and no build with that change has finished yet. `signoff/pending` lists the misses. The last signed-off release is 1.3, commit e6c0c74.
 
-Release 1.2 (commit 886a86f) was signed off from a fresh clone, and release 1.1 (commit 2af12df) the same way at e827822. The earlier passes are recorded in [runs/first-full-pass.rst](runs/first-full-pass.rst) and the closure records.
+Release 1.3 (commit e6c0c74), release 1.2 (commit 886a86f) and release 1.1 (commit 2af12df) were signed off. The earlier passes are recorded in [runs/first-full-pass.rst](runs/first-full-pass.rst) and the closure records.
 
 ## Targets and results
 
-The 1.3 figures come from `SIGNOFF_ARGS=--record make counters-signoff` on the ECO's final database (fix stage at 1f49449; the record that the run wrote is commit 167efb0), unless a row says otherwise. The 1.2 figures come from `make signoff` in a fresh clone with the flow at b0c6083. Both runs gave SIGNOFF PASS with every own check passing.
+The figures come from `SIGNOFF_ARGS=--record make signoff` on release 1.4's final database (flow at 4c9fbd4, the first build), unless a row says otherwise. The SRAM has a typical timing view only, with no derate on its setup and hold checks, so every figure through an SRAM pin is an estimate ("Plan of tcam_stage", section Timing budget).
 
-| Target | Limit | Measured (1.3) | Measured (1.2) | Run |
-|---|---|---|---|---|
-| Throughput | 1.0 lookup/ns | 1.0 lookup/ns | 1.0 lookup/ns | bench workload, `goals` |
-| Header-to-result latency | at most 7 cycles | 7 cycles in every run | 7 cycles in every run | bench, `goals` |
-| Rule write | at most 160 free cycles | 132 in the workload, at most 138 in any run | the same | `goals` |
-| No lookup sees a partly written rule | none | none | none | bench, and `gatesim` on the synthesized and final netlists |
-| Coverage of lines and branches | 90% | 100% and 100% | 100% and 100% | `coverage` |
-| Mutants caught (all, control) | 85%, 70% | 96.7% and 90% | 96.7% and 90% | `mutants` |
-| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack >= 0 | +13.1 ps; +189.0 ps at TT, +266.3 ps at FF; +1,913 ps or more in shift mode | +9.9 ps; +223.0 ps at TT, +296.8 ps at FF; +2,031 ps or more in shift mode | `slack` |
-| Hold at every corner, 10 ps uncertainty | slack >= 0 | +5.4 ps at FF, +13.2 ps at TT, +21.0 ps at SS, in both modes | +2.4, +11.8 and +18.5 ps | `slack` |
-| Port registers near the mean clock arrival | sign-off limit (50 ps for `clk`, 100 ps for `axi_clk`) | within 26.3 ps | within 26.0 ps | `clocks` (`port_skew`) |
-| Clock-pin slew at TT | 60 ps | 46.8 ps | 46.8 ps | `clocks` |
-| Slew and capacitance | Liberty and SDC | pass at every corner and mode | pass | `electrical` |
-| A buffer at every port | every port | pass | pass | `electrical` |
-| Mean clock insertion delay | reported | `clk` 494.6 ps at SS, 362.2 ps at TT, 291.6 ps at FF; `axi_clk` 492.1, 358.1 and 283.7 ps | `clk` 494.2, 361.9 and 291.3 ps; `axi_clk` 496.9, 360.5 and 285.2 ps | `clocks` figures |
-| Static IR drop, 4 mW per SRAM | 2% per rail | VDD 1.25%, VSS 1.05% | VDD 1.24%, VSS 1.04% | `ir` |
-| Power of one copy | reported | 132.6 mW on the workload at TT (SRAMs 4 mW each, as configured), about 6.4 W for 48 copies | 132.4 mW | `power` |
-| DRC, LVS | kit deck, no class beyond a stock block's | pass | pass | `drc`, `lvs` |
-| Routing | no open, short or rule violation | pass: 0 router violations | pass | `routing` |
-| Signal layers | M1 to M7 | M2 to M7 | M2 to M7 | flow, `routing` |
-| Outline | 2:1 at 52% starting utilization, die at most 64,671 um2 | 359.64 x 179.82 um die (64,670 um2), 357.48 x 177.66 um core, fixed at RTL freeze | the same | `goals` ([record](runs/rtl-freeze.rst)) |
-| Cells | about 50,000 (ceiling 100,000) | 56,222 synthesized, 63,729 in the final database, 1,726 of them hold cells | 57,010, 62,778 and 1,485 | `size`, `placement` |
-| ECO: cells added, removed, resized, moved | at most 1,500 added, none moved | 951 added, 0 removed, 0 resized, 0 moved; 5,115 nets routed again | | `frozen`, `goals` |
-| Insertion delay and skew at the registers | `axi_clk` mean within 10 ps of `clk`; port registers within 30 ps of the mean | `axi_clk` -2.5 ps (SS) and -7.9 ps (FF) from `clk`; port registers -23.6 to +22.6 ps at SS and -17.7 to +16.7 ps at FF, pass | +2.7 and -6.2 ps; -24.0 to +22.7 ps and -17.4 to +16.4 ps | `make clock-report` |
-| SRAM clock lead | 80 to 110 ps at SS, at least 50 ps at FF | 85.5 to 109.2 ps at SS, 65.7 to 102.5 ps at FF, pass | 85.0 to 108.7 ps and 65.5 to 102.3 ps | `make clock-report` |
-| Pin sides and order, macros, chains | plan | pass on the final database | pass | `make counters-check-final`, `make check-final` |
-| Scan shift through every chain | every chain | 16 chains, 10,526 flops, pass on the final netlist | 16 chains, 10,421 flops | `scripts/scan_shift.sh` |
-| Four-state reset simulation | no X after reset | pass, on the patched sources | pass | `tb/run_reset_x.sh` |
-| SLVT share | at most 25% of cells | 0.7% of 63,729 cells, pass | 0.7% of 62,778 | `make counters-cells`, `make cells-final` |
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Throughput | 1.0 lookup/ns | 1.0 lookup/ns | bench workload, `goals` |
+| Header-to-result latency | at most 7 cycles | 7 cycles in every run | bench, `goals` |
+| Rule write | at most 160 free cycles | 132 in the workload, at most 138 in any run | `goals` |
+| No lookup sees a partly written rule | none | none | bench, and `gatesim` on the synthesized and final netlists |
+| Coverage of lines and branches | 90% | 100% and 100% | `coverage` |
+| Mutants caught (all, control) | 85%, 70% | 96.7% and 90% | `mutants` |
+| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack >= 0 | +16.7 ps, from `s_axi_araddr[2]` into the read data register; +210.5 ps at TT, +286.0 ps at FF; +765.1 ps or more in shift mode, on the new path from `axi_rst_n` to `s_axi_bvalid`; through SRAM pins +25.6 ps, at the write-data pins of column 0 (an estimate, bus plan) | `slack` |
+| Hold at every corner, 10 ps uncertainty | slack >= 0 | +4.8 ps at FF, +16.4 ps at TT, +22.3 ps at SS, in both modes | `slack` |
+| Port registers near the mean clock arrival | sign-off limit (50 ps for `clk`, 100 ps for `axi_clk`) | within 32.6 ps | `clocks` (`port_skew`) |
+| Clock-pin slew at TT | 60 ps | 85.5 ps at `u_axi_regs.command_request`, **FAIL** (1 of 10,526 pins over) | `clocks` |
+| Slew and capacitance | Liberty and SDC | pass at every corner and mode | `electrical` |
+| A buffer at every port | every port | pass | `electrical` |
+| Mean clock insertion delay | reported | `clk` 475.5 ps at SS, 351.6 ps at TT, 284.6 ps at FF; `axi_clk` 470.0, 352.6 and 287.1 ps | `clocks` figures |
+| Static IR drop, 4 mW per SRAM | 2% per rail | VDD 1.25%, VSS 1.05% | `ir` |
+| Power of one copy | reported | 132.3 mW on the workload at TT (SRAMs 4 mW each, as configured), about 6.3 W for 48 copies | `power` |
+| DRC, LVS | kit deck, no class beyond a stock block's | pass | `drc`, `lvs` |
+| Routing | no open, short or rule violation | pass: 0 router violations | `routing` |
+| Signal layers | M1 to M7 | M2 to M7 | flow, `routing` |
+| Outline | 2:1 at 52% starting utilization, die at most 64,671 um2 | 359.64 x 179.82 um die (64,670 um2), 357.48 x 177.66 um core, fixed at RTL freeze | `goals` ([record](runs/rtl-freeze.rst)) |
+| Cells | about 50,000 (ceiling 100,000) | 56,226 synthesized, 61,663 in the final database, 1,419 of them hold cells | `size`, `make cells-final` |
+| Insertion delay and skew at the registers | `axi_clk` mean within 10 ps of `clk`; port registers within 30 ps of the mean | `axi_clk` -5.5 ps (SS) and +2.5 ps (FF) from `clk`; port registers -32.6 to +14.4 ps at SS, **FAIL** (39 of the 517 P1 registers more than 30 ps early), and -10.0 to +17.4 ps at FF | `make clock-report` |
+| SRAM clock lead | 80 to 110 ps at SS, at least 50 ps at FF | 86.2 to 119.6 ps at SS, **FAIL**; 66.4 to 102.9 ps at FF | `make clock-report` |
+| Pin sides and order, macros, chains | plan | pass on the final database | `make check-final` |
+| Scan shift through every chain | every chain | 16 chains, 10,526 flops, 918 shift cycles, pass on the final netlist | `scripts/scan_shift.sh` |
+| Four-state reset simulation | no X after reset | pass | `tb/run_reset_x.sh` |
+| SLVT share | at most 25% of cells | 0.7% of 61,663 cells, pass | `make cells-final` |
+| `scan_en` timing | reported | latest arrival 486.6 ps at SS, earliest 146.0 ps at FF; a change must reach the port at least 286.9 ps before the next clock edge and at least 308.2 ps after the one before it (integration notes, section Scan) | `make scan-enable-report` |
 
 ## Status
 
 RTL freeze: commit c08c66c, with the outline above ([record](runs/rtl-freeze.rst)).
 
-Closed: the specification, the review table, the RTL at 16 slices with per-slice copies of the rule index, the self-checking bench with its reference model, mutants and coverage (in CI), the four-state reset simulation, the constraints of both modes, the floorplan, pins and scan chains, routing to GDS, DRC and LVS, and the project's own sign-off scripts: the scan shift simulation, the clock report, the bus plan, the SLVT share and the hand-off views.
+Closed: the specification, the review table, the RTL at 16 slices with per-slice copies of the rule index, the self-checking bench with its reference model, mutants and coverage (in CI), the four-state reset simulation, the constraints of both modes, the floorplan, pins and scan chains, routing to GDS, DRC and LVS, and the project's own sign-off scripts: the scan shift simulation, the clock report, the `scan_en` timing report, the bus plan, the SLVT share and the hand-off views.
 
 The slice count is 16, not the 20 first planned, because trial synthesis put 16 slices nearest the 50,000-cell estimate ([record](runs/trial-synthesis.rst)). The key is therefore 96 bits and the design has 16 SRAMs.
 
@@ -54,68 +54,62 @@ Closure by class, second to fourth passes (each record gives the diagnosis, the 
 
 - [IR drop](runs/closure-ir.rst): the rail below each SRAM row lay in the SRAM grid's halo and had no via stack along the SRAMs, and row ends beside the SRAMs lay up to 10 um from a strap. Closed: VDD 2.20% to 1.24%, VSS 6.82% to 1.05% (third pass, and the same in the fourth).
 - [Electrical](runs/closure-electrical.rst): the `scan_en` tree by levels, a buffer at every scan port, design-rule repair on the global route with nets of more than 64 loads split, and slew repair on the extracted routes in the ECO stage. Closed: no slew or capacitance miss at any corner (third and fourth passes).
-- [Clock tree](runs/closure-tree.rst): LVT buffers and gates beside their registers, every leaf of both clocks balanced at SS and FF, SRAM branches repeated, leaf buffers moved to their registers. The second ECO round moves the four leaf buffers that a dummy load had kept at the tree builder's points, and sets the SRAM lead and the late port registers by the threshold flavour of their clock cells. Closed in the fourth pass: clock-pin slew at TT 59.1 ps (60), SRAM lead 85.5 to 104.3 ps at SS, port registers within 26.2 ps, `axi_clk` within 5.0 ps of `clk`.
-- [Hold](runs/closure-hold.rst): setup, design-rule and hold repair on the global route, then the ECO stage on the extracted routes. In the third pass the first ECO round's slew repair sped up two `axi_clk` to `clk` paths, and 2 endpoints at FF missed by up to 9.9 ps. The second ECO round judges hold on the first round's extracted routes and puts delay cells at those endpoints' own pins. Closed in the fourth pass: +3.0 ps at FF, the thinnest figure of the design; setup at SS is +10.3 ps.
-- Routing: the second pass's M2 spacing at an SRAM pin did not recur; the third and fourth passes routed with 0 violations, and both ECO rounds' routes too.
-- `runs/signoff.csv`, which the `record` check reads, holds release 1.2's rows (`tcam_stage`), written by `signoff run --record` on the 1.2 database of the fresh clone (flow at b0c6083), and release 1.3's rows (`tcam_stage_counters`), written by the ECO's `--record` run at 1f49449. Release 1.1's record is the file at 2af12df. `signoff/pending` is gone.
-- The thinnest figures of 1.3 are hold at FF (+5.4 ps in sign-off) and setup at SS (+13.1 ps).
-- CI: 8 passed at bfd0b0d in a clean clone with an empty HOME (30 minutes, beside a fresh-clone build), the counters ECO's function checks included, as at e6c0c74 (the release 1.3 commit), d12bcb4, d0842d8 and 167efb0. The commits after bfd0b0d change documents only. e6c0c74 moves the cell-library loading of the report and hand-off scripts into `scripts/libraries.tcl`. On the ECO's layout the clock report at SS and FF, the bus plan, `make counters-paths`, `make counters-port-hold` and `make counters-handoff` gave byte-identical reports and views before and after it (the bus plan's commit line aside). Release 1.2's own checks were not run again with it.
+- [Clock tree](runs/closure-tree.rst): LVT buffers and gates beside their registers, every leaf of both clocks balanced at SS and FF, SRAM branches repeated, leaf buffers moved to their registers. The second ECO round moves the four leaf buffers that a dummy load had kept at the tree builder's points, and sets the SRAM lead and the late port registers by the threshold flavour of their clock cells. Closed in the fourth pass: clock-pin slew at TT 59.1 ps (60), SRAM lead 85.5 to 104.3 ps at SS, port registers within 26.2 ps, `axi_clk` within 5.0 ps of `clk`. Release 1.4's first build needed the other direction too ([record](runs/release-1.4.rst)).
+- [Hold](runs/closure-hold.rst): setup, design-rule and hold repair on the global route, then the ECO stage on the extracted routes. In the third pass the first ECO round's slew repair sped up two `axi_clk` to `clk` paths, and 2 endpoints at FF missed by up to 9.9 ps. The second ECO round judges hold on the first round's extracted routes and puts delay cells at those endpoints' own pins. Closed in the fourth pass: +3.0 ps at FF; setup at SS is +10.3 ps.
+- Routing: the second pass's M2 spacing at an SRAM pin did not recur; the third and later passes routed with 0 violations, and the ECO rounds' routes too.
+- `runs/signoff.csv`, which the `record` check reads, holds release 1.2's rows (`tcam_stage`), written on the 1.2 database of a fresh clone (flow at b0c6083), and release 1.3's rows (`tcam_stage_counters`), written by the counters ECO's `--record` run at 1f49449. The first build of release 1.4 wrote its own rows with `--record`, and they were not kept, since that layout failed sign-off. Release 1.1's record is the file at 2af12df.
+- `signoff/pending` lists what release 1.4's first build missed: clock-pin slew at TT in `clocks`, and the P1 port registers and SRAM lead in the clock report at SS (`clock_slow`).
+- CI: 6 passed at ea013a1 in a clean clone with an empty HOME (about 15 minutes, beside the second build's first ECO round). The commits after it change `flow/eco.tcl`, which CI does not run, and documents.
+
+Known weaknesses of the flow, not yet mended:
+
+- In `flow/clock_fixes.tcl`, `swap_faster` could call `swap_master`, the `set changes {}` before the clock loop of `balance_clock_roots` is dead, `root_gap` is measured again at the top of each step, and the closing print measures each clock's mean twice per corner. The file is an input of the tree stage's digest.
+- The ECO rounds' `lower_sram_leads` and `slow_down_port_registers` in `flow/eco.tcl` mirror `raise_sram_leads` and `speed_up_port_registers` of `flow/clock_fixes.tcl` in the other direction, where one procedure with a direction could serve both. The `arrival` query of `flow/timing.tcl` asks for the worst slack at every call, and a measure of a clock's mean reads every register, so the port-register step took about 15 minutes of round 1.
+- The DRT-1231 handler of `flow/eco.tcl` looks for pin names in the router's returned error, which names none.
+- The ECO sessions' hold query, `hold_ends` in `flow/timing.tcl`, did not list a D pin whose path was bounded by `set_min_delay`, where a query to that pin gave -40.6 ps (seen while testing the counters ECO's fix stage). The project's constraints have no such bound.
+- Some SRAM branches hold only RVT cells, so the ECO rounds have no slower flavour left for them. On round 1 of the second build the longest lead at SS, 109.0 ps, was 1 ps inside the limit.
 
 ## Release
 
-### Release 1.3
+### Release 1.4
 
-Release 1.3 adds `LOOKUP_COUNT` (0x010) and `HIT_COUNT` (0x014), which count the results that leave the east edge and those that hit ("Interface of tcam_stage", section Statistics counters). No port changes. The change is an ECO on the 1.2 final database: the 1.2 RTL, bench, constraints, flow and stage digests stay as they are, the RTL and bench change is a patch in `eco/counters/` that make applies to a copy, and the ECO has its own sign-off configuration, `signoff/tcam_stage_counters.toml`, with the locked limits, a `[frozen]` table and the goals of at most 1,500 cells added and none moved ([plan](doc/plan.rst), section Functional ECO; [record](runs/counters-eco.rst)).
+Release 1.4 mends two faults of release 1.3's AXI4-Lite port and gives the time that `scan_en` needs. `s_axi_bvalid` and `s_axi_rvalid` now fall as soon as `axi_rst_n` is low, as AMBA AXI4 section A3.1.2 asks, and a counter write with a `WSTRB` bit at 1 that is handshaked while the core is in reset responds SLVERR and has no effect ("Interface of tcam_stage", sections Ports, Statistics counters and Host reset; design review, rows H1 and H2). No port changes. The integration notes' Scan section gives the `scan_en` figures.
 
-**1.3 is signed off.** Release 1.3 is commit e6c0c74. Its stage digests are those of the signed-off build (`make -n counters-final` and `make -n final` have nothing to do there): the commits after 1f49449 up to it change report scripts, make targets and documents, and the commits after it change documents and the form of the `counters-port-hold` recipe, whose reports stayed byte-identical. The ECO's stages ran in one checkout, each at the content of its inputs: patch, placement, scan and clock at f8ecf40, the route stage at 3f92339, the repair stage at 1b54974, and the fix and final stages at 1f49449. On that final database:
+The layout is a new run of the whole flow from `rtl/`, which now holds the counters of release 1.3 as well. The bench in `tb/` is locked at release 1.2, and `make bench-sources` applies the patches of `tb/patches/` to a copy: the counters' bench changes and the tests of the two mends, which fail on the RTL before the mend ([record](runs/release-1.4.rst)).
 
-- `SIGNOFF_ARGS=--record make counters-signoff` gave **SIGNOFF PASS** (29 passed, `lock` included, `record` written) and passed all 9 steps: the flow, the sign-off run, scan shift through all 16 chains, the four-state reset simulation on the patched sources, the floorplan check, the SLVT share, the clock report at SS and FF and the bus plan. `runs/signoff.csv` gained the ECO's 18 rows and kept release 1.2's. One file holds both configurations: `signoff run signoff/tcam_stage.toml --release` on release 1.2's database, run again after the ECO's rows were added, gave SIGNOFF PASS (29 passed, `record` included).
-- `signoff run signoff/tcam_stage_counters.toml --release` gave **SIGNOFF PASS** (30 passed, `lock` and `record` included).
-- `make handoff` and `make liberty-compare` on the ECO's database and sign-off parasitics (the commands that `make counters-handoff` now runs) wrote every view; the 72 resolved port slacks agreed with the project SDC within 0.001 ps, and the model's setup, hold and latest clock-to-output lie within 5.2 ps of the flat layout.
-- `make counters-paths` at SS and FF: the thinnest paths through the new logic are +26.5 ps of setup into the counters and +0.7 ps of hold at FF from `s_axi_wdata[26]` into the write registers, a figure that sign-off's own timing puts at +7.0 ps (below). Sign-off's worst hold at FF, +5.4 ps, lies on release 1.2's station data paths from P6 to P7.
+The first build ran `SIGNOFF_ARGS=--record make signoff` in one checkout with the flow at 4c9fbd4: synthesis to GDS in 2 h 15 min on 8 threads, a clean detailed route, and SIGNOFF FAIL with 27 checks passed. `clocks` failed on the clock pin of `u_axi_regs.command_request`, which the tree builder had hung on a branch net far from the branch's buffer. Of the own checks, scan shift through all 16 chains, the four-state reset simulation, the floorplan check, the SLVT share, the clock report at FF, the `scan_en` report at SS and FF and the bus plan passed, and the clock report at SS failed on 39 P1 registers up to 32.6 ps before the `clk` mean and on SRAM leads of up to 119.6 ps. The ECO rounds' clock fixes only sped up late registers and short SRAM branches.
 
-| Figure | 1.2 (b0c6083) | 1.3 (1f49449) |
+The ECO rounds (`flow/eco.tcl`) now also slow long SRAM branches and early port registers by threshold flavour, and put a leaf buffer of its own at a register clock pin over 60 ps of slew at SS. In the second build, round 1 took the SRAM leads at SS to 86.2 to 109.0 ps and P1 to -15.3 to +4.3 ps, and then stopped twice on faults of the new buffer step, mended in 0371455 and 8b4e7a6. No build with the mended rounds has finished, so release 1.4 is not signed off. The targets above are the first build's, and `runs/signoff.csv` keeps the rows of releases 1.2 and 1.3, since the first build's `--record` rows belong to a layout that failed.
+
+`make handoff` and `make liberty-compare` were not run on release 1.4's layout. The integration notes' hand-off figures are release 1.3's.
+
+| Figure | 1.3 (ECO, 1f49449) | 1.4 (first build, 4c9fbd4) |
 |---|---|---|
-| Cells in the final database | 62,778 | 63,729 (951 added, none removed, resized or moved) |
-| Hold cells | 1,485 | 1,726 (241 from the ECO's repair stage) |
-| Cell area | 8,857.2 um2 | 8,978.0 um2 |
-| Power at TT, bench workload | 132.4 mW | 132.6 mW |
-| Setup at SS / TT / FF | +9.9 / +223.0 / +296.8 ps | +13.1 / +189.0 / +266.3 ps |
-| Hold at SS / TT / FF | +18.5 / +11.8 / +2.4 ps | +21.0 / +13.2 / +5.4 ps |
-| `axi_clk` minus `clk`, SS / FF (limit 10) | +2.7 / -6.2 ps | -2.5 / -7.9 ps |
-| Port registers, SS / FF (limit 30) | -24.0 to +22.7 / -17.4 to +16.4 ps | -23.6 to +22.6 / -17.7 to +16.7 ps |
-| SRAM lead, SS / FF | 85.0 to 108.7 / 65.5 to 102.3 ps | 85.5 to 109.2 / 65.7 to 102.5 ps |
-| Clock-pin slew at TT (limit 60) | 46.8 ps | 46.8 ps |
-| Scan flops, shift cycles | 10,421, 913 | 10,526, 945 |
+| Cells in the final database | 63,729 | 61,663 |
+| Hold cells | 1,726 | 1,419 |
+| Cell area | 8,978.0 um2 | 8,868.5 um2 |
+| Power at TT, bench workload | 132.6 mW | 132.3 mW |
+| Setup at SS / TT / FF | +13.1 / +189.0 / +266.3 ps | +16.7 / +210.5 / +286.0 ps |
+| Hold at SS / TT / FF | +21.0 / +13.2 / +5.4 ps | +22.3 / +16.4 / +4.8 ps |
+| `axi_clk` minus `clk`, SS / FF (limit 10) | -2.5 / -7.9 ps | -5.5 / +2.5 ps |
+| Port registers, SS / FF (limit 30) | -23.6 to +22.6 / -17.7 to +16.7 ps | -32.6 to +14.4 / -10.0 to +17.4 ps, fail at SS |
+| SRAM lead, SS / FF | 85.5 to 109.2 / 65.7 to 102.5 ps | 86.2 to 119.6 / 66.4 to 102.9 ps, fail at SS |
+| Clock-pin slew at TT (limit 60) | 46.8 ps | 85.5 ps, fail |
+| Scan flops, shift cycles | 10,526, 945 | 10,526, 918 |
 | SLVT share | 0.7% | 0.7% |
 
-The ECO's 951 cells: the patch's 689 (105 flops and 584 gates), 8 clock leaf buffers, 8 scan-enable leaf buffers, 242 cells of the repair stage (239 hold cells from the resizer, 2 endpoint hold cells and 1 slew buffer) and 4 slew buffers of the fix stage. Release 1.2's target of at most 1,500 hold cells applied to that release; with the ECO's hold cells the layout has 1,726.
+### Release 1.3
 
-How it got there ([record](runs/counters-eco.rst)):
+Release 1.3 is commit e6c0c74 and is signed off. It added `LOOKUP_COUNT` and `HIT_COUNT` to release 1.2's final database as an ECO with its own sign-off configuration, `signoff/tcam_stage_counters.toml`. `SIGNOFF_ARGS=--record make counters-signoff` on the ECO's final database gave SIGNOFF PASS (29 passed) with all 9 steps of its script passing, `signoff run signoff/tcam_stage_counters.toml --release` gave SIGNOFF PASS (30 passed), and a fresh clone's `make signoff` rebuilt both releases and signed both off ([record](runs/counters-eco.rst)).
 
-- The first and third routes stopped on DRT-1231. The second stalled at 258 violations where the counters' cells filled every gap of the AXI block, which led to 4 free sites beside each new cell.
-- The fourth ended with 539 violations, 454 of them in 12 bins of 10 um around the new cells, where the router keeps the old wires fixed. It also had -270.3 ps of setup, through hold cells that had been placed before the route on parasitics without the new wires.
-- The fifth route repaired setup on placement estimates, placed no hold cells, and took the nets of the crowded bins again. It ended with 234 violations and -63.8 ps of setup on one weak new flop.
-- The repair stage mended hold, slew and setup on the fifth route's extraction and routed the changed nets, the crowded bins and the nets that the fifth route's violations name: 0 violations after 5 passes (1b54974).
-- Sign-off of that layout failed on two items of `electrical`: the new NAND2 that ANDs `s_axi_awvalid` and `s_axi_wvalid` sat on the two port nets, since the patch takes only a `BUF` cell for a port buffer and these ports' buffers are `HB4xp67`; and 7 pins at SS were over 320 ps, by up to 10.9 ps, on 3 nets that the repair route had taken again. The fix stage (`eco/fix.tcl`) moved the NAND2's inputs behind the port buffers, buffered the nets within 10 ps of the limit, and routed 12 nets to 0 violations.
-- `make counters-fix-guards` (fb5a015) runs the fix stage on the repair stage's layout with three bad inputs: a start database whose buffer of `s_axi_awvalid` has another name, one where it has another size, and constraints with a hold uncertainty that the stage's slew buffer breaks. Each stopped the stage with its guard's message (port buffer, resized start cell, hold misses 2 to 3 at FF). The target's own comparison failed, as it should, when given a message that the stage does not print.
+Its sign-off gave +13.1 ps of setup at SS and +5.4 ps of hold at FF, the latter on station data paths from P6 to P7. In its bus plan every station of SRAM pins had +20.3 ps of setup at SS or more, the write-data pins of columns 0 and 1 at +20.3 and +20.9 ps. Those figures, and every other figure through an SRAM pin, are estimates, since the SRAM's only timing view is the typical one.
 
-A fresh clone's `make signoff` built every stage of release 1.2 and of the ECO from committed files and signed off both. Release 1.2 gave SIGNOFF PASS (28 passed) with its 7 own checks passing. The ECO gave SIGNOFF PASS (29 passed) with all 9 steps of its script passing. The run was started at d0842d8. The end of a session stopped it in release 1.2's first ECO round, and the same command at ef3ddd4 went on from the stage stamps; the commits in between change documents and report recipes only. The final layouts match the signed-off builds: the DEF and the netlist byte for byte, the GDS and the SPEF apart from their dates ([record](runs/counters-eco.rst), section Fresh-clone make signoff).
+Release 1.4's layout needs none of the ECO's stages. Its scripts, patches and sign-off configuration stay in `eco/`, `scripts/signoff_counters.sh`, `scripts/eco_design.py` and `signoff/tcam_stage_counters.toml`, outside the build and CI, and run at commit a7a30b0 (`make counters-signoff`, `make counters-fix-guards` and the other `counters-*` targets there). At that commit `eco/counters/tb.patch` is the file that is now `tb/patches/counters.patch`. Known weaknesses of those scripts, not mended since they no longer build the design:
 
-Known weaknesses of the ECO scripts, not yet mended:
-
-- `eco_port_net` in `eco/functional.tcl` takes only a `BUF` cell for a port's buffer, which put the new NAND2 on two port nets. The fix stage mends the layout; the patch stage itself is unchanged, since a change would run every ECO stage again.
-- `eco/repair.tcl` says that it writes `5_route.odb` for the finishing steps. Make renames that file to `5_2_eco_repair.odb` for the fix stage, which writes `5_route.odb`; the comment waits for the next change to the repair stage, which is an input of its digest.
-- The fix stage's slew procedure repeats the driver search of the repair stage's `eco_slew_drivers`, and buffers new drivers too, where the repair stage makes them stronger.
-- The ECO sessions' hold query, `hold_ends` in `flow/timing.tcl`, did not list a D pin whose path was bounded by `set_min_delay`, where a query to that pin gave -40.6 ps (seen while making the bad inputs of `make counters-fix-guards`). The project's constraints have no such bound; constraints that add one would hide its misses from the ECO stages' guards.
-- The hold of `s_axi_wdata[26]` into `u_axi_regs.counter_write_data[26]` at FF differs between sessions: -2.5 ps in the fix stage's own timing on the repair stage's layout, where sign-off gave +6.8 ps, and +0.7 ps in `make counters-paths` on the final layout, where the `--release` run's hold report gives +7.0 ps. They take the input's arrival from different reference registers. Only sign-off's figure is the verdict.
-- The repair stage's hold margin of 5 ps applies to release 1.2's own paths too. It put hold cells at 68 `hdr_in_data` pins whose paths into P1 had +3.8 to +6.5 ps at FF on release 1.2's layout, which passed sign-off without them; they now have +40.5 to +46.3 ps (`make counters-port-hold`), and the pins' Liberty arcs moved by about 100 ps (integration notes, section Release 1.3). Mending it runs the repair stage and every later stage again.
-- The route stage judges setup on placement estimates. On the fifth route, `u_counters.hit_count[28]` stood at +22.3 ps or more there and at -63.8 ps once routed and extracted.
-- The route stage names one SE pin in the script, whose net it routes again from the start. The cause of the DRT-1231 stops on that pin and one other is not known.
-- The route stage's dont-touch marks stay in its database. The repair stage clears them, where the route stage should clear its own.
-- `eco_repair_hold` takes a `refresh` argument that no caller passes any more. The repair stage's loop that keeps start cells for its setup repair repeats the cell half of `eco_keep_start`. The route stage names its SE pin by hand, where the repair stage reads such pins from the route log. All three wait for the next change to the route stage, since `eco/routing.tcl` and `eco/route.tcl` are its inputs.
-- `eco_route` in `eco/routing.tcl` repeats the route block of `flow/eco.tcl`, which cannot change without changing release 1.2's digests.
-- `eco_leaf_buffer` in `eco/functional.tcl` is close to the scan-enable buffer procedure of `flow/scan_enable_tree.tcl`.
+- `eco_port_net` in `eco/functional.tcl` takes only a `BUF` cell for a port's buffer, which put a new NAND2 on two port nets until the fix stage moved it.
+- The repair stage's hold margin of 5 ps put hold cells at 105 input pins, 68 of them `hdr_in_data` pins whose paths into P1 had passed release 1.2's sign-off without them; their Liberty arcs moved by about 100 ps.
+- The fix stage's slew procedure repeats the driver search of the repair stage's `eco_slew_drivers`; `eco/fix_guards.tcl` finds a buffer with its own pattern where `eco_is_buffer` exists; `eco_route` repeats the route block of `flow/eco.tcl`; `eco_leaf_buffer` is close to the scan-enable buffer procedure of `flow/scan_enable_tree.tcl`; `eco_repair_hold` takes an argument that no caller passes; the route stage names one SE pin by hand, leaves its dont-touch marks in its database and judges setup on placement estimates; and `eco/repair.tcl` names the database that it writes wrongly in a comment.
+- The hold of `s_axi_wdata[26]` into `u_axi_regs.counter_write_data[26]` at FF differed between sessions (-2.5, +0.7 and +7.0 ps), since they take the input's arrival from different reference registers.
 
 ### Release 1.2
 
@@ -150,8 +144,6 @@ Release 1.1 is commit 2af12df, the one that brings these documents up to date af
 
 Release 1.0, commit dcddff8, was the third pass's database and was not signed off: it missed hold at FF on 2 endpoints (worst -9.9 ps) and clock-pin slew at TT on 19 pins (worst 98.3 ps), and the own clock report missed the SRAM lead at SS and the port-register window at FF. The second ECO round closed all four (runs/closure-hold.rst, runs/closure-tree.rst).
 
-Open from the review of 1.2, for the next flow change: `swap_faster` in `flow/clock_fixes.tcl` could call `swap_master`; the `set changes {}` before the clock loop of `balance_clock_roots` is dead; `root_gap` is measured again at the top of each step; and the closing print measures each clock's mean twice per corner. The DRT-1231 handler of `flow/eco.tcl` looks for pin names in the router's returned error, which names none (the counters ECO reads them from the log instead). Each would change release 1.2's tree or ECO stage digest, so they stay until the flow changes for another reason. Release 1.2 was built by `make place` and then `make signoff` in one clone, not by one `make signoff`.
-
 Not done for 1.1 in this repository's runs: a `make signoff` from a fresh clone that builds every stage. The fourth pass ran in the third pass's clone, which took the second pass's placement by its content digest and built every later stage itself.
 
 ## Building
@@ -160,19 +152,15 @@ The project needs the tools of this machine: OpenROAD and OpenROAD-flow-scripts 
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: lock, design, bench, mutants and coverage, the four-state reset simulation, the same three on the counters ECO's patched sources, the flow through global placement, `signoff --early` on the placed database, and the floorplan check. It ends with a passed and failed count. |
-| `make signoff` | The flow to GDS, `signoff run signoff/tcam_stage.toml` in full, then the project's own checks: scan shift through every chain, the four-state reset simulation, the floorplan check on the final database, the SLVT share, the clock report at SS and FF, and the bus plan. Then the same for the counters ECO (`make counters-signoff`). It takes hours and fails unless every part passes. |
+| `make ci` | The test command: the bench sources, then lock, design, bench, mutants and coverage, the four-state reset simulation, the flow through global placement, `signoff --early` on the placed database, and the floorplan check. It ends with a passed and failed count. |
+| `make signoff` | The flow to GDS, `signoff run signoff/tcam_stage.toml` in full, then the project's own checks: scan shift through every chain, the four-state reset simulation, the floorplan check on the final database, the SLVT share, the clock report at SS and FF, the `scan_en` timing report at SS and FF, and the bus plan. It takes hours and fails unless every part passes. `SIGNOFF_ARGS=--record` passes `--record` to the sign-off run. |
+| `make bench-sources` | The bench of the current RTL in `build/bench`: the locked bench of `tb/` with the patches of `tb/patches/` applied in order. `design.json` points the sign-off bench there. |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `eco2`, `final` | The flow by stage in `build/flow`. A stage runs again when the content of its inputs changes. `cts` builds and balances the tree and sets the SRAM lead and the port registers' clock on a global route. `route` repairs design rules, setup and hold on the global route, with `HB4xp67` delay cells for hold, and routes. `eco` and `eco2` are two rounds of `flow/eco.tcl`: each extracts the database in a session of its own (`flow/eco_extract.tcl`), mends slew, the clock and hold on those parasitics, routes again only the nets of changed cells, and extracts the result. |
-| `make counters-sources` ... `counters-final` | The counters ECO of release 1.3 on the 1.2 final database, by stage: the patched copy of the sources in `build/eco/counters/src`, its synthesis, then the patch, placement, scan, clock, route, repair, fix and final stages, each with its database in `build/flow/results/asap7/tcam_stage/counters`. A stage runs again when the content of its inputs changes. |
-| `make counters-signoff` | The ECO to GDS, `signoff run signoff/tcam_stage_counters.toml` in full, then the own checks on the ECO's database. `make signoff` runs it after release 1.2's sign-off, and fails unless both pass. `SIGNOFF_ARGS=--record` passes `--record` to the sign-off run. |
-| `make counters-handoff` | After `make counters-signoff`: `make handoff` and `make liberty-compare` on the ECO's final database and its sign-off parasitics. |
-| `make counters-equiv-fault` | Shows that `equiv` can fail: the ECO's layout against the synthesis of a deliberately wrong patch (`eco/counters/faults/wrong_enable.patch`) must fail. |
-| `make counters-port-hold` | Hold at FF from six `hdr_in_data` pins on release 1.2's layout and on the ECO's, each with its sign-off parasitics (`eco/port_hold.tcl`). |
-| `make counters-paths` | The worst setup (CORNER=slow) or hold (CORNER=fast) path of each group of paths through the counters, from the ECO's sign-off parasitics. |
 | `make hold-shift` | After `make eco`: how far the detailed route and extraction moved hold slack, the SRAM lead and the port registers from the route stage's estimate (`scripts/hold_shift.tcl`), the figures behind the route stage's hold margin. |
 | `make handoff` | GDS, LEF abstract, netlist, SPEF and Liberty of each corner, and stand-alone constraints for each mode and corner with the port delays resolved for the layout, in `build/handoff`. It checks that each resolved SDC gives the port slacks of the project SDC within 0.1 ps (`scripts/handoff_sdc.tcl`, `scripts/handoff_sdc_compare.tcl`). |
 | `make liberty-compare` | After `make handoff`: ten input and eight output arcs of the SS Liberty model against the flat layout (`scripts/liberty_compare.tcl`). |
 | `make ir-map` | Maps of the static drop of VDD and VSS from the voltages of the last `signoff run` (`scripts/ir_map.py`), in `build/signoff`. |
+| `make scan-enable-report` | The latest arrival of `scan_en` at the scan flops and clock gates (CORNER=slow) or the earliest (CORNER=fast), and the time that a tester must leave between a change of `scan_en` and the clock edges (`scripts/scan_enable_report.tcl`). |
 | `make report-STAGE` | Timing by path group at both corners and the cell counts of one database, for example `make report-3_place`. |
 | `make trial-synth` | Synthesis at 16, 20 and 24 slices, with cell counts. |
 | `bash tb/run_reset_x.sh` | Four-state reset simulation in Icarus. |
@@ -186,11 +174,11 @@ The project needs the tools of this machine: OpenROAD and OpenROAD-flow-scripts 
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `tcam_pkg.sv` holds the slice count |
 | `model/` | Simulation model of `fakeram7_64x256` |
-| `tb/` | Reference model, self-checking bench, four-state reset simulation |
+| `tb/` | Reference model, self-checking bench, four-state reset simulation, all locked at release 1.2; `tb/patches/` holds the bench changes of later releases |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | ORFS settings by stage and the hook scripts; `flow/floorplan/` holds outline, macros, pins, taps and power grid |
 | `scripts/` | Scan swap and stitch, floorplan check, cell counts, layout picture, CI steps |
-| `eco/` | The counters ECO of release 1.3: its patches (`eco/counters/`), the register comparison and the stage scripts |
+| `eco/` | The counters ECO of release 1.3: its patches (`eco/counters/`), the register comparison and the stage scripts, outside the build (section Release 1.3) |
 | `signoff/` | Sign-off configurations of release 1.2 and of the counters ECO, and the locked limits |
 | `doc/` | Plan, interface, design review and integration notes |
 | `runs/` | Run records and the table of runs |
