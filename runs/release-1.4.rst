@@ -53,10 +53,10 @@ First build
 -----------
 
 ``SIGNOFF_ARGS=--record make signoff`` in one checkout, flow at 4c9fbd4
-(stage digests as at a827f77): synthesis to GDS in 2 h 15 min on 8 threads,
+(its stage digests are those of every commit from 97147f5 to 4c9fbd4): synthesis to GDS in 2 h 15 min on 8 threads,
 46 min of it in detailed routing, which ended with 0 violations. Synthesis
-gave 56,226 cells. The route stage placed 810 hold cells, ECO round 1 123 and
-round 2 1.
+gave 56,226 cells, and the final database held 61,663, 1,419 of them hold
+cells (the clock report's count).
 
 The sign-off run gave SIGNOFF FAIL with 27 checks passed and one failed:
 

@@ -688,7 +688,7 @@ ps. Hold, DRC and routing figures appear once the run reaches those stages.
      - fails in 10 of 12 runs before the mend, passes after; mutants 96.7% and 90%, coverage 100%
      - release-1.4.rst
    * - release 1.4, first build, make signoff
-     - 4c9fbd4 (digests as at a827f77)
+     - 4c9fbd4 (the same stage digests from 97147f5)
      - sign-off and own checks
      - +16.7
      -

@@ -4,7 +4,7 @@
 
 ![Final routed database of release 1.4: cells in blue, the sixteen SRAMs in grey, M7 straps and wires in orange](runs/release-1.4-layout.png)
 
-**Release 1.4 is not signed off.** It mends two faults of release 1.3's AXI4-Lite port and is built by a new run of the whole flow from the RTL (section Release 1.4 below). Its first build, `SIGNOFF_ARGS=--record make signoff` with the flow at 4c9fbd4, gave SIGNOFF FAIL: 27 checks passed and `clocks` failed on one register clock pin, 85.5 ps of slew at TT against 60. The project's clock report at SS failed as well, on 39 early P1 port registers and two long SRAM leads. The ECO rounds were changed to mend all three, and no build with that change has finished yet. `signoff/pending` lists the misses. The last signed-off release is 1.3, commit e6c0c74.
+**Release 1.4 is not signed off.** It mends two faults of release 1.3's AXI4-Lite port and is built by a new run of the whole flow from the RTL (section Release 1.4 below). Its first build, `SIGNOFF_ARGS=--record make signoff` with the flow at 4c9fbd4, gave SIGNOFF FAIL: 27 checks passed and `clocks` failed on one register clock pin, 85.5 ps of slew at TT against 60. The project's clock report at SS failed as well, on 39 early P1 port registers and two long SRAM leads. The ECO rounds were changed to mend all three, and no build with that change has finished yet. `signoff/pending` lists the misses.
 
 Release 1.3 (commit e6c0c74), release 1.2 (commit 886a86f) and release 1.1 (commit 2af12df) were signed off. The earlier passes are recorded in [runs/first-full-pass.rst](runs/first-full-pass.rst) and the closure records.
 
@@ -33,7 +33,7 @@ The figures come from `SIGNOFF_ARGS=--record make signoff` on release 1.4's fina
 | Routing | no open, short or rule violation | pass: 0 router violations | `routing` |
 | Signal layers | M1 to M7 | M2 to M7 | flow, `routing` |
 | Outline | 2:1 at 52% starting utilization, die at most 64,671 um2 | 359.64 x 179.82 um die (64,670 um2), 357.48 x 177.66 um core, fixed at RTL freeze | `goals` ([record](runs/rtl-freeze.rst)) |
-| Cells | about 50,000 (ceiling 100,000) | 56,226 synthesized, 61,663 in the final database, 1,419 of them hold cells | `size`, `make cells-final` |
+| Cells | about 50,000 (ceiling 100,000) | 56,226 synthesized, 61,663 in the final database, 1,419 of them hold cells | `size`, `make cells-final`, `make clock-report` (hold cells) |
 | Insertion delay and skew at the registers | `axi_clk` mean within 10 ps of `clk`; port registers within 30 ps of the mean | `axi_clk` -5.5 ps (SS) and +2.5 ps (FF) from `clk`; port registers -32.6 to +14.4 ps at SS, **FAIL** (39 of the 517 P1 registers more than 30 ps early), and -10.0 to +17.4 ps at FF | `make clock-report` |
 | SRAM clock lead | 80 to 110 ps at SS, at least 50 ps at FF | 86.2 to 119.6 ps at SS, **FAIL**; 66.4 to 102.9 ps at FF | `make clock-report` |
 | Pin sides and order, macros, chains | plan | pass on the final database | `make check-final` |
