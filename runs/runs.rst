@@ -717,3 +717,13 @@ ps. Hold, DRC and routing figures appear once the run reaches those stages.
      -
      - 6 passed, about 15 minutes
      -
+   * - CI in a clean clone with empty HOME
+     - 42784f9
+     - flow through global placement and its checks
+     -
+     -
+     -
+     -
+     -
+     - 6 passed, about 15 minutes
+     -

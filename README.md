@@ -59,7 +59,7 @@ Closure by class, second to fourth passes (each record gives the diagnosis, the 
 - Routing: the second pass's M2 spacing at an SRAM pin did not recur; the third and later passes routed with 0 violations, and the ECO rounds' routes too.
 - `runs/signoff.csv`, which the `record` check reads, holds release 1.2's rows (`tcam_stage`), written on the 1.2 database of a fresh clone (flow at b0c6083), and release 1.3's rows (`tcam_stage_counters`), written by the counters ECO's `--record` run at 1f49449. The first build of release 1.4 wrote its own rows with `--record`, and they were not kept, since that layout failed sign-off. Release 1.1's record is the file at 2af12df.
 - `signoff/pending` lists what release 1.4's first build missed: clock-pin slew at TT in `clocks`, and the P1 port registers and SRAM lead in the clock report at SS (`clock_slow`).
-- CI: 6 passed at ea013a1 in a clean clone with an empty HOME (about 15 minutes, beside the second build's first ECO round). The commits after it change `flow/eco.tcl`, which CI does not run, and documents.
+- CI: 6 passed at 42784f9 in a clean clone with an empty HOME (about 15 minutes, beside the second build's first ECO round), as at ea013a1.
 
 Known weaknesses of the flow, not yet mended:
 
