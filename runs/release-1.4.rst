@@ -149,8 +149,30 @@ was, runs both ECO rounds and the finishing steps again.
   the new net was not found by name. A test session on the placed database
   showed the net on the register's clock pin (``test_buf_1_net11590``), and
   8b4e7a6 reads it from there.
-- The build at 8b4e7a6 had not finished when these records were written. No
-  sign-off run or own check has judged a layout with the mended rounds.
+- At 8b4e7a6, round 1 ran to the end. It put one leaf buffer at
+  ``u_axi_regs.command_request`` (94.4 ps of clock-pin slew at SS before),
+  held setup at SS at +21.7 ps with no hold miss in the session, and routed
+  303 nets to 0 violations. Round 2 then stopped:
+
+  .. code-block:: text
+
+      Port registers round 0: 2 late at a corner, 1 clock cells made faster
+      Port registers AXI at slow: -21.2 to +38.3 ps
+      Port registers AXI at fast: -5.2 to +41.3 ps
+      SRAM clock lead at slow: 86.8 to 109.6 ps
+      Port registers P1 slow: -15.2 to +4.3 ps
+      ECO: 0 nets to route again
+      Error: eco.tcl, 381 ECO: the design has unrouted nets
+
+  Two new faults show here. ``command_request`` is an AXI port register, and
+  its new leaf buffer put it 38.3 ps after the ``axi_clk`` mean at SS,
+  against the plan's 30 ps (sign-off's limit for ``axi_clk`` is 100 ps). The
+  clock-pin step must therefore keep a port register within its window, for
+  example with a faster cell or a place nearer the branch's buffer. And a
+  round that routes no net fails its own routed-design check, a path of
+  ``flow/eco.tcl`` that no earlier build had taken, whose cause is not yet
+  known.
+- No sign-off run or own check has judged a layout with the mended rounds.
 
 Most branch cells near the SRAMs are RVT already, so the lead step can only
 slow the LVT cells near each branch's tap. The two branches over 110 ps had

@@ -717,6 +717,16 @@ ps. Hold, DRC and routing figures appear once the run reaches those stages.
      -
      - 6 passed, about 15 minutes
      -
+   * - release 1.4, second build, ECO rounds
+     - 8b4e7a6
+     - ECO round 2, stopped
+     - +21.7 (round 1 session)
+     -
+     -
+     - 0
+     -
+     - round 1 routed clean with a leaf buffer at command_request; round 2 had AXI port registers up to +38.3 ps at SS and stopped on its routed-design check with no net to route
+     - release-1.4.rst
    * - CI in a clean clone with empty HOME
      - 42784f9
      - flow through global placement and its checks

@@ -4,7 +4,7 @@
 
 ![Final routed database of release 1.4: cells in blue, the sixteen SRAMs in grey, M7 straps and wires in orange](runs/release-1.4-layout.png)
 
-**Release 1.4 is not signed off.** It mends two faults of release 1.3's AXI4-Lite port and is built by a new run of the whole flow from the RTL (section Release 1.4 below). Its first build, `SIGNOFF_ARGS=--record make signoff` with the flow at 4c9fbd4, gave SIGNOFF FAIL: 27 checks passed and `clocks` failed on one register clock pin, 85.5 ps of slew at TT against 60. The project's clock report at SS failed as well, on 39 early P1 port registers and two long SRAM leads. The ECO rounds were changed to mend all three, and no build with that change has finished yet. `signoff/pending` lists the misses.
+**Release 1.4 is not signed off.** It mends two faults of release 1.3's AXI4-Lite port and is built by a new run of the whole flow from the RTL (section Release 1.4 below). Its first build, `SIGNOFF_ARGS=--record make signoff` with the flow at 4c9fbd4, gave SIGNOFF FAIL: 27 checks passed and `clocks` failed on one register clock pin, 85.5 ps of slew at TT against 60. The project's clock report at SS failed as well, on 39 early P1 port registers and two long SRAM leads. The ECO rounds were changed to mend all three, and no build with that change has finished yet: the second build stopped in its second ECO round. `signoff/pending` lists the misses.
 
 Release 1.3 (commit e6c0c74), release 1.2 (commit 886a86f) and release 1.1 (commit 2af12df) were signed off. The earlier passes are recorded in [runs/first-full-pass.rst](runs/first-full-pass.rst) and the closure records.
 
@@ -66,6 +66,8 @@ Known weaknesses of the flow, not yet mended:
 - In `flow/clock_fixes.tcl`, `swap_faster` could call `swap_master`, the `set changes {}` before the clock loop of `balance_clock_roots` is dead, `root_gap` is measured again at the top of each step, and the closing print measures each clock's mean twice per corner. The file is an input of the tree stage's digest.
 - The ECO rounds' `lower_sram_leads` and `slow_down_port_registers` in `flow/eco.tcl` mirror `raise_sram_leads` and `speed_up_port_registers` of `flow/clock_fixes.tcl` in the other direction, where one procedure with a direction could serve both. The `arrival` query of `flow/timing.tcl` asks for the worst slack at every call, and a measure of a clock's mean reads every register, so the port-register step took about 15 minutes of round 1.
 - The DRT-1231 handler of `flow/eco.tcl` looks for pin names in the router's returned error, which names none.
+- A round of `flow/eco.tcl` that has no net to route stops on its own check that the design is routed (second build of release 1.4, round 2). The cause is not known.
+- The clock-pin step of the ECO rounds gives a register a leaf buffer without regard to the port-register window, which took `u_axi_regs.command_request` to 38.3 ps after the `axi_clk` mean at SS.
 - The ECO sessions' hold query, `hold_ends` in `flow/timing.tcl`, did not list a D pin whose path was bounded by `set_min_delay`, where a query to that pin gave -40.6 ps (seen while testing the counters ECO's fix stage). The project's constraints have no such bound.
 - Some SRAM branches hold only RVT cells, so the ECO rounds have no slower flavour left for them. On round 1 of the second build the longest lead at SS, 109.0 ps, was 1 ps inside the limit.
 
@@ -79,7 +81,7 @@ The layout is a new run of the whole flow from `rtl/`, which now holds the count
 
 The first build ran `SIGNOFF_ARGS=--record make signoff` in one checkout with the flow at 4c9fbd4: synthesis to GDS in 2 h 15 min on 8 threads, a clean detailed route, and SIGNOFF FAIL with 27 checks passed. `clocks` failed on the clock pin of `u_axi_regs.command_request`, which the tree builder had hung on a branch net far from the branch's buffer. Of the own checks, scan shift through all 16 chains, the four-state reset simulation, the floorplan check, the SLVT share, the clock report at FF, the `scan_en` report at SS and FF and the bus plan passed, and the clock report at SS failed on 39 P1 registers up to 32.6 ps before the `clk` mean and on SRAM leads of up to 119.6 ps. The ECO rounds' clock fixes only sped up late registers and short SRAM branches.
 
-The ECO rounds (`flow/eco.tcl`) now also slow long SRAM branches and early port registers by threshold flavour, and put a leaf buffer of its own at a register clock pin over 60 ps of slew at SS. In the second build, round 1 took the SRAM leads at SS to 86.2 to 109.0 ps and P1 to -15.3 to +4.3 ps, and then stopped twice on faults of the new buffer step, mended in 0371455 and 8b4e7a6. No build with the mended rounds has finished, so release 1.4 is not signed off. The targets above are the first build's, and `runs/signoff.csv` keeps the rows of releases 1.2 and 1.3, since the first build's `--record` rows belong to a layout that failed.
+The ECO rounds (`flow/eco.tcl`) now also slow long SRAM branches and early port registers by threshold flavour, and put a leaf buffer of its own at a register clock pin over 60 ps of slew at SS. In the second build, round 1 took the SRAM leads at SS to 86.2 to 109.0 ps and P1 to -15.3 to +4.3 ps. It stopped twice on faults of the new buffer step, mended in 0371455 and 8b4e7a6, and then ran to a clean route with the buffer in place. Round 2 stopped: the new buffer put `u_axi_regs.command_request`, an AXI port register, 38.3 ps after the `axi_clk` mean at SS against the plan's 30, and a round with no net to route failed its own routed-design check. No build with the mended rounds has finished, so release 1.4 is not signed off. The targets above are the first build's, and `runs/signoff.csv` keeps the rows of releases 1.2 and 1.3, since the first build's `--record` rows belong to a layout that failed.
 
 `make handoff` and `make liberty-compare` were not run on release 1.4's layout. The integration notes' hand-off figures are release 1.3's.
 
