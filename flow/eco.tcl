@@ -213,13 +213,21 @@ proc slow_down_port_registers {groups limits} {
 }
 
 # REGISTERS ON BRANCH NETS
-# The tree builder can hang a register on a branch net among buffers, far from the branch's
-# buffer, where move_leaf_buffers can't move the buffer. On the first build of release 1.4
-# u_axi_regs.command_request sat on clknet_2_2_0_axi_clk_regs with 94.4 ps of clock-pin slew at
-# SS, 85.5 ps at TT in sign-off against 60. A register clock pin over the limit (ps at SS) gets a
-# leaf buffer of its own at its clock pin. Returns the number of buffers.
+# The tree builder can hang a register on a branch net among buffers, far from the branch's buffer.
+# On the route-stage database of release 1.4, u_axi_regs.command_request sits 102 um (Manhattan)
+# from the buffer of clknet_2_2_0_axi_clk_regs, whose other registers lie within 16 um of it, with
+# 94.4 ps of clock-pin slew at SS (85.5 ps at TT in sign-off of the first build, against 60). The
+# buffers of the other ungated axi_clk leaves lie 114 um or more from it. A leaf buffer at the pin,
+# in round 1 of the second build (flow at 8b4e7a6), took the slew off but put this AXI port register
+# 38.3 ps after the axi_clk mean at SS and 41.3 ps at FF, against 30: the buffer's delay came on top
+# of the whole wire's. A buffer at the midpoint of the wire splits it instead. Placement estimates
+# on the same database gave a BUFx6f in SLVT there 12 ps (SS) and 4 ps (FF) after the unbuffered
+# pin, against 30 and 18 ps for a BUFx4f in LVT at the pin. A register clock pin over the limit (ps
+# at SS) gets a buffer of its own midway between its net's driver and the pin. Returns the number of
+# buffers.
 proc buffer_slow_clock_pins {slew_limit buffer_cell prefix} {
   set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   set added 0
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
@@ -229,6 +237,7 @@ proc buffer_slow_clock_pins {slew_limit buffer_cell prefix} {
     if {$driver eq "NULL" || ![regexp {^(BUF|CLKBUF)} [[[$driver getInst] getMaster] getName]]} {
       continue
     }
+    lassign [$driver getAvgXY] found driver_x driver_y
     foreach iterm [$net getITerms] {
       set master [[$iterm getInst] getMaster]
       if {![$iterm isInputSignal] || ![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
@@ -240,10 +249,10 @@ proc buffer_slow_clock_pins {slew_limit buffer_cell prefix} {
         continue
       }
       lassign [$iterm getAvgXY] found x y
-      set dbu [$block getDbUnitsPerMicron]
       set name ${prefix}_[incr added]
       insert_buffer -buffer_cell [lindex [get_lib_cells */$buffer_cell] 0] -load_pins $pin \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name ${name}_net
+        -location [list [expr {($driver_x + $x) / 2.0 / $dbu}] [expr {($driver_y + $y) / 2.0 / $dbu}]] \
+        -buffer_name $name -net_name ${name}_net
       # insert_buffer adds a number to both names, so the new net is found from the pin
       set leaf [$iterm getNet]
       $leaf setSigType CLOCK
@@ -264,7 +273,7 @@ puts "SRAM clock lead: [raise_sram_leads 85.0 105.0] branch cells made faster"
 puts "Port registers: [speed_up_port_registers [port_register_groups] {P1 27.0 P7 27.0 AXI 27.0}] clock cells made faster"
 puts "SRAM clock lead: [lower_sram_leads 105.0 85.0 55.0] branch cells made slower"
 puts "Port registers: [slow_down_port_registers [port_register_groups] {P1 27.0 P7 27.0 AXI 27.0}] clock cells made slower"
-puts "Clock pins: [buffer_slow_clock_pins 60.0 BUFx4f_ASAP7_75t_L eco${round}_clock_pin] leaf buffers added"
+puts "Clock pins: [buffer_slow_clock_pins 60.0 BUFx6f_ASAP7_75t_SL eco${round}_clock_pin] buffers added"
 # The two clocks' means are brought within 3 ps of each other on the extracted routes, averaged
 # over SS and FF. On the 1.2 candidate's route-stage database (flow at 336d15f) axi_clk lay
 # 19.3 ps ahead of clk at SS and 13.5 ps at FF; a slower flavour on two levels of its root
@@ -339,7 +348,10 @@ puts "ECO: $rerouted nets to route again"
 # minimum-area and 27,011 V1 enclosure violations in sign-off.
 # The router can stop with DRT-1231, a pin without an access point, on a net that was not
 # touched. That net then loses its wires too, and the route runs once more.
-if {$rerouted > 0} {
+# The route also runs in a round that changed no net when a net lacks wires: in round 2 of the
+# second build of release 1.4 (flow at 8b4e7a6), the hold step, with no hold miss to mend, left
+# the two nets of round 1's new clock buffer without wires.
+if {$rerouted > 0 || ![design_is_routed]} {
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_$stem.rpt
   set route_args [list -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_$stem.log \
     -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1]
