@@ -170,20 +170,147 @@ was, runs both ECO rounds and the finishing steps again.
   clock-pin step must therefore keep a port register within its window, for
   example with a faster cell or a place nearer the branch's buffer. And a
   round that routes no net fails its own routed-design check, a path of
-  ``flow/eco.tcl`` that no earlier build had taken, whose cause is not yet
-  known.
-- No sign-off run or own check has judged a layout with the mended rounds.
+  ``flow/eco.tcl`` that no earlier build had taken. Section Third build gives
+  the causes of both.
+- No sign-off run or own check judged the second build's layout.
 
 Most branch cells near the SRAMs are RVT already, so the lead step can only
 slow the LVT cells near each branch's tap. The two branches over 110 ps had
 two or three of them, and round 1 left the longest lead 1 ps inside the limit.
 
+Third build
+-----------
+
+Two probe sessions read the second build's databases. Their scripts are not
+kept in the repository.
+
+- **The branch wire.** On the route stage's database with its extracted
+  parasitics (``5_4_eco_before.spef``), the 12 registers of
+  ``clknet_2_2_0_axi_clk_regs`` near its buffer lay 16.2 to 13.5 ps before
+  the ``axi_clk`` mean at SS and 2.8 to 0.8 ps before it at FF.
+  ``command_request`` lay 102 um (Manhattan) away, at +7.4 ps at SS and
+  +18.9 ps at FF. The drivers of the other ungated ``axi_clk`` leaves lie
+  114 um or more from it, so no leaf could take the register.
+- **Where a buffer goes.** The second probe used placement estimates for
+  every net. It put one buffer on the register's clock pin at points along
+  the straight line from the branch's buffer, read the register's offset
+  from the ``axi_clk`` mean, and took the buffer out again. Against the
+  unbuffered pin, whose estimate is 85.6 ps of slew and +32.0 / +39.5 ps:
+
+  ====================  ========  ===========  ===========  ===========
+  Buffer                Place     Slew at SS   Added at SS  Added at FF
+  ====================  ========  ===========  ===========  ===========
+  BUFx4f, LVT           at pin    11.9 ps      +30.3 ps     +17.6 ps
+  BUFx4f, LVT           midway    40.8 ps      +22.5 ps     +7.4 ps
+  BUFx4f, SLVT          midway    37.1 ps      +15.9 ps     +4.9 ps
+  BUFx6f, LVT           midway    33.2 ps      +18.1 ps     +5.6 ps
+  BUFx6f, LVT           0.35      45.6 ps      +17.4 ps     +5.6 ps
+  BUFx6f, LVT           0.65      23.1 ps      +19.8 ps     +7.5 ps
+  BUFx6f, SLVT          midway    31.0 ps      +12.3 ps     +3.5 ps
+  BUFx8, LVT            midway    32.3 ps      +24.9 ps     +10.3 ps
+  BUFx12f, LVT          midway    26.8 ps      +16.1 ps     +6.1 ps
+  BUFx12f, LVT          0.35      37.9 ps      +14.3 ps     +5.3 ps
+  BUFx12f, SLVT         midway    25.7 ps      +11.1 ps     +4.4 ps
+  ====================  ========  ===========  ===========  ===========
+
+  Place is the fraction of the way from the branch's buffer to the pin. The
+  estimate for the buffer at the pin matched the second build's round 2 at SS
+  (+30.3 against +30.9 ps extracted) and fell short at FF (+17.6 against
+  +22.4 ps). 1fdb797 puts a ``BUFx6f_ASAP7_75t_SL`` midway: it added within
+  1.2 ps of the least at SS, in a smaller cell than the BUFx12f.
+- **The unrouted nets.** A copy of round 2's script with a routed-design
+  check after each step, run on the second build's round-1 database, found
+  the design routed up to the clock edits and two nets without wires after
+  the hold step: ``clknet_2_2_0_axi_clk_regs`` and
+  ``eco1_clock_pin_1_net13788``, the two nets of round 1's new buffer. The
+  hold step had no hold miss to mend. Which command of that step took the
+  wires was not isolated. 1fdb797 lets a round route when a net lacks wires
+  even if the round stripped none.
+
+``make final`` at 1fdb797 then ran both ECO rounds and the finishing steps
+from the route stage's database in about an hour on 8 threads:
+
+- Round 1 took the same steps as in the second build up to the clock pins
+  (8 SRAM branch cells and 27 port-register clock cells made slower), and put
+  ``eco1_clock_pin_113790``, the new buffer, midway on the wire to
+  ``command_request`` (94.4 ps of slew at SS before). It added 127 hold
+  buffers, held setup at SS at +21.7 ps in the session, and routed 303 nets
+  to 0 violations.
+- Round 2 read +11.7 ps of setup at SS on round 1's extracted routes, no
+  hold miss and no slew miss. The AXI port registers lay at -21.1 to
+  +25.5 ps at SS and -5.1 to +27.1 ps at FF. The one register past the
+  rounds' 27 ps had no faster flavour left above it, since the new buffer is
+  SLVT already. The round changed no net, found the design routed, and did
+  not route, so the new route path was not taken in this build.
+
+``SIGNOFF_ARGS=--record make signoff`` on that layout failed only on the
+pending row ``tcam_stage:clocks:slew/*``, with nothing failing under it, and
+every own step passed. With ``signoff/pending`` removed (701edc6), the same
+command gave:
+
+.. code-block:: text
+
+    PASS  clocks       17 of 17 items passed, 584 s
+    SIGNOFF PASS tcam_stage: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    12 passed, 0 failed
+
+===============================================  ==================================================
+Figure                                           Third build (flow at 1fdb797)
+===============================================  ==================================================
+Setup at SS / TT / FF                            +11.7 / +210.1 / +284.4 ps; the SS path runs from
+                                                 ``command_request`` to ``rule_valid[63]``
+Hold at SS / TT / FF                             +23.8 / +16.4 / +4.8 ps
+Shift mode, setup at SS                          +765.1 ps, ``axi_rst_n`` to ``s_axi_bvalid``
+Clock-pin slew at TT (limit 60)                  34.4 ps, 0 of 10,526 pins over
+Port registers, sign-off (limit 50 / 100 ps)     within 26.1 ps, ``command_request`` at FF
+Port registers, clock report at SS (limit 30)    P1 -15.2 to +4.3, P7 -15.4 to +3.7,
+                                                 AXI -21.1 to +25.5 ps
+Port registers, clock report at FF               P1 -2.6 to +16.6, P7 -8.8 to +13.8,
+                                                 AXI -6.6 to +26.1 ps
+SRAM lead at SS / FF                             86.8 to 109.6 / 66.6 to 103.5 ps
+``axi_clk`` minus ``clk`` at SS / FF (limit 10)  -6.1 / +2.3 ps
+Mean insertion delay, SS / TT / FF               ``clk`` 476.1 / 351.9 / 284.8 ps, ``axi_clk``
+                                                 470.0 / 352.6 / 287.1 ps
+Power at TT, bench workload                      132.3 mW
+Static IR drop, VDD / VSS                        1.25% / 1.05%
+Cells                                            61,667 in the final database, 1,422 hold cells,
+                                                 SLVT 0.7%
+Scan shift                                       16 chains, 10,526 flops, 918 shift cycles, PASS
+Thinnest SRAM station (bus plan, an estimate)    +25.8 ps at SS, write data of column 0
+===============================================  ==================================================
+
+The setup path at SS starts at ``command_request``, whose clock now arrives
+25.5 ps after the ``axi_clk`` mean at SS; the first build's worst path, from
+``s_axi_araddr[2]``, had +16.7 ps.
+
+``signoff run signoff/tcam_stage.toml --release`` on the same layout, with
+its own output folder, then gave:
+
+.. code-block:: text
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS tcam_stage: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Hand-off views
+--------------
+
+``make handoff`` and ``make liberty-compare`` ran on the signed-off layout
+with the SPEF files of the record run, beside that run, in about 9 minutes. Every view was written, the LEF has 1,188 pins, and the 72 port
+slacks of the two SDCs agreed within 0.001 ps in both modes at SS and FF.
+The Liberty model at SS agreed with the flat layout within 5.8 ps on setup,
+hold and the latest clock-to-output, and its earliest clock-to-output was
+19.2 to 28.5 ps later than the flat one. The integration notes give the
+tables.
+
 Not run
 -------
 
-- ``make handoff`` and ``make liberty-compare`` on release 1.4's layout. The
-  integration notes keep release 1.3's hand-off figures.
-- ``signoff run --release`` on release 1.4.
-- A fresh-clone ``make signoff`` of release 1.4.
+- A fresh-clone ``make signoff`` of release 1.4. The third build reused the
+  route stage's database of the second and first builds, whose stage digests
+  its inputs still match; the synthesis-to-route stages were last run in the
+  first build.
 - The first build's ``--record`` rows were not committed, since its layout
-  failed sign-off. ``runs/signoff.csv`` keeps the rows of releases 1.2 and 1.3.
+  failed sign-off. ``runs/signoff.csv`` holds the third build's rows, which
+  replace release 1.2's ``tcam_stage`` rows (those are the file at a7a30b0).
+- The new route path of ``flow/eco.tcl``, for a round that strips no net but
+  finds one without wires, did not run in the third build.

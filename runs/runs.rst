@@ -737,3 +737,43 @@ ps. Hold, DRC and routing figures appear once the run reaches those stages.
      -
      - 6 passed, about 15 minutes
      -
+   * - release 1.4, third build, make final
+     - 1fdb797
+     - ECO rounds and final
+     - +11.7 (round 2, extracted)
+     -
+     - 0 misses in the sessions
+     - 0
+     - 0
+     - clock-pin buffer midway on the wire to command_request; round 1 routed 303 nets to 0 violations; round 2 changed no net; AXI port registers -21.1 to +25.5 ps at SS
+     - release-1.4.rst
+   * - release 1.4, third build, make signoff
+     - 1fdb797 (the build), 701edc6 (signoff/pending removed)
+     - sign-off and own checks
+     - +11.7
+     -
+     - +4.8 at FF
+     - 0
+     - 0
+     - first run SIGNOFF FAIL only on the pending row that nothing failed under; then SIGNOFF PASS, 28 passed; 12 of 12 steps passed; clock-pin slew 34.4 ps at TT
+     - release-1.4.rst
+   * - release 1.4, hand-off views
+     - 701edc6
+     - make handoff and make liberty-compare
+     -
+     -
+     -
+     -
+     -
+     - every view written; 72 port slacks agree within 0.001 ps; Liberty model within 5.8 ps of flat on setup, hold and latest clock-to-output
+     - release-1.4.rst
+   * - release 1.4, signoff run --release
+     - 701edc6
+     - sign-off with the release bars
+     - +11.7
+     -
+     - +4.8 at FF
+     - 0
+     - 0
+     - SIGNOFF PASS, 29 passed, record 20 of 20
+     - release-1.4.rst
