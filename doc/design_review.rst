@@ -296,6 +296,8 @@ of the flow builds.
        of every host reset, and 4 resets with held responses in
        ``host_reset`` and ``both_resets``. The bench of e7c67a8 fails on the
        RTL of e0d9253 and passes on that of 97147f5.
+       Sign-off of release 1.4 (flow at 1fdb797) ran it, with its
+       ``bench`` and ``gatesim`` checks passing.
    * - H2
      - ``rst_n`` is low for 12 cycles. A write of 0x12345600 with ``WSTRB``
        0xF to ``LOOKUP_COUNT``, handshaked while ``CORE_RESET`` reads 1,
@@ -308,3 +310,5 @@ of the flow builds.
        ``counters``, and the response check of the counters' reset sweep.
        The bench of e7c67a8 fails on the RTL of 97147f5 with the refusal
        undone, and passes on 97147f5.
+       Sign-off of release 1.4 (flow at 1fdb797) ran it, with its
+       ``bench`` and ``gatesim`` checks passing.

@@ -58,8 +58,8 @@ tcam_stage", sections Ports, Statistics counters and Host reset):
 
 Release 1.4 is a new run of the flow from the RTL, not an ECO, so every cell
 of the layout can differ from release 1.3's, and so can the Liberty arcs.
-Release 1.4 is not signed off (section Figures of release 1.4), and the
-hand-off figures below are release 1.3's.
+The hand-off views and figures below are release 1.4's, from its signed-off
+layout (section Figures of release 1.4).
 
 
 Hand-off views
@@ -128,10 +128,10 @@ The bus plan (stations, layers and repeaters of the header, key, SRAM
 read-data and write-data buses, with the worst routed setup slack per station
 at SS) is written into the documents by ``make bus-plan``.
 
-``make handoff`` ran on release 1.3's final database, with the SPEF files of
-its ``--record`` sign-off run (``make counters-handoff`` at commit a7a30b0),
-in about 12 minutes beside that run, most of it in the eight sessions
-that write and check the constraints. The LEF has 1,188 pins.
+``make handoff`` ran on release 1.4's final database, with the SPEF files of
+its ``--record`` sign-off run (flow at 1fdb797), in about 9 minutes beside
+that run, most of it in the eight sessions that write and check the
+constraints. The LEF has 1,188 pins.
 Nothing else was run on the views apart from the constraints check below: no
 chip was timed or placed with them, and the GDS was not read back apart from
 the sign-off run's own checks on the flow's GDS.
@@ -142,38 +142,38 @@ Liberty model against the flat layout
 ``make liberty-compare`` times ten input and eight output arcs at SS twice,
 through ``tcam_stage_slow.lib`` and through the flat layout with its SPEF,
 with the clocks at the pins, no uncertainty or derate, 20 ps of input slew
-and the functional loads. On release 1.3's views (the figures are estimates
+and the functional loads. On release 1.4's views (the figures are estimates
 for one slew and one load):
 
 .. code-block:: text
 
     port             clock    arc (ps at SS)           model      flat model-flat
-    hdr_in_data[0]   clk      setup                   -136.1    -134.0      -2.1
-    hdr_in_data[0]   clk      hold                     226.0     221.9       4.1
-    hdr_in_data[511] clk      setup                   -144.3    -142.1      -2.2
-    hdr_in_data[511] clk      hold                     237.2     233.1       4.1
-    hdr_in_valid     clk      setup                    -55.6     -55.6       0.0
-    hdr_in_valid     clk      hold                     256.7     258.2      -1.5
-    s_axi_wdata[0]   axi_clk  setup                      4.7       4.5       0.2
-    s_axi_wdata[0]   axi_clk  hold                     271.1     271.2      -0.1
-    s_axi_awaddr[5]  axi_clk  setup                     41.3      43.2      -1.9
-    s_axi_awaddr[5]  axi_clk  hold                     270.9     270.6       0.3
-    res_index[0]     clk      clock_to_output_max      636.4     639.8      -3.4
-    res_index[0]     clk      clock_to_output_min      628.7     602.1      26.6
-    res_hit          clk      clock_to_output_max      608.2     611.5      -3.3
-    res_hit          clk      clock_to_output_min      601.6     578.9      22.7
-    hdr_out_data[0]  clk      clock_to_output_max      690.2     693.2      -3.0
-    hdr_out_data[0]  clk      clock_to_output_min      687.0     664.8      22.2
-    s_axi_rdata[0]   axi_clk  clock_to_output_max      819.6     824.8      -5.2
-    s_axi_rdata[0]   axi_clk  clock_to_output_min      795.4     773.8      21.6
+    hdr_in_data[0]   clk      setup                   -113.9    -111.6      -2.3
+    hdr_in_data[0]   clk      hold                     198.2     194.2       4.0
+    hdr_in_data[511] clk      setup                   -215.0    -212.7      -2.3
+    hdr_in_data[511] clk      hold                     280.1     276.1       4.0
+    hdr_in_valid     clk      setup                    -23.8     -19.2      -4.6
+    hdr_in_valid     clk      hold                     314.6     312.4       2.2
+    s_axi_wdata[0]   axi_clk  setup                    -92.5     -93.0       0.5
+    s_axi_wdata[0]   axi_clk  hold                     241.2     241.2       0.0
+    s_axi_awaddr[5]  axi_clk  setup                    177.8     178.0      -0.2
+    s_axi_awaddr[5]  axi_clk  hold                     260.7     260.5       0.2
+    res_index[0]     clk      clock_to_output_max      595.7     600.5      -4.8
+    res_index[0]     clk      clock_to_output_min      589.5     561.9      27.6
+    res_hit          clk      clock_to_output_max      575.8     579.9      -4.1
+    res_hit          clk      clock_to_output_min      569.7     541.2      28.5
+    hdr_out_data[0]  clk      clock_to_output_max      629.2     632.3      -3.1
+    hdr_out_data[0]  clk      clock_to_output_min      623.6     599.7      23.9
+    s_axi_rdata[0]   axi_clk  clock_to_output_max      729.5     735.3      -5.8
+    s_axi_rdata[0]   axi_clk  clock_to_output_min      722.6     703.4      19.2
 
 - Setup, hold and the latest clock-to-output agree with the flat timing
-  within 5.2 ps. The model's setup is up to 2.2 ps smaller and its latest
-  clock-to-output up to 5.2 ps earlier, so a chip timed with it should keep
+  within 5.8 ps. The model's setup is up to 4.6 ps smaller and its latest
+  clock-to-output up to 5.8 ps earlier, so a chip timed with it should keep
   6 ps of setup margin at the block's pins.
-- The model's earliest clock-to-output is 21.6 to 26.6 ps later than the flat
+- The model's earliest clock-to-output is 19.2 to 28.5 ps later than the flat
   one. A chip's hold check on paths from the block's outputs reads that much
-  better with the model than flat, so such paths need 27 ps more hold margin
+  better with the model than flat, so such paths need 29 ps more hold margin
   at the chip, or a flat check.
 
 
@@ -210,17 +210,17 @@ numbers.
   sessions read a copy of the sequential libraries without that condition, as
   sign-off does, and both modes therefore see the same registers.
 
-The registers and arrivals in the files of release 1.3's views are the same
+The registers and arrivals in the files of release 1.4's views are the same
 in both modes:
 
 ===========  ======  ========================================================  ========  ========
 Clock        Corner  Register nearest the mean                                 Early     Late
 ===========  ======  ========================================================  ========  ========
-``clk``      SS      ``columns[2].u_column.slices[3].u_slice.hold_group[0]``   456.7 ps  532.6 ps
-                     ``.hold_part[23]``
-``axi_clk``  SS      ``u_axi_regs.s_axi_rdata[12]``                            455.0 ps  529.4 ps
-``clk``      FF      ``stations[5].u_station.data_group[2].data[32]``          270.6 ps  312.5 ps
-``axi_clk``  FF      ``u_axi_regs.staging[4].value[5]``                        263.5 ps  303.8 ps
+``clk``      SS      ``columns[2].u_column.slices[2].u_slice.index_copy[4]``   441.8 ps  510.3 ps
+``axi_clk``  SS      ``u_axi_regs.staging[7].value[0]``                        434.3 ps  505.8 ps
+``clk``      FF      ``columns[0].u_column.slices[3].u_slice.hold_group[3]``   263.5 ps  306.1 ps
+                     ``.hold_part[27]``
+``axi_clk``  FF      ``u_axi_regs.staging[1].value[7]``                        267.0 ps  307.1 ps
 ===========  ======  ========================================================  ========  ========
 
 ``make handoff`` then checks each file against the project SDC. At each mode
@@ -233,7 +233,7 @@ missing or ends early, or when a report line can't be read. The table is
 written to ``sdc_check/compare.txt`` in the hand-off folder, and
 ``make handoff-sdc-check`` compares the reports again.
 
-On release 1.3's final database and SPEF files every port group had paths in
+On release 1.4's final database and SPEF files every port group had paths in
 both modes, and the two SDCs agreed as follows:
 
 =====  ======  ===============  ==================
@@ -242,10 +242,10 @@ Mode   Corner  Slacks compared  Largest difference
 func   SS      18               0.001 ps
 func   FF      18               0.001 ps
 shift  SS      18               0.001 ps
-shift  FF      18               0.001 ps
+shift  FF      18               0.000 ps
 =====  ======  ===============  ==================
 
-We also ran the check on a copy of ``tcam_stage_slow.func.sdc`` in which the
+On release 1.3's views we also ran the check on a copy of ``tcam_stage_slow.func.sdc`` in which the
 ``-max`` delay of ``hdr_in_*`` was 20 ps larger. It failed on the setup slack
 of ``hdr_in``, 20.000 ps apart, and the other 17 slacks agreed.
 
@@ -288,20 +288,20 @@ both            200 MHz in ``shift``      both clocks run at the shift rate
 - The port budgets count from the mean clock arrival at the block's port
   registers, which are held within 30 ps of that mean. The chip's clock tree
   must balance the block's clock insertion delay against the neighbours'
-  registers. In the sign-off run of release 1.4's first build (extracted
-  parasitics) the mean insertion delay at the registers is:
+  registers. In the sign-off run of release 1.4 (extracted parasitics) the
+  mean insertion delay at the registers is:
 
   ===========  ========  ========  ========
   Clock        SS        TT        FF
   ===========  ========  ========  ========
-  ``clk``      475.5 ps  351.6 ps  284.6 ps
+  ``clk``      476.1 ps  351.9 ps  284.8 ps
   ``axi_clk``  470.0 ps  352.6 ps  287.1 ps
   ===========  ========  ========  ========
 
-  Port registers lie within 32.6 ps of their clock's mean at every corner
-  (sign-off's ``clocks`` check at SS, TT and FF, limit 50 ps). The project's
-  clock report, whose limit is 30 ps, put P1 at -32.6 to +5.2 ps at SS, a
-  miss that the README's section Release 1.4 describes.
+  Port registers lie within 26.1 ps of their clock's mean at every corner
+  (sign-off's ``clocks`` check at SS, TT and FF). The project's clock
+  report, whose limit is 30 ps, puts them at -21.1 to +25.5 ps at SS and
+  -8.8 to +26.1 ps at FF, the latest being ``u_axi_regs.command_request``.
 
 
 Resets
@@ -405,17 +405,16 @@ Power
   grid's drop to those pins adds to it, so the chip must hold its share
   to keep the sum within its budget.
 - The power of one copy is 132.3 mW on the sustained workload at TT, about
-  6.3 W for 48 copies (release 1.4's first build, which is not signed off).
+  6.3 W for 48 copies (release 1.4's sign-off run).
   The sixteen SRAMs count 4 mW each, as configured, since their Liberty has
   no power, so the figure is an estimate.
 - SLVT cells are held to 25% of the cells, for the leakage of 48 copies. The
-  share is 0.7% of 61,663 cells in the final database of release 1.4's first
-  build.
+  share is 0.7% of 61,667 cells in the final database of release 1.4.
 - The block's grid uses M5 to M7 straps over the whole core, SRAMs included,
   and M8 and M9 straps of 1.6 um at a 21.6 um pitch. "Plan of tcam_stage",
   section Power and IR drop, gives the layers.
 
-The sign-off run of release 1.4's first build measured a static drop of 1.25% on VDD and 1.05%
+The sign-off run of release 1.4 measured a static drop of 1.25% on VDD and 1.05%
 on VSS against 2% per rail, fed at the block's M9 pins with that power and
 ideal supplies there. A chip grid's drop to those pins adds to these
 figures one for one, so the chip's own share must stay within what its budget
@@ -433,7 +432,7 @@ Scan
 - Shift runs at 200 MHz on both clocks with ``scan_en`` at 1.
 - The shift simulation (``scripts/scan_shift.sh``) passed through all 16
   chains of the final netlist, 10,526 flops in 918 shift cycles, in
-  the first build of release 1.4. The repairs put buffers into some chains,
+  release 1.4's sign-off run. The repairs put buffers into some chains,
   and the chains keep their lengths.
 
 Both modes hold ``scan_en`` constant, so the paths from the pin to the 10,526
@@ -442,16 +441,16 @@ not part of either mode's timing. ``make scan-enable-report`` times them with
 the case analysis lifted and ``scan_en`` launched at a clock edge at the port,
 on the sign-off parasitics of release 1.4's final layout:
 
-=========================================  ==========  ==========
-Figure (ps, from the ``scan_en`` port)      SS          FF
-=========================================  ==========  ==========
-Latest arrival at an SE pin                 486.6       285.3
-Earliest arrival at an SE pin               257.9       146.0
-Change before a ``clk`` edge, ``clk`` pins  246.9       134.9
-Change before an ``axi_clk`` edge           204.5       115.1
-Hold after a ``clk`` edge, ``clk`` pins     268.2       162.5
-Hold after an ``axi_clk`` edge              187.0       132.1
-=========================================  ==========  ==========
+============================================  ==========  ==========
+Figure (ps, from the ``scan_en`` port)        SS          FF
+============================================  ==========  ==========
+Latest arrival at an SE pin                   486.3       285.0
+Earliest arrival at an SE pin                 257.9       146.0
+Change before a ``clk`` edge, ``clk`` pins    246.9       134.9
+Change before an ``axi_clk`` edge             204.0       114.7
+Hold after a ``clk`` edge, ``clk`` pins       268.2       162.5
+Hold after an ``axi_clk`` edge                193.1       134.2
+============================================  ==========  ==========
 
 The latest arrival is at the test enable of a crossbar select clock gate in
 the AXI block and the earliest at a station 5 data flop. Where the edge of one
@@ -474,14 +473,11 @@ hold at SS for the ``clk`` pins against an ``axi_clk`` edge.
 Figures of release 1.4
 ----------------------
 
-Release 1.4 is not signed off. The figures in these notes that name
-release 1.4 come from its first build (flow at 4c9fbd4), whose
-``SIGNOFF_ARGS=--record make signoff`` gave SIGNOFF FAIL: setup at SS +16.7 ps,
-hold at FF +4.8 ps (+16.4 at TT, +22.3 at SS), slew and capacitance within
-limits at every corner, routing, DRC, LVS and IR drop passing, and one
-register clock pin at 85.5 ps of slew at TT against 60, the one failed check.
-The project's clock report at SS failed too, on 39 P1 registers up to 32.6 ps
-before the ``clk`` mean, against 30, and on SRAM leads of up to 119.6 ps,
-against 110. The README's section Release 1.4 gives the mend and its state.
-The hand-off views and figures above are release 1.3's, the last signed-off
-release, and were not made again for release 1.4.
+Release 1.4 is signed off. The figures in these notes that name release 1.4
+come from ``SIGNOFF_ARGS=--record make signoff`` on its third build (flow at
+1fdb797), which gave SIGNOFF PASS with every step of the project's sign-off
+script passing: setup at SS +11.7 ps, hold at FF +4.8 ps (+16.4 at TT, +23.8
+at SS), slew and capacitance within limits at every corner, clock-pin slew at
+TT 34.4 ps against 60, and routing, DRC, LVS and IR drop passing. The hand-off
+views and the Liberty and constraints checks above come from ``make handoff``
+and ``make liberty-compare`` on the same layout with that run's SPEF files.

@@ -691,7 +691,12 @@ P7 to pins         206.3         37.2        0             setup -15, hold +15
   belong to the group, and then makes the clock cells above any port
   register faster that are still late on the global route (P1 past +10 ps,
   P7 past +18 ps, AXI past +20 ps). The ECO rounds mend the extracted
-  figures past +27 ps, and ``make clock-report`` checks the window.
+  figures past +27 ps or before -27 ps by the threshold flavour of the clock
+  cells above, and ``make clock-report`` checks the window.
+- A register whose clock pin sees more than 60 ps of slew at SS in an ECO
+  round gets a buffer of its own midway on the wire from its net's driver.
+  Release 1.4's ``u_axi_regs.command_request``, 102 um from its branch's
+  buffer, has one; a buffer at its pin put it 38 ps late.
 
 
 Power and IR drop

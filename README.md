@@ -4,13 +4,13 @@
 
 ![Final routed database of release 1.4: cells in blue, the sixteen SRAMs in grey, M7 straps and wires in orange](runs/release-1.4-layout.png)
 
-**Release 1.4 is not signed off.** It mends two faults of release 1.3's AXI4-Lite port and is built by a new run of the whole flow from the RTL (section Release 1.4 below). Its first build, `SIGNOFF_ARGS=--record make signoff` with the flow at 4c9fbd4, gave SIGNOFF FAIL: 27 checks passed and `clocks` failed on one register clock pin, 85.5 ps of slew at TT against 60. The project's clock report at SS failed as well, on 39 early P1 port registers and two long SRAM leads. The ECO rounds were changed to mend all three, and no build with that change has finished yet: the second build stopped in its second ECO round. `signoff/pending` lists the misses.
+**Release 1.4 is signed off.** It mends two faults of release 1.3's AXI4-Lite port and is built by a new run of the whole flow from the RTL (section Release 1.4 below). `SIGNOFF_ARGS=--record make signoff` on its third build, with the flow at 1fdb797, gave SIGNOFF PASS with 28 checks passed, all 12 steps of the project's sign-off script passed, and `signoff run signoff/tcam_stage.toml --release` on the same layout gave SIGNOFF PASS with 29. Nothing is pending.
 
-Release 1.3 (commit e6c0c74), release 1.2 (commit 886a86f) and release 1.1 (commit 2af12df) were signed off. The earlier passes are recorded in [runs/first-full-pass.rst](runs/first-full-pass.rst) and the closure records.
+Release 1.3 (commit e6c0c74), release 1.2 (commit 886a86f) and release 1.1 (commit 2af12df) were signed off before it. The earlier passes are recorded in [runs/first-full-pass.rst](runs/first-full-pass.rst) and the closure records.
 
 ## Targets and results
 
-The figures come from `SIGNOFF_ARGS=--record make signoff` on release 1.4's final database (flow at 4c9fbd4, the first build), unless a row says otherwise. The SRAM has a typical timing view only, with no derate on its setup and hold checks, so every figure through an SRAM pin is an estimate ("Plan of tcam_stage", section Timing budget).
+The figures come from `SIGNOFF_ARGS=--record make signoff` on release 1.4's final database (flow at 1fdb797, the third build), unless a row says otherwise. The SRAM has a typical timing view only, with no derate on its setup and hold checks, so every figure through an SRAM pin is an estimate ("Plan of tcam_stage", section Timing budget).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -20,27 +20,27 @@ The figures come from `SIGNOFF_ARGS=--record make signoff` on release 1.4's fina
 | No lookup sees a partly written rule | none | none | bench, and `gatesim` on the synthesized and final netlists |
 | Coverage of lines and branches | 90% | 100% and 100% | `coverage` |
 | Mutants caught (all, control) | 85%, 70% | 96.7% and 90% | `mutants` |
-| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack >= 0 | +16.7 ps, from `s_axi_araddr[2]` into the read data register; +210.5 ps at TT, +286.0 ps at FF; +765.1 ps or more in shift mode, on the new path from `axi_rst_n` to `s_axi_bvalid`; through SRAM pins +25.6 ps, at the write-data pins of column 0 (an estimate, bus plan) | `slack` |
-| Hold at every corner, 10 ps uncertainty | slack >= 0 | +4.8 ps at FF, +16.4 ps at TT, +22.3 ps at SS, in both modes | `slack` |
-| Port registers near the mean clock arrival | sign-off limit (50 ps for `clk`, 100 ps for `axi_clk`) | within 32.6 ps | `clocks` (`port_skew`) |
-| Clock-pin slew at TT | 60 ps | 85.5 ps at `u_axi_regs.command_request`, **FAIL** (1 of 10,526 pins over) | `clocks` |
+| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack >= 0 | +11.7 ps, from `u_axi_regs.command_request` to `u_rule_engine.rule_valid[63]`; +210.1 ps at TT, +284.4 ps at FF; +765.1 ps or more in shift mode, on the path from `axi_rst_n` to `s_axi_bvalid`; through SRAM pins +25.8 ps, at the write-data pins of column 0 (an estimate, bus plan) | `slack` |
+| Hold at every corner, 10 ps uncertainty | slack >= 0 | +4.8 ps at FF, +16.4 ps at TT, +23.8 ps at SS, in both modes | `slack` |
+| Port registers near the mean clock arrival | sign-off limit (50 ps for `clk`, 100 ps for `axi_clk`) | within 26.1 ps | `clocks` (`port_skew`) |
+| Clock-pin slew at TT | 60 ps | 34.4 ps, 0 of 10,526 pins over | `clocks` |
 | Slew and capacitance | Liberty and SDC | pass at every corner and mode | `electrical` |
 | A buffer at every port | every port | pass | `electrical` |
-| Mean clock insertion delay | reported | `clk` 475.5 ps at SS, 351.6 ps at TT, 284.6 ps at FF; `axi_clk` 470.0, 352.6 and 287.1 ps | `clocks` figures |
+| Mean clock insertion delay | reported | `clk` 476.1 ps at SS, 351.9 ps at TT, 284.8 ps at FF; `axi_clk` 470.0, 352.6 and 287.1 ps | `clocks` figures |
 | Static IR drop, 4 mW per SRAM | 2% per rail | VDD 1.25%, VSS 1.05% | `ir` |
 | Power of one copy | reported | 132.3 mW on the workload at TT (SRAMs 4 mW each, as configured), about 6.3 W for 48 copies | `power` |
 | DRC, LVS | kit deck, no class beyond a stock block's | pass | `drc`, `lvs` |
 | Routing | no open, short or rule violation | pass: 0 router violations | `routing` |
 | Signal layers | M1 to M7 | M2 to M7 | flow, `routing` |
 | Outline | 2:1 at 52% starting utilization, die at most 64,671 um2 | 359.64 x 179.82 um die (64,670 um2), 357.48 x 177.66 um core, fixed at RTL freeze | `goals` ([record](runs/rtl-freeze.rst)) |
-| Cells | about 50,000 (ceiling 100,000) | 56,226 synthesized, 61,663 in the final database, 1,419 of them hold cells | `size`, `make cells-final`, `make clock-report` (hold cells) |
-| Insertion delay and skew at the registers | `axi_clk` mean within 10 ps of `clk`; port registers within 30 ps of the mean | `axi_clk` -5.5 ps (SS) and +2.5 ps (FF) from `clk`; port registers -32.6 to +14.4 ps at SS, **FAIL** (39 of the 517 P1 registers more than 30 ps early), and -10.0 to +17.4 ps at FF | `make clock-report` |
-| SRAM clock lead | 80 to 110 ps at SS, at least 50 ps at FF | 86.2 to 119.6 ps at SS, **FAIL**; 66.4 to 102.9 ps at FF | `make clock-report` |
+| Cells | about 50,000 (ceiling 100,000) | 56,226 synthesized, 61,667 in the final database, 1,422 of them hold cells | `size`, `make cells-final`, `make clock-report` (hold cells) |
+| Insertion delay and skew at the registers | `axi_clk` mean within 10 ps of `clk`; port registers within 30 ps of the mean | `axi_clk` -6.1 ps (SS) and +2.3 ps (FF) from `clk`; port registers -21.1 to +25.5 ps at SS and -8.8 to +26.1 ps at FF, the latest `u_axi_regs.command_request` | `make clock-report` |
+| SRAM clock lead | 80 to 110 ps at SS, at least 50 ps at FF | 86.8 to 109.6 ps at SS, 66.6 to 103.5 ps at FF | `make clock-report` |
 | Pin sides and order, macros, chains | plan | pass on the final database | `make check-final` |
 | Scan shift through every chain | every chain | 16 chains, 10,526 flops, 918 shift cycles, pass on the final netlist | `scripts/scan_shift.sh` |
 | Four-state reset simulation | no X after reset | pass | `tb/run_reset_x.sh` |
-| SLVT share | at most 25% of cells | 0.7% of 61,663 cells, pass | `make cells-final` |
-| `scan_en` timing | reported | latest arrival 486.6 ps at SS, earliest 146.0 ps at FF; a change must reach the port at least 286.9 ps before the next clock edge and at least 308.2 ps after the one before it (integration notes, section Scan) | `make scan-enable-report` |
+| SLVT share | at most 25% of cells | 0.7% of 61,667 cells, pass | `make cells-final` |
+| `scan_en` timing | reported | latest arrival 486.3 ps at SS, earliest 146.0 ps at FF; a change must reach the port at least 286.9 ps before the next clock edge and at least 308.2 ps after the one before it (integration notes, section Scan) | `make scan-enable-report` |
 
 ## Status
 
@@ -54,22 +54,22 @@ Closure by class, second to fourth passes (each record gives the diagnosis, the 
 
 - [IR drop](runs/closure-ir.rst): the rail below each SRAM row lay in the SRAM grid's halo and had no via stack along the SRAMs, and row ends beside the SRAMs lay up to 10 um from a strap. Closed: VDD 2.20% to 1.24%, VSS 6.82% to 1.05% (third pass, and the same in the fourth).
 - [Electrical](runs/closure-electrical.rst): the `scan_en` tree by levels, a buffer at every scan port, design-rule repair on the global route with nets of more than 64 loads split, and slew repair on the extracted routes in the ECO stage. Closed: no slew or capacitance miss at any corner (third and fourth passes).
-- [Clock tree](runs/closure-tree.rst): LVT buffers and gates beside their registers, every leaf of both clocks balanced at SS and FF, SRAM branches repeated, leaf buffers moved to their registers. The second ECO round moves the four leaf buffers that a dummy load had kept at the tree builder's points, and sets the SRAM lead and the late port registers by the threshold flavour of their clock cells. Closed in the fourth pass: clock-pin slew at TT 59.1 ps (60), SRAM lead 85.5 to 104.3 ps at SS, port registers within 26.2 ps, `axi_clk` within 5.0 ps of `clk`. Release 1.4's first build needed the other direction too ([record](runs/release-1.4.rst)).
+- [Clock tree](runs/closure-tree.rst): LVT buffers and gates beside their registers, every leaf of both clocks balanced at SS and FF, SRAM branches repeated, leaf buffers moved to their registers. The second ECO round moves the four leaf buffers that a dummy load had kept at the tree builder's points, and sets the SRAM lead and the late port registers by the threshold flavour of their clock cells. Closed in the fourth pass: clock-pin slew at TT 59.1 ps (60), SRAM lead 85.5 to 104.3 ps at SS, port registers within 26.2 ps, `axi_clk` within 5.0 ps of `clk`. Release 1.4 needed the other direction too, and a buffer midway on one long branch wire ([record](runs/release-1.4.rst)).
 - [Hold](runs/closure-hold.rst): setup, design-rule and hold repair on the global route, then the ECO stage on the extracted routes. In the third pass the first ECO round's slew repair sped up two `axi_clk` to `clk` paths, and 2 endpoints at FF missed by up to 9.9 ps. The second ECO round judges hold on the first round's extracted routes and puts delay cells at those endpoints' own pins. Closed in the fourth pass: +3.0 ps at FF; setup at SS is +10.3 ps.
 - Routing: the second pass's M2 spacing at an SRAM pin did not recur; the third and later passes routed with 0 violations, and the ECO rounds' routes too.
-- `runs/signoff.csv`, which the `record` check reads, holds release 1.2's rows (`tcam_stage`), written on the 1.2 database of a fresh clone (flow at b0c6083), and release 1.3's rows (`tcam_stage_counters`), written by the counters ECO's `--record` run at 1f49449. The first build of release 1.4 wrote its own rows with `--record`, and they were not kept, since that layout failed sign-off. Release 1.1's record is the file at 2af12df.
-- `signoff/pending` lists what release 1.4's first build missed: clock-pin slew at TT in `clocks`, and the P1 port registers and SRAM lead in the clock report at SS (`clock_slow`).
-- CI: 6 passed at 42784f9 in a clean clone with an empty HOME (about 15 minutes, beside the second build's first ECO round), as at ea013a1.
+- `runs/signoff.csv`, which the `record` check reads, holds release 1.4's rows (`tcam_stage`), written by the signed-off `--record` run of the third build (flow at 1fdb797), and release 1.3's rows (`tcam_stage_counters`), written by the counters ECO's `--record` run at 1f49449. Release 1.2's rows are the file at a7a30b0, and release 1.1's the file at 2af12df.
+- Nothing is pending: `signoff/pending` was removed when release 1.4's third build met both of its rows.
+- CI: see section Release 1.4 for the last run.
 
 Known weaknesses of the flow, not yet mended:
 
 - In `flow/clock_fixes.tcl`, `swap_faster` could call `swap_master`, the `set changes {}` before the clock loop of `balance_clock_roots` is dead, `root_gap` is measured again at the top of each step, and the closing print measures each clock's mean twice per corner. The file is an input of the tree stage's digest.
 - The ECO rounds' `lower_sram_leads` and `slow_down_port_registers` in `flow/eco.tcl` mirror `raise_sram_leads` and `speed_up_port_registers` of `flow/clock_fixes.tcl` in the other direction, where one procedure with a direction could serve both. The `arrival` query of `flow/timing.tcl` asks for the worst slack at every call, and a measure of a clock's mean reads every register, so the port-register step took about 15 minutes of round 1.
 - The DRT-1231 handler of `flow/eco.tcl` looks for pin names in the router's returned error, which names none.
-- A round of `flow/eco.tcl` that has no net to route stops on its own check that the design is routed (second build of release 1.4, round 2). The cause is not known.
-- The clock-pin step of the ECO rounds gives a register a leaf buffer without regard to the port-register window, which took `u_axi_regs.command_request` to 38.3 ps after the `axi_clk` mean at SS.
+- In round 2 of release 1.4's second build, the hold step of `flow/eco.tcl`, with no hold miss to mend, left the two nets of round 1's new clock buffer without wires. Which command took them was not isolated. A round now routes whenever a net lacks wires, but the third build's round 2 found its design routed, so that path has not run in a build.
+- The clock-pin step of the ECO rounds places its buffer midway on the wire without reading the port-register window. Only the port-register step of the next round measures the register, and it can't speed up the buffer, which is SLVT already. In the third build `u_axi_regs.command_request` lies 25.5 ps after the `axi_clk` mean at SS and 26.1 ps at FF, against 30, and it launches the worst setup path at SS (+11.7 ps).
 - The ECO sessions' hold query, `hold_ends` in `flow/timing.tcl`, did not list a D pin whose path was bounded by `set_min_delay`, where a query to that pin gave -40.6 ps (seen while testing the counters ECO's fix stage). The project's constraints have no such bound.
-- Some SRAM branches hold only RVT cells, so the ECO rounds have no slower flavour left for them. On round 1 of the second build the longest lead at SS, 109.0 ps, was 1 ps inside the limit.
+- Some SRAM branches hold only RVT cells, so the ECO rounds have no slower flavour left for them. In the signed-off third build the longest lead at SS is 109.6 ps, 0.4 ps inside the limit.
 
 ## Release
 
@@ -79,24 +79,26 @@ Release 1.4 mends two faults of release 1.3's AXI4-Lite port and gives the time 
 
 The layout is a new run of the whole flow from `rtl/`, which now holds the counters of release 1.3 as well. The bench in `tb/` is locked at release 1.2, and `make bench-sources` applies the patches of `tb/patches/` to a copy: the counters' bench changes and the tests of the two mends, which fail on the RTL before the mend ([record](runs/release-1.4.rst)).
 
-The first build ran `SIGNOFF_ARGS=--record make signoff` in one checkout with the flow at 4c9fbd4: synthesis to GDS in 2 h 15 min on 8 threads, a clean detailed route, and SIGNOFF FAIL with 27 checks passed. `clocks` failed on the clock pin of `u_axi_regs.command_request`, which the tree builder had hung on a branch net far from the branch's buffer. Of the own checks, scan shift through all 16 chains, the four-state reset simulation, the floorplan check, the SLVT share, the clock report at FF, the `scan_en` report at SS and FF and the bus plan passed, and the clock report at SS failed on 39 P1 registers up to 32.6 ps before the `clk` mean and on SRAM leads of up to 119.6 ps. The ECO rounds' clock fixes only sped up late registers and short SRAM branches.
+Three builds were made ([record](runs/release-1.4.rst)):
 
-The ECO rounds (`flow/eco.tcl`) now also slow long SRAM branches and early port registers by threshold flavour, and put a leaf buffer of its own at a register clock pin over 60 ps of slew at SS. In the second build, round 1 took the SRAM leads at SS to 86.2 to 109.0 ps and P1 to -15.3 to +4.3 ps. It stopped twice on faults of the new buffer step, mended in 0371455 and 8b4e7a6, and then ran to a clean route with the buffer in place. Round 2 stopped: the new buffer put `u_axi_regs.command_request`, an AXI port register, 38.3 ps after the `axi_clk` mean at SS against the plan's 30, and a round with no net to route failed its own routed-design check. No build with the mended rounds has finished, so release 1.4 is not signed off. The targets above are the first build's, and `runs/signoff.csv` keeps the rows of releases 1.2 and 1.3, since the first build's `--record` rows belong to a layout that failed.
+- **First build** (flow at 4c9fbd4): synthesis to GDS in 2 h 15 min on 8 threads and a clean detailed route, then SIGNOFF FAIL with 27 checks passed. `clocks` failed on the clock pin of `u_axi_regs.command_request`, 85.5 ps of slew at TT against 60: the tree builder had hung the register on a branch net 102 um from the branch's buffer. The project's clock report at SS failed on 39 P1 registers up to 32.6 ps before the `clk` mean and on SRAM leads of up to 119.6 ps, since the ECO rounds' clock fixes only sped up late registers and short SRAM branches.
+- **Second build** (`make final` from the route stage, flow at 8b4e7a6): the ECO rounds now also slow long SRAM branches and early port registers by threshold flavour, and buffer a register clock pin over 60 ps of slew at SS. Round 1 routed clean, but its buffer at the pin put `command_request`, an AXI port register, 38.3 ps after the `axi_clk` mean at SS, and round 2 stopped on its own routed-design check.
+- **Third build** (`make final` from the route stage, flow at 1fdb797): the buffer goes midway on the wire to the register, a `BUFx6f_ASAP7_75t_SL`, and a round routes whenever a net lacks wires. `SIGNOFF_ARGS=--record make signoff` gave SIGNOFF PASS once `signoff/pending`, whose two rows were met, was removed, and all 12 steps of the project's script passed.
 
-`make handoff` and `make liberty-compare` were not run on release 1.4's layout. The integration notes' hand-off figures are release 1.3's.
+`make handoff` and `make liberty-compare` ran on the signed-off layout, and the integration notes give its views and figures. `signoff run signoff/tcam_stage.toml --release` on the same layout, with its own output folder, gave SIGNOFF PASS with 29 checks passed, `record` among them (20 of 20 figures matched `runs/signoff.csv`).
 
-| Figure | 1.3 (ECO, 1f49449) | 1.4 (first build, 4c9fbd4) |
+| Figure | 1.3 (ECO, 1f49449) | 1.4 (third build, 1fdb797) |
 |---|---|---|
-| Cells in the final database | 63,729 | 61,663 |
-| Hold cells | 1,726 | 1,419 |
-| Cell area | 8,978.0 um2 | 8,868.5 um2 |
+| Cells in the final database | 63,729 | 61,667 |
+| Hold cells | 1,726 | 1,422 |
+| Cell area | 8,978.0 um2 | 8,869 um2 |
 | Power at TT, bench workload | 132.6 mW | 132.3 mW |
-| Setup at SS / TT / FF | +13.1 / +189.0 / +266.3 ps | +16.7 / +210.5 / +286.0 ps |
-| Hold at SS / TT / FF | +21.0 / +13.2 / +5.4 ps | +22.3 / +16.4 / +4.8 ps |
-| `axi_clk` minus `clk`, SS / FF (limit 10) | -2.5 / -7.9 ps | -5.5 / +2.5 ps |
-| Port registers, SS / FF (limit 30) | -23.6 to +22.6 / -17.7 to +16.7 ps | -32.6 to +14.4 / -10.0 to +17.4 ps, fail at SS |
-| SRAM lead, SS / FF | 85.5 to 109.2 / 65.7 to 102.5 ps | 86.2 to 119.6 / 66.4 to 102.9 ps, fail at SS |
-| Clock-pin slew at TT (limit 60) | 46.8 ps | 85.5 ps, fail |
+| Setup at SS / TT / FF | +13.1 / +189.0 / +266.3 ps | +11.7 / +210.1 / +284.4 ps |
+| Hold at SS / TT / FF | +21.0 / +13.2 / +5.4 ps | +23.8 / +16.4 / +4.8 ps |
+| `axi_clk` minus `clk`, SS / FF (limit 10) | -2.5 / -7.9 ps | -6.1 / +2.3 ps |
+| Port registers, SS / FF (limit 30) | -23.6 to +22.6 / -17.7 to +16.7 ps | -21.1 to +25.5 / -8.8 to +26.1 ps |
+| SRAM lead, SS / FF | 85.5 to 109.2 / 65.7 to 102.5 ps | 86.8 to 109.6 / 66.6 to 103.5 ps |
+| Clock-pin slew at TT (limit 60) | 46.8 ps | 34.4 ps |
 | Scan flops, shift cycles | 10,526, 945 | 10,526, 918 |
 | SLVT share | 0.7% | 0.7% |
 
