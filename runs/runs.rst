@@ -777,3 +777,13 @@ ps. Hold, DRC and routing figures appear once the run reaches those stages.
      - 0
      - SIGNOFF PASS, 29 passed, record 20 of 20
      - release-1.4.rst
+   * - CI in a clean clone with empty HOME
+     - 1305788
+     - flow through global placement and its checks
+     -
+     -
+     -
+     -
+     -
+     - 6 passed, about 15 minutes
+     -

@@ -59,7 +59,7 @@ Closure by class, second to fourth passes (each record gives the diagnosis, the 
 - Routing: the second pass's M2 spacing at an SRAM pin did not recur; the third and later passes routed with 0 violations, and the ECO rounds' routes too.
 - `runs/signoff.csv`, which the `record` check reads, holds release 1.4's rows (`tcam_stage`), written by the signed-off `--record` run of the third build (flow at 1fdb797), and release 1.3's rows (`tcam_stage_counters`), written by the counters ECO's `--record` run at 1f49449. Release 1.2's rows are the file at a7a30b0, and release 1.1's the file at 2af12df.
 - Nothing is pending: `signoff/pending` was removed when release 1.4's third build met both of its rows.
-- CI: see section Release 1.4 for the last run.
+- CI: 6 passed at 1305788 in a clean clone with an empty HOME (about 15 minutes), after the sign-off runs of release 1.4.
 
 Known weaknesses of the flow, not yet mended:
 
