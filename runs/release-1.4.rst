@@ -295,12 +295,12 @@ Hand-off views
 --------------
 
 ``make handoff`` and ``make liberty-compare`` ran on the signed-off layout
-with the SPEF files of the record run, beside that run, in about 9 minutes. Every view was written, the LEF has 1,188 pins, and the 72 port
-slacks of the two SDCs agreed within 0.001 ps in both modes at SS and FF.
-The Liberty model at SS agreed with the flat layout within 5.8 ps on setup,
-hold and the latest clock-to-output, and its earliest clock-to-output was
-19.2 to 28.5 ps later than the flat one. The integration notes give the
-tables.
+with the SPEF files of the record run, beside that run, in about 9 minutes.
+Every view was written, the LEF has 1,188 pins, and the 72 port slacks of the
+two SDCs agreed within 0.001 ps in both modes at SS and FF. The Liberty model
+at SS agreed with the flat layout within 5.8 ps on setup, hold and the latest
+clock-to-output, and its earliest clock-to-output was 19.2 to 28.5 ps later
+than the flat one. The integration notes give the tables.
 
 Not run
 -------
